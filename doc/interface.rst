@@ -1,0 +1,585 @@
+Interface of Jekabpils-STLB
+===========================
+
+Jekabpils-STLB translates a guest virtual page, tagged by VMID and PCID, to a
+host physical frame. This document gives what is seen at the block's ports and
+registers: every signal, every beat format, and the outcome wherever two
+requests meet on one address or resource. The testbench and the reference model
+are written from it. The partition interface at the end is internal to the block
+and is given because the bank is hardened.
+
+All core ports are sampled and driven on the rising edge of ``core_clk``. A
+transfer on a valid/ready port happens at an edge where both are high.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``core_clk``
+     - in
+     - core clock, 1.111 ns
+   * - ``core_rst_n``
+     - in
+     - core domain reset, active low, asserted asynchronously, released through a two-flop synchronizer
+   * - ``apb_clk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - APB domain reset, active low
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional use
+   * - ``scan_mode``
+     - in
+     - test mode, 0 in functional use; holds the reset synchronizers released
+   * - ``scan_in[19:0]``
+     - in
+     - scan chain inputs: bits 4b+3 to 4b feed bank b, bits 19 to 16 the top's own chains (bit 19 is the ``apb_clk`` chain)
+   * - ``scan_out[19:0]``
+     - out
+     - scan chain outputs, same order; low until scan is inserted
+
+``core_rst_n`` must be held low for at least 4 ``core_clk`` cycles with the
+clock running, and ``apb_rst_n`` for at least 2 ``apb_clk`` cycles.
+
+Lookup port (west)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lkp_valid``
+     - in
+     - a lookup is offered
+   * - ``lkp_ready``
+     - out
+     - the block takes the offered lookup at this edge
+   * - ``lkp_id[5:0]``
+     - in
+     - lookup ID, returned on ``rsp_id``
+   * - ``lkp_gva[47:12]``
+     - in
+     - guest virtual page
+   * - ``lkp_vmid[15:0]``
+     - in
+     - VMID
+   * - ``lkp_pcid[11:0]``
+     - in
+     - PCID
+   * - ``lkp_acc[1:0]``
+     - in
+     - access type: 0 load, 1 store, 2 fetch; 3 is treated as a load
+
+At most one lookup per ID is outstanding: the source does not reuse an ID until
+its response has been seen. ``lkp_ready`` is a registered output, so it does not
+depend on ``lkp_valid``. A lookup is accepted (cycle L0) at an edge where
+``lkp_valid`` and ``lkp_ready`` are both high.
+
+Response port (west)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``rsp_valid``
+     - out
+     - one response; always taken, there is no ready
+   * - ``rsp_id[5:0]``
+     - out
+     - ID of the lookup answered
+   * - ``rsp_hit``
+     - out
+     - 1 when the lookup was answered from the arrays on its first pass
+   * - ``rsp_fault``
+     - out
+     - 1 when the walker reported a fault for this lookup's page and access type
+   * - ``rsp_frame[39:0]``
+     - out
+     - host physical frame (PA 51:12) of the looked-up 4 KB page, whatever the entry size
+   * - ``rsp_perm[3:0]``
+     - out
+     - permissions: bit 0 R, bit 1 W, bit 2 X, bit 3 U
+   * - ``rsp_size``
+     - out
+     - size of the entry that answered: 0 for 4 KB, 1 for 2 MB
+
+Every accepted lookup gets exactly one response. A lookup accepted at edge E
+that hits is answered with ``rsp_valid`` and ``rsp_hit`` high at edge E+5 (the
+hit latency is 5 cycles, the bound is 7). Other responses come in any order.
+With ``rsp_fault`` high, ``rsp_frame``, ``rsp_perm`` and ``rsp_size`` are 0.
+The block checks no permission itself: a hit returns the stored permissions and
+the load-store unit judges them.
+
+Walk port (north)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``walk_req_valid``
+     - out
+     - a walk request is offered
+   * - ``walk_req_ready``
+     - in
+     - the walker takes it at this edge
+   * - ``walk_req_id[5:0]``
+     - out
+     - walk ID: bits 5:4 the bank, bits 3:0 the miss-queue entry
+   * - ``walk_req_gva[47:12]``
+     - out
+     - guest virtual page to translate
+   * - ``walk_req_vmid[15:0]``, ``walk_req_pcid[11:0]``
+     - out
+     - its VMID and PCID
+   * - ``walk_req_acc[1:0]``
+     - out
+     - access type that the walk checks
+   * - ``walk_req_level[2:0]``
+     - out
+     - level of the guest table at ``walk_req_ptr``: 3, 2 or 1; 4 for a walk from the guest root, with ``walk_req_ptr`` 0
+   * - ``walk_req_ptr[39:0]``
+     - out
+     - frame of that guest table
+   * - ``walk_req_ptr_host``
+     - out
+     - 1 when ``walk_req_ptr`` is a host frame, 0 when it is a guest physical frame
+   * - ``walk_fill_valid``
+     - in
+     - a beat is offered
+   * - ``walk_fill_ready``
+     - out
+     - the block takes it at this edge (registered output)
+   * - ``walk_fill_id[5:0]``
+     - in
+     - walk ID of the beat
+   * - ``walk_fill_kind[2:0]``
+     - in
+     - beat kind, below
+   * - ``walk_fill_data[127:0]``
+     - in
+     - beat contents, below
+
+A walk ends with exactly one final beat (kind 0, 1 or 2), which may follow any
+number of stage-two and partial-walk beats of the same ID. The walker may
+return walks in any order. The ``walk_req_valid`` offer is held, with its
+fields, until it is taken.
+
+.. list-table:: Beat kinds
+   :header-rows: 1
+
+   * - kind
+     - name
+     - effect
+   * - 0
+     - final, 4 KB
+     - written into the bank's 4 KB array, answers the walk's waiting lookups, ends the walk
+   * - 1
+     - final, 2 MB
+     - written into the 2 MB array, answers the waiting lookups, ends the walk
+   * - 2
+     - fault
+     - answers the waiting lookups with ``rsp_fault`` high, writes nothing, ends the walk
+   * - 3
+     - stage two
+     - written into the stage-two TLB
+   * - 4
+     - partial walk
+     - written into the partial-walk cache
+   * - 5 to 7
+     - reserved
+     - taken and ignored
+
+.. list-table:: Final and fault beat fields (kinds 0 to 2)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 35:0
+     - guest virtual page, equal to the request's ``walk_req_gva``
+   * - 51:36
+     - VMID, equal to the request's
+   * - 63:52
+     - PCID, equal to the request's
+   * - 103:64
+     - host frame; for kind 1, the frame of the 2 MB page (bits 72:64 are ignored)
+   * - 107:104
+     - permissions, as ``rsp_perm``
+   * - 109:108
+     - guest page size: 0 4 KB, 1 2 MB, 2 1 GB
+   * - 127:110
+     - 0
+
+Entries are stored at the smaller of the guest and host page sizes. A 2 MB or
+1 GB guest page that the host backs with 4 KB pages therefore arrives as kind 0
+with guest page size 1 or 2, and a 1 GB guest page backed by 2 MB host pages as
+kind 1 with guest page size 2.
+
+.. list-table:: Stage-two beat fields (kind 3)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - guest physical frame (GPA 51:12)
+   * - 55:40
+     - VMID
+   * - 95:56
+     - host frame of that 4 KB guest physical page
+   * - 99:96
+     - permissions
+   * - 101:100
+     - host page size: 0 4 KB, 1 2 MB, 2 1 GB
+   * - 127:102
+     - 0
+
+.. list-table:: Partial-walk beat fields (kind 4)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 26:0
+     - guest virtual address bits 47:21; only bits 47:39 count for level 3, 47:30 for level 2, all for level 1
+   * - 29:27
+     - level of the table that the pointer points to: 3, 2 or 1
+   * - 45:30
+     - VMID
+   * - 57:46
+     - PCID
+   * - 97:58
+     - guest physical frame of that table
+   * - 127:98
+     - 0
+
+Invalidation port (north)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``inv_valid``
+     - in
+     - an invalidation is offered
+   * - ``inv_ready``
+     - out
+     - the block takes it at this edge (registered output)
+   * - ``inv_kind[1:0]``
+     - in
+     - 0 all, 1 VMID, 2 VMID and PCID and address, 3 VMID and guest physical address
+   * - ``inv_vmid[15:0]``, ``inv_pcid[11:0]``
+     - in
+     - VMID, and PCID for kind 2
+   * - ``inv_addr[51:12]``
+     - in
+     - guest virtual page (bits 47:12, upper bits 0) for kind 2, guest physical frame for kind 3
+   * - ``inv_done``
+     - out
+     - one-cycle pulse when the accepted invalidation is complete
+
+.. list-table:: What each kind removes
+   :header-rows: 1
+
+   * - kind
+     - removed
+   * - 0 all
+     - every entry of every array
+   * - 1 VMID
+     - every combined, stage-two and partial-walk entry of the VMID
+   * - 2 address
+     - every combined entry (4 KB or 2 MB) of the VMID and PCID whose guest page contains the address, and every partial-walk entry of the VMID
+   * - 3 guest physical
+     - every stage-two entry of the VMID whose host page contains the guest physical address, and every combined and partial-walk entry of the VMID
+
+"Whose guest page contains the address" uses the guest page size stored with the
+entry: a 4 KB piece of a 2 MB guest page is removed by an invalidation of any
+address in that 2 MB page. A block may remove more than the table says (a whole
+set, for example) but never less.
+
+One invalidation is in progress at a time. ``inv_done`` pulses once for each
+accepted invalidation, in order, and no later than 300 cycles after its
+acceptance unless a walk hold is in force (below). When it pulses:
+
+- no array holds an entry that it removes;
+- every lookup accepted before it has left the pipeline, so it has had its
+  response or is waiting on a walk (a walk that the invalidation poisoned
+  answers it only after being issued again);
+- every response built from a final beat taken before the invalidation has
+  already been driven on ``rsp_``.
+
+Every invalidation also poisons walks as it is accepted: kind 0 every walk, the
+other kinds every walk of their VMID. The beats of a poisoned walk write no
+array. When its final beat arrives the walk is issued again under the same ID,
+and its waiting lookups are answered from the new walk. A walk that has been
+poisoned three times holds ``inv_ready`` low from its next issue until its final
+beat has been handled, so that a stream of invalidations cannot keep a lookup
+waiting without end.
+
+APB port (south)
+----------------
+
+An APB3 slave on ``apb_clk`` with ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``
+and ``apb_pslverr``. Every transfer is extended with ``apb_pready`` low while it
+crosses into the core domain, so it takes several ``apb_clk`` cycles. The
+registers are in the core domain.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x3
+     - bit 0 lookup enable: when 0, every lookup misses in every array (fills still write); bit 1 parity check enable
+   * - 0x004
+     - ``CLEAR``
+     - W
+     - 
+     - writing bit 0 as 1 clears every counter; reads 0
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 an invalidation is in progress
+   * - 0x010
+     - ``LOOKUPS``
+     - R
+     - 0
+     - lookups accepted
+   * - 0x014
+     - ``HITS_4K``
+     - R
+     - 0
+     - first-pass hits answered from a bank
+   * - 0x018
+     - ``HITS_2M``
+     - R
+     - 0
+     - first-pass hits answered from the 2 MB array
+   * - 0x01C
+     - ``MISSES``
+     - R
+     - 0
+     - first-pass lookups that missed every array
+   * - 0x020
+     - ``MERGES``
+     - R
+     - 0
+     - misses that joined an existing miss-queue entry
+   * - 0x024
+     - ``REPLAYS``
+     - R
+     - 0
+     - parked misses offered again
+   * - 0x028
+     - ``WALKS``
+     - R
+     - 0
+     - walk requests taken by the walker, reissues included
+   * - 0x02C
+     - ``DROPPED``
+     - R
+     - 0
+     - beats that wrote nothing and answered nothing: beats of a walk that is not outstanding, and beats of a poisoned walk
+   * - 0x030
+     - ``PARITY``
+     - R
+     - 0
+     - ways found with a parity error
+
+Counters are 32 bits and wrap. Any other address reads 0 and completes with
+``apb_pslverr`` high and no effect.
+
+Resets
+------
+
+``core_rst_n`` alone clears every array's valid flops, the miss queues, the
+waiter tables, the retry buffers, all walks and an invalidation in progress,
+and sets the registers to their reset values. While the core domain or its
+synchronizer is in reset, ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` are
+low, and ``lkp_ready``, ``walk_fill_ready`` and ``inv_ready`` are low from the
+moment ``core_rst_n`` is asserted. After release, the three readies stay low
+until every bank has finished its reset. No beat, response or acknowledgement of
+a request from before the reset is produced after it; a beat that arrives anyway
+is taken, dropped and counted (rule 3).
+
+``apb_rst_n`` alone resets only the APB interface. The registers keep their
+values. A transfer in progress is abandoned, and the first transfer after
+release completes normally.
+
+An APB transfer whose setup phase falls while the core domain is in reset, as
+seen through a two-flop synchronizer in the ``apb_clk`` domain, completes with
+``apb_pslverr`` high and no effect. A transfer whose crossing is interrupted by
+a core reset also completes with ``apb_pslverr`` high; a write may or may not
+have taken effect before the reset cleared the registers. A transfer that
+starts three or more ``apb_clk`` cycles after ``core_rst_n`` rises completes
+normally.
+
+Ordering and outcomes
+---------------------
+
+Slots. Lookups, fills that touch the lookup arrays, invalidations and replays
+of parked misses share one pipeline slot a cycle. Slots go to an invalidation
+first, then a fill, then a parked miss, then a new lookup. A slot not given to a
+lookup shows as ``lkp_ready`` low in that cycle. Every final beat takes exactly
+one slot, whatever its kind.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - lookup and a final beat to the same page
+     - a lookup accepted after the beat's slot sees the entry; one accepted before it misses and waits on the walk, and is answered from the beat
+   * - two misses to one page, VMID, PCID and access type
+     - one walk; both are answered from its final beat, in any order
+   * - two misses to one page with different access types
+     - one walk each; each is answered from its own walk's final beat, so a fault answers only lookups of the access type that was walked
+   * - a final beat and an invalidation of its page
+     - a beat of a walk that the invalidation poisoned writes nothing and the walk is issued again; a beat taken before the invalidation has its waiters answered before ``inv_done``
+   * - an invalidation and lookups in flight
+     - lookups accepted after the invalidation never see an entry that it removes, nor a response from a walk that it poisoned
+   * - two matching entries in one set
+     - the lowest way answers; an invalidation removes both
+   * - a lookup that hits in both its bank and the 2 MB array
+     - answered from the bank, with ``rsp_size`` 0
+   * - waiter responses and hits
+     - a hit takes the response port first; a waiter response that has waited 8 cycles drops ``lkp_ready`` for one cycle and takes the free slot
+   * - a beat whose walk ID is not outstanding
+     - taken, dropped and counted in ``DROPPED``
+   * - a parity error in a way
+     - a miss; the way is invalidated and ``PARITY`` counts it (only with ``CTRL`` bit 1 set)
+   * - the miss queue of a bank is full
+     - the miss is parked in its bank and offered again once an entry frees; its response has ``rsp_hit`` low
+   * - an APB access and a core reset
+     - as in Resets
+   * - back-to-back invalidations
+     - each is taken once and acknowledged once, in order
+
+Partition interface
+-------------------
+
+The top drives each bank through one request slot and one fill path, and each
+bank answers with a lookup result, waiter answers, walk requests and status.
+Every bank input is registered at the bank's edge, and every bank output comes
+from a flop at that edge. All four banks have the same ports. Signal names
+below are the bank's own; at the top they are prefixed by ``bank_`` and indexed
+by bank.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, registered at the top
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - scan; ``scan_out`` is 0 until scan is inserted
+   * - ``req_valid``
+     - in
+     - a slot for this bank
+   * - ``req_kind[2:0]``
+     - in
+     - 0 lookup, 1 fill, 2 invalidate all, 3 invalidate VMID, 4 invalidate address, 5 invalidate guest physical, 6 replay a parked miss, 7 unused
+   * - ``req_id[5:0]``
+     - in
+     - lookup ID; for a fill, bits 3:0 are the miss-queue entry
+   * - ``req_page[47:12]``, ``req_vmid[15:0]``, ``req_pcid[11:0]``, ``req_acc[1:0]``
+     - in
+     - lookup or invalidation fields
+   * - ``req_fill_kind[1:0]``
+     - in
+     - for a fill: 0 final 4 KB, 1 final 2 MB, 2 fault
+   * - ``req_fill_poisoned``
+     - in
+     - for a fill: the top's walk table marks the walk poisoned
+   * - ``req_fill_data[127:0]``
+     - in
+     - for a fill: the beat
+   * - ``large_hit``
+     - in
+     - the top's 2 MB hit for the slot now in L3 (0 for a replay slot); the bank registers it at the end of L3 and commits the miss at L4
+   * - ``ctrl_enable``, ``ctrl_parity``
+     - in
+     - ``CTRL`` bits 0 and 1
+   * - ``lres_valid``
+     - out
+     - end of L3: a lookup or replay slot of this bank has its array result
+   * - ``lres_id[5:0]``, ``lres_hit``, ``lres_replay``, ``lres_frame[39:0]``, ``lres_perm[3:0]``
+     - out
+     - its ID, hit, whether the slot was a replay, and the entry
+   * - ``ans_valid``
+     - out
+     - one waiter answer, a pulse; sent only with a credit
+   * - ``ans_id[5:0]``, ``ans_fault``, ``ans_frame[39:0]``, ``ans_perm[3:0]``, ``ans_size``
+     - out
+     - the answer
+   * - ``ans_credit``
+     - in
+     - pulse: the top has freed one place of its answer buffer for this bank (two places, so a bank starts with two credits)
+   * - ``walk_valid``
+     - out
+     - a walk request is offered (held until taken)
+   * - ``walk_take``
+     - in
+     - pulse: the top has taken the offered walk request
+   * - ``walk_entry[3:0]``, ``walk_page[47:12]``, ``walk_vmid[15:0]``, ``walk_pcid[11:0]``, ``walk_acc[1:0]``
+     - out
+     - the request
+   * - ``retry_room``
+     - out
+     - the retry buffer has room for every lookup that may be in flight to this bank
+   * - ``parked``
+     - out
+     - a parked miss is ready to be offered again
+   * - ``busy``
+     - out
+     - a sweep is running, or a waiter answer from a final beat is still to be taken
+   * - ``ready``
+     - out
+     - the bank has finished its reset
+   * - ``event_merge``, ``event_replay``, ``event_parity``
+     - out
+     - one-cycle counter pulses (hits and misses are counted by the top at L4)
+
+A walk request stays offered until ``walk_take`` has been seen at the bank's
+edge, and the bank then holds ``walk_valid`` low for at least one cycle before
+it offers the next. The top takes an offer only if it has seen ``walk_valid``
+low since its last take from that bank, so each request is taken once.
+
+The top's walk table is the only record of poison. A walk stays outstanding
+until its final beat has had its slot, and the table is read as the slot is
+granted, so an invalidation accepted at or before that edge poisons the beat.
+A fill slot carries the beat and that poisoned flag to the bank. A beat whose
+walk is not outstanding never reaches a bank. For a poisoned final beat the
+bank writes nothing, answers nobody and offers the same entry's walk again. A bank sweep starts with an
+invalidation slot of kind 3, 4 (when the bank's large-page flag is set) or 5,
+and the bank holds ``busy`` until it has ended.
