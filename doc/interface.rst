@@ -312,9 +312,11 @@ entry: a 4 KB piece of a 2 MB guest page is removed by an invalidation of any
 address in that 2 MB page. A block may remove more than the table says (a whole
 set, for example) but never less.
 
-One invalidation is in progress at a time. ``inv_done`` pulses once for each
-accepted invalidation, in order, and no later than 300 cycles after its
-acceptance unless a walk hold is in force (below). When it pulses:
+One invalidation is in progress at a time, and none waits: ``inv_ready`` is
+high only while no invalidation is in progress and never in two consecutive
+cycles, so an accepted invalidation starts at once. ``inv_done`` pulses once for
+each accepted invalidation, in order, and no later than 300 cycles after its
+acceptance. When it pulses:
 
 - no array holds an entry that it removes;
 - every lookup accepted before it has left the pipeline, so it has had its
@@ -327,9 +329,9 @@ Every invalidation also poisons walks as it is accepted: kind 0 every walk, the
 other kinds every walk of their VMID. The beats of a poisoned walk write no
 array. When its final beat arrives the walk is issued again under the same ID,
 and its waiting lookups are answered from the new walk. A walk that has been
-poisoned three times holds ``inv_ready`` low from its next issue until its final
-beat has been handled, so that a stream of invalidations cannot keep a lookup
-waiting without end.
+poisoned three times holds ``inv_ready`` low from that third poisoning until its
+final beat has been handled unpoisoned, so that a stream of invalidations cannot
+keep a lookup waiting without end.
 
 APB port (south)
 ----------------

@@ -1,0 +1,187 @@
+Verification of Jekabpils-STLB
+==============================
+
+Testbench
+---------
+
+The top-level testbench ``stlb_tb`` drives ``stlb`` only through its ports and
+checks every response, walk request and acknowledgement against a reference
+model written from the Interface of Jekabpils-STLB. It does not look inside the
+design, so the four banks are tested where they stand. The bench is built by
+Verilator (``--binary --timing``) with the RTL, the macro and clock-gate models
+in ``tb/models/`` and these files, the package first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/stlb_tb_pkg.sv``
+     - beat formats, invalidation rules and a hash for page-table contents
+   * - ``tb/stlb_tb.sv``
+     - clocks, resets, the ``dut`` instance and the runs
+   * - ``tb/stlb_ref_model.sv``
+     - reference model and port checker
+   * - ``tb/stlb_walker_model.sv``
+     - page walker with versioned guest and stage-two tables
+   * - ``tb/stlb_lookup_driver.sv``
+     - lookup source with its own ID pool
+   * - ``tb/stlb_inv_driver.sv``
+     - invalidation source
+   * - ``tb/stlb_apb_master.sv``
+     - APB3 master
+
+A run is chosen by ``+test=NAME``. ``+seed=N`` (default 1) seeds the bench's own
+random generator, so a run repeats exactly, and ``+period_ns`` sets the
+``core_clk`` period (1.111 ns). ``apb_clk`` runs at 10 ns and starts 3.7 ns into
+the run, so its edges drift against the core edges. Inputs are driven on the
+falling edge of their clock and sampled on the rising edge. A run ends with
+``BENCH PASS``, or prints ``BENCH FAIL`` with the reason and raises ``$error``.
+A watchdog ends a run at 200,000 cycles, and every wait in a run has its own
+limit.
+
+The walker model reads its tables when it takes a request, so every beat of a
+walk shows the mapping as it stood then. A run changes a mapping by raising the
+version of a page, a 2 MB or 1 GB region, a VMID's final mappings, its guest
+table frames or its stage-two mappings, and then invalidates it, as an operating
+system would. A stale entry that survives an invalidation then gives a frame
+that no legal beat gives.
+
+Reference model
+---------------
+
+The model records every beat that the block takes, with the cycle at which the
+walk's request was taken, and every invalidation with its acceptance and
+``inv_done`` cycles. It applies these rules.
+
+- An invalidation removes a beat when the removal table of the Interface says
+  so for the beat's fields (using the guest page size of a final beat and the
+  host page size of a stage-two beat) and the beat's walk was taken before the
+  invalidation was accepted.
+- An invalidation poisons a walk that was taken before it and is still
+  outstanding (kind 0 every walk, the other kinds walks of their VMID). A beat
+  of a poisoned walk taken after the invalidation (a final beat also in the same
+  cycle) is never a legal source, and is counted as dropped.
+- A response with ``rsp_hit`` high must come exactly 5 cycles after its lookup
+  was accepted, and must equal a final beat taken before that acceptance. A
+  response with ``rsp_hit`` low may use any final beat taken before it.
+- A beat removed by an invalidation accepted before the lookup, or by one whose
+  ``inv_done`` came before the response, is not a legal source.
+- A 2 MB beat answers every 4 KB page of its region, with the page's own low
+  frame bits and ``rsp_size`` 1. A 4 KB beat answers its own page only.
+- A fault answers a lookup only if a fault beat of a walk of the same page,
+  VMID, PCID and access type (3 counted as a load) was taken before the
+  response and at most 400 cycles before the lookup. Its frame, permissions and
+  size are 0.
+- A walk request must match a lookup that is still waiting, name the bank of
+  its page, and use an ID with no walk outstanding. Level 4 needs pointer 0.
+  Levels 3 to 1 need a partial-walk beat for that VMID, PCID, level and address
+  prefix that is still a legal source, and with ``walk_req_ptr_host`` high a
+  stage-two beat translating its table frame. A source stays legal for requests
+  first offered up to 2 cycles after a removing invalidation is accepted,
+  because the walk unit sees the invalidation a cycle late. An offer must hold
+  its fields until taken.
+- ``inv_done`` pulses once for each accepted invalidation, in order, within 300
+  cycles of acceptance. The bound is not checked in the part of ``inv_walks``
+  where a walk hold may be in force.
+- From the assertion of ``core_rst_n`` the three readies are low, from the
+  first edge in reset ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` are low,
+  and all six stay low for two edges after release. The model then forgets
+  every lookup, walk, beat and invalidation, so anything from before the reset
+  is an error.
+
+Where the contract leaves the outcome free the model accepts every legal one:
+hit or miss, the order of waiter answers, extra entries removed, and whether a
+final beat taken just before an invalidation was written.
+
+The counters are checked against the model's own counts since the last reset
+or clear: ``LOOKUPS``, ``HITS_4K``, ``HITS_2M`` (hits by ``rsp_size``),
+``MISSES``, ``WALKS`` and ``DROPPED`` in any run without invalidations during
+walks, and ``MERGES`` as misses less walks in a run with no reissue and no
+parked miss.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+     - design review
+   * - ``workload``
+     - 512 warm pages, then 12,000 cycles with ``lkp_valid`` always high and one
+       walk to a fresh page for every 15 lookups, about one final beat per 16
+       cycles. Prints ``FIGURE lookups_per_cycle`` over a 10,000-cycle window
+       and ``FIGURE hit_latency_cycles``. Fails below 0.9 or above 7.
+     - R5, R6
+   * - ``workload_2m``
+     - The same with every final beat a 2 MB one. Walks for warm pages evicted
+       by 2 MB fills count towards the one in 16. Prints
+       ``FIGURE lookups_per_cycle_2m``. Fails below 0.9.
+     - R6
+   * - ``stride``
+     - 768 lookups at a 16 KB stride, so every miss lands in bank 0, with a
+       walker latency of 100 to 140 cycles. Every lookup is answered. Prints
+       ``FIGURE stride_lookups_per_cycle``.
+     - R7
+   * - ``invalidate``
+     - Each kind against warm 4 KB, 2 MB, stage-two and partial-walk entries
+       of two VMIDs, with lookups before, during and after. Prints
+       ``FIGURE vmid_flush_cycles`` (largest of four). Fails above 300.
+     - R1, R9
+   * - ``inv_walks``
+     - Each kind against walks whose stage-two, partial-walk, 2 MB and final
+       beats are held, released during or after the invalidation. Pieces of a
+       guest 2 MB page in all four banks, 2 MB and 4 KB pieces of guest 1 GB
+       pages, and stage-two pieces of one host 2 MB page, each removed by one
+       invalidation. A stream of invalidations of one VMID against a 400-cycle
+       walk, whose lookup must be answered within 12,000 cycles.
+     - R1, R2, R3
+   * - ``core_reset``
+     - Core reset alone in mid-traffic with walks outstanding, once in a sweep
+       and once with every ready high, with an APB transfer in its crossing. A
+       lookup, an invalidation, a stale beat and an APB read are offered from
+       the first cycle after release. ``CTRL``, ``LOOKUPS`` and ``DROPPED`` are
+       read back.
+     - R10
+   * - ``apb_reset``
+     - APB reset alone in the middle of a read, a write and another read, with
+       lookups running. The first transfer after release must read ``CTRL``
+       unchanged, and ``LOOKUPS`` must match afterwards.
+     - R10
+   * - ``back_to_back``
+     - Eight invalidations on consecutive cycles, three times. Fills offered on
+       every cycle (at least 16 in a row) across the start of a sweep, for a
+       VMID with or without walks in flight. Each invalidation is acknowledged
+       once and every lookup answered once.
+     - R8
+   * - ``ordering``
+     - Lookups to one set across a fill (a lookup 8 or more cycles after the
+       final beat must hit). Two misses to one page make one walk, three access
+       types make three. A stale beat is dropped and counted. A 2 MB hit beside
+       a bank miss in the next cycle makes no walk. A lookup hitting a bank and
+       a 2 MB entry is answered with ``rsp_size`` 0. Six waiters under a
+       full-rate hit stream are answered within 84 cycles of their final beat.
+       Duplicate 2 MB entries from eight concurrent walks are removed by one
+       invalidation, and ``PARITY`` stays 0.
+     - R4, R5, R9
+   * - ``faults``
+     - Faults of one access type among loads, stores and fetches to one page,
+       a fault that is not kept, faults in a 2 MB page, the fault beat of a
+       poisoned walk, reserved beat kinds, and mixed random faults.
+     - R2
+   * - ``registers``
+     - Reset values, unmapped addresses (read 0 with ``apb_pslverr``),
+       ``CTRL`` bit 0 cleared (no hit at all), ``CLEAR``, every counter against
+       the model, and ``STATUS`` during a sweep.
+     -
+
+R11 is covered by the four-state reset simulation, not by this bench.
+
+Two bounds are derived rather than stated. A fill takes a slot within two
+cycles of being taken when no invalidation is pending, and its entry can be
+read by the next lookup, so 8 cycles leave a margin. A waiter is at the top
+about 10 cycles after its beat is taken, waits 8 cycles, costs one bubble a
+cycle ahead and 5 cycles to reach the port, so the first answer is due within
+24 cycles and each further waiter within 12 more.
