@@ -559,6 +559,7 @@ module stlb
   stlb_walk_unit u_walk (
     .core_clk          (core_clk),
     .rst_n             (core_rst_q_n),
+    .scan_en           (scan_en),
     .ctrl_parity       (ctrl_parity),
     .fill_allow        (banks_ready_q & ~inv_busy),
     .bank_walk_valid   (bank_walk_valid),

@@ -1,0 +1,97 @@
+// Walker beat queue, kept in arrival order, with a registered ready.
+// The ready flop is set only when the top allows fills and two places will be
+// free, so a beat offered in the cycle after a push still has a place. The port
+// ready is this flop with only the reset gate after it. Reserved beat kinds are
+// taken and never stored, and only the defined data bits (109:0) are kept.
+module stlb_fill_input #(
+  parameter int DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         fill_allow,
+  input  logic         fill_valid,
+  input  logic [5:0]   fill_id,
+  input  logic [2:0]   fill_kind,
+  input  logic [127:0] fill_data,
+  output logic         fill_ready_q,
+
+  output logic         head_valid,
+  output logic [5:0]   head_id,
+  output logic [2:0]   head_kind,
+  output logic [109:0] head_data,
+  input  logic         head_pop
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   count_next;
+  logic                    taken;
+  logic                    push;
+  logic                    pop;
+  logic                    unused_data;
+
+  logic [118:0] beat [DEPTH];
+
+  // Bits 127:110 of every beat are 0
+  assign unused_data = ^fill_data[127:110];
+
+  // Transfer and storage decisions
+  assign taken = fill_valid & fill_ready_q;
+  assign push = taken & (fill_kind <= 3'd4);
+  assign pop = head_pop & head_valid;
+
+  always_comb begin
+    count_next = count;
+    if (push & ~pop)
+      count_next = count + 1'b1;
+    else if (pop & ~push)
+      count_next = count - 1'b1;
+  end
+
+  // Pointers, count and ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      fill_ready_q  <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= read_pointer + 1'b1;
+      count        <= count_next;
+      fill_ready_q <= fill_allow & (count_next <= (POINTER_BITS + 1)'(DEPTH - 2));
+    end
+  end
+
+  // Beat storage, one gated clock a place
+  for (genvar place = 0; place < DEPTH; place++) begin : g_place
+    logic         place_clk;
+    logic [118:0] stored;
+
+    stlb_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push & (write_pointer == POINTER_BITS'(place))),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      stored <= {fill_id, fill_kind, fill_data[109:0]};
+    end
+
+    assign beat[place] = stored;
+  end
+
+  // Head of the queue
+  assign head_valid = count != '0;
+  assign {head_id, head_kind, head_data} = beat[read_pointer];
+
+endmodule
