@@ -43,6 +43,7 @@
       "rtl/stlb_walk_issue.sv",
       "rtl/stlb_walk_table.sv",
       "rtl/stlb_walk_unit.sv",
+      "tb/models/fakeram7_64x256.v",
       "tb/stlb_tb_pkg.sv",
       "tb/stlb_ref_model.sv",
       "tb/stlb_walker_model.sv",

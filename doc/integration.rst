@@ -108,10 +108,11 @@ the mean arrival at the block's port registers.
      - 0 ns
      - 5 fF, ``BUFx4_ASAP7_75t_R``
 
-Every port is registered beside its pin. The readies ``lkp_ready``,
-``walk_fill_ready`` and ``inv_ready`` pass through one AND gate with the
-block's reset after their flops, and nothing else lies between a pin and its
-flop. A minimum of 0 ps means the block meets hold with no help from outside.
+Every port is registered beside its pin. ``lkp_ready``, ``walk_fill_ready``,
+``inv_ready``, ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` pass through
+one AND gate with the core reset after their flops, as do ``apb_pready`` and
+``apb_pslverr`` with the APB reset, and nothing else lies between a pin and
+its flop. A minimum of 0 ps means the block meets hold with no help from outside.
 
 Load-store unit
 ~~~~~~~~~~~~~~~
@@ -120,27 +121,30 @@ Load-store unit
 ``rsp_`` has no ready, so the L1 TLBs must take a response in every cycle. A
 hit is answered five cycles after acceptance, and a lookup ID must not be
 reused until its response has been seen. ``lkp_ready`` can be low for a cycle
-at any time, because fills, invalidations and aged waiter answers take
-pipeline slots, and it stays low for about 260 cycles during a VMID flush.
+at any time, because fills, invalidations, replays and aged waiter answers
+take pipeline slots, and it stays low for about 265 cycles during a VMID flush.
 
 Walker
 ~~~~~~
 
 A walk request is held with its fields until ``walk_req_ready`` takes it.
-``walk_fill_ready`` is registered, and the block keeps a two-beat skid
-behind it.
-Walks may return in any order. A walk is reissued under the same ID after an
+``walk_fill_ready`` is registered, and the block takes beats into a four-beat
+queue behind it. During an invalidation no beat is taken from the second edge
+after acceptance until the edge at which ``inv_done`` is sampled. Walks may
+return in any order. A walk is reissued under the same ID after an
 invalidation, and a beat of a walk that is no longer outstanding is taken and
 dropped.
 
 Invalidation source
 ~~~~~~~~~~~~~~~~~~~
 
-Only one invalidation is in progress at a time, and ``inv_ready`` is
-registered. ``inv_done`` pulses once for each accepted invalidation, in order,
-at most 300 cycles after acceptance. ``inv_ready`` can also stay low while a
-walk that has been poisoned three times is being reissued, which bounds how
-long a stream of invalidations can delay a lookup.
+Only one invalidation is in progress at a time. ``inv_ready`` is registered,
+is never high in two consecutive cycles, and rises again only after the
+``inv_done`` of the last one. ``inv_done`` pulses once for each accepted
+invalidation, in order, at most 300 cycles after acceptance. ``inv_ready`` also
+stays low while a walk that has been poisoned three times is still to end, and
+while a walk request that an invalidation held up is still to be issued, which
+bounds how long a stream of invalidations can delay a lookup.
 
 Clocking
 --------
@@ -186,8 +190,8 @@ The block has 20 chains, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits
 bit 19 the top's ``apb_clk`` flops. Chain 19 must therefore be shifted by
 ``apb_clk``. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1, and
 ``scan_mode`` holds the reset synchronizers released. In functional use both
-are tied to 0. The longest chains are estimated at about 1,130 flops, which
-take about 11.3 us to load at 100 MHz.
+are tied to 0. From the first synthesis the longest chains hold about 1,630
+flops, which take about 16.3 us to load at 100 MHz.
 
 Power
 -----

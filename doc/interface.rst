@@ -2,11 +2,9 @@ Interface of Jekabpils-STLB
 ===========================
 
 Jekabpils-STLB translates a guest virtual page, tagged by VMID and PCID, to a
-host physical frame. This document gives what is seen at the block's ports and
-registers: every signal, every beat format, and the outcome wherever two
-requests meet on one address or resource. The testbench and the reference model
-are written from it. The partition interface at the end is internal to the block
-and is given because the bank is hardened.
+host physical frame. Its ports, beat formats and registers are given here, with
+the outcome wherever two requests meet on one address or resource, and the
+testbench and the reference model are written from them.
 
 All core ports are sampled and driven on the rising edge of ``core_clk``. A
 transfer on a valid/ready port happens at an edge where both are high.
@@ -37,13 +35,13 @@ Clocks, resets and test
      - scan shift enable, 0 in functional use
    * - ``scan_mode``
      - in
-     - test mode, 0 in functional use; holds the reset synchronizers released
+     - test mode, 0 in functional use, which holds the reset synchronizers released
    * - ``scan_in[19:0]``
      - in
      - scan chain inputs: bits 4b+3 to 4b feed bank b, bits 19 to 16 the top's own chains (bit 19 is the ``apb_clk`` chain)
    * - ``scan_out[19:0]``
      - out
-     - scan chain outputs, same order; low until scan is inserted
+     - scan chain outputs in the same order, low until scan is inserted
 
 ``core_rst_n`` must be held low for at least 4 ``core_clk`` cycles with the
 clock running, and ``apb_rst_n`` for at least 2 ``apb_clk`` cycles.
@@ -77,12 +75,14 @@ Lookup port (west)
      - PCID
    * - ``lkp_acc[1:0]``
      - in
-     - access type: 0 load, 1 store, 2 fetch; 3 is treated as a load
+     - access type: 0 load, 1 store, 2 fetch (3 is treated as a load and walked with ``walk_req_acc`` 0)
 
-At most one lookup per ID is outstanding: the source does not reuse an ID until
-its response has been seen. ``lkp_ready`` is a registered output, so it does not
-depend on ``lkp_valid``. A lookup is accepted (cycle L0) at an edge where
-``lkp_valid`` and ``lkp_ready`` are both high.
+At most one lookup per ID is outstanding, because the source does not reuse an
+ID until its response has been seen. ``lkp_ready`` is a registered output, so it
+does not depend on ``lkp_valid``. A lookup is accepted (cycle L0) at an edge
+where ``lkp_valid`` and ``lkp_ready`` are both high. ``lkp_ready`` is low while
+any bank's retry buffer lacks room for six more parked misses, and during
+invalidations (see Invalidation port).
 
 Response port (west)
 --------------------
@@ -95,7 +95,7 @@ Response port (west)
      - description
    * - ``rsp_valid``
      - out
-     - one response; always taken, there is no ready
+     - one response, always taken (there is no ready)
    * - ``rsp_id[5:0]``
      - out
      - ID of the lookup answered
@@ -119,7 +119,7 @@ Every accepted lookup gets exactly one response. A lookup accepted at edge E
 that hits is answered with ``rsp_valid`` and ``rsp_hit`` high at edge E+5 (the
 hit latency is 5 cycles, the bound is 7). Other responses come in any order.
 With ``rsp_fault`` high, ``rsp_frame``, ``rsp_perm`` and ``rsp_size`` are 0.
-The block checks no permission itself: a hit returns the stored permissions and
+The block checks no permission itself. A hit returns the stored permissions, and
 the load-store unit judges them.
 
 Walk port (north)
@@ -139,7 +139,7 @@ Walk port (north)
      - the walker takes it at this edge
    * - ``walk_req_id[5:0]``
      - out
-     - walk ID: bits 5:4 the bank, bits 3:0 the miss-queue entry
+     - walk ID: bits 5:4 the bank, bits 3:0 the miss-queue entry (0 to 6)
    * - ``walk_req_gva[47:12]``
      - out
      - guest virtual page to translate
@@ -151,7 +151,7 @@ Walk port (north)
      - access type that the walk checks
    * - ``walk_req_level[2:0]``
      - out
-     - level of the guest table at ``walk_req_ptr``: 3, 2 or 1; 4 for a walk from the guest root, with ``walk_req_ptr`` 0
+     - level of the guest table at ``walk_req_ptr`` (3, 2 or 1), or 4 for a walk from the guest root with ``walk_req_ptr`` 0
    * - ``walk_req_ptr[39:0]``
      - out
      - frame of that guest table
@@ -177,7 +177,15 @@ Walk port (north)
 A walk ends with exactly one final beat (kind 0, 1 or 2), which may follow any
 number of stage-two and partial-walk beats of the same ID. The walker may
 return walks in any order. The ``walk_req_valid`` offer is held, with its
-fields, until it is taken.
+fields, until it is taken. ``walk_fill_ready`` is high only while the block's
+four-beat input queue has two free places, no invalidation is in progress and
+every bank is out of reset.
+
+A walk is outstanding from the first edge at which its request is offered on
+``walk_req_`` until its final beat has been handled unpoisoned, whether or not
+the walker has taken the offer. A beat whose ID is not an outstanding walk,
+including any ID whose bits 3:0 are 7 or more, is taken, dropped and counted in
+``DROPPED``.
 
 .. list-table:: Beat kinds
    :header-rows: 1
@@ -199,10 +207,10 @@ fields, until it is taken.
      - written into the stage-two TLB
    * - 4
      - partial walk
-     - written into the partial-walk cache
+     - written into the partial-walk cache, or dropped and counted in ``DROPPED`` if its level is outside 1 to 3
    * - 5 to 7
      - reserved
-     - taken and ignored
+     - taken, ignored and not counted
 
 .. list-table:: Final and fault beat fields (kinds 0 to 2)
    :header-rows: 1
@@ -216,7 +224,7 @@ fields, until it is taken.
    * - 63:52
      - PCID, equal to the request's
    * - 103:64
-     - host frame; for kind 1, the frame of the 2 MB page (bits 72:64 are ignored)
+     - host frame, which for kind 1 is the frame of the 2 MB page (bits 72:64 are ignored)
    * - 107:104
      - permissions, as ``rsp_perm``
    * - 109:108
@@ -253,7 +261,7 @@ kind 1 with guest page size 2.
    * - bits
      - field
    * - 26:0
-     - guest virtual address bits 47:21; only bits 47:39 count for level 3, 47:30 for level 2, all for level 1
+     - guest virtual address bits 47:21, of which bits 47:39 count for level 3, bits 47:30 for level 2 and all for level 1
    * - 29:27
      - level of the table that the pointer points to: 3, 2 or 1
    * - 45:30
@@ -308,39 +316,53 @@ Invalidation port (north)
      - every stage-two entry of the VMID whose host page contains the guest physical address, and every combined and partial-walk entry of the VMID
 
 "Whose guest page contains the address" uses the guest page size stored with the
-entry: a 4 KB piece of a 2 MB guest page is removed by an invalidation of any
+entry, so a 4 KB piece of a 2 MB guest page is removed by an invalidation of any
 address in that 2 MB page. A block may remove more than the table says (a whole
 set, for example) but never less.
 
-One invalidation is in progress at a time, and none waits: ``inv_ready`` is
-high only while no invalidation is in progress and never in two consecutive
-cycles, so an accepted invalidation starts at once. ``inv_done`` pulses once for
-each accepted invalidation, in order, and no later than 300 cycles after its
-acceptance. When it pulses:
+One invalidation is in progress at a time, and none waits behind another.
+``inv_ready`` is high only while no invalidation is in progress, every bank is
+out of reset and no walk hold (below) is in force, and it is never high in two
+consecutive cycles, so an accepted invalidation starts at once. ``inv_done``
+pulses once for each accepted invalidation, in order, and no later than 300
+cycles after its acceptance. ``STATUS`` bit 0 is high from the cycle after
+acceptance until ``inv_done``.
 
-- no array holds an entry that it removes;
-- every lookup accepted before it has left the pipeline, so it has had its
-  response or is waiting on a walk (a walk that the invalidation poisoned
-  answers it only after being issued again);
-- every response built from a final beat taken before the invalidation has
+For an invalidation accepted at edge A whose ``inv_done`` is sampled at edge D,
+no lookup is accepted at the edges A+1 to D, and no beat at the edges A+2 to D.
+A lookup accepted at edge A itself is ordered ahead of the invalidation. When
+``inv_done`` pulses:
+
+- No array holds an entry that it removes.
+- Every lookup accepted before it has left the pipeline, so it has had its
+  response or is waiting on a walk. A walk that the invalidation poisoned
+  answers it only after being issued again.
+- Every response built from a final beat taken before the invalidation has
   already been driven on ``rsp_``.
 
-Every invalidation also poisons walks as it is accepted: kind 0 every walk, the
-other kinds every walk of their VMID. The beats of a poisoned walk write no
-array. When its final beat arrives the walk is issued again under the same ID,
-and its waiting lookups are answered from the new walk. A walk that has been
-poisoned three times holds ``inv_ready`` low from that third poisoning until its
-final beat has been handled unpoisoned, so that a stream of invalidations cannot
-keep a lookup waiting without end.
+Every invalidation also poisons the outstanding walks that it covers. Kind 0
+poisons every walk, and the other kinds every walk of their VMID. A walk whose
+request was offered at or before the accepting edge is poisoned, and no new
+request is offered before the edge at which ``inv_done`` is sampled. The beats of a poisoned walk write no array. When
+its final beat arrives the walk is issued again under the same ID, and its
+waiting lookups are answered from the new walk.
+
+Two walk holds keep a stream of invalidations from holding up a lookup without
+end. A walk that has been poisoned three times holds ``inv_ready`` low from that
+third poisoning until its final beat has been handled unpoisoned. A walk
+request that an invalidation has held up inside the block holds ``inv_ready``
+low until it has been offered on ``walk_req_``, so a request waits behind one
+invalidation at most.
 
 APB port (south)
 ----------------
 
-An APB3 slave on ``apb_clk`` with ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``
-and ``apb_pslverr``. Every transfer is extended with ``apb_pready`` low while it
-crosses into the core domain, so it takes several ``apb_clk`` cycles. The
-registers are in the core domain.
+The block is an APB3 slave on ``apb_clk`` with ``apb_psel``, ``apb_penable``,
+``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+``apb_pready`` and ``apb_pslverr``. The address, direction and write data are
+taken in the setup phase. Every transfer is extended with ``apb_pready`` low
+while it crosses into the core domain, so it takes several ``apb_clk`` cycles.
+The registers are in the core domain.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -354,12 +376,12 @@ registers are in the core domain.
      - ``CTRL``
      - RW
      - 0x3
-     - bit 0 lookup enable: when 0, every lookup misses in every array (fills still write); bit 1 parity check enable
+     - bit 0 lookup enable (when 0, every lookup misses in every array and fills still write), bit 1 parity check enable, bits 31:2 read 0
    * - 0x004
      - ``CLEAR``
      - W
      - 
-     - writing bit 0 as 1 clears every counter; reads 0
+     - writing bit 0 as 1 clears every counter, reads 0
    * - 0x008
      - ``STATUS``
      - R
@@ -389,12 +411,12 @@ registers are in the core domain.
      - ``MERGES``
      - R
      - 0
-     - misses that joined an existing miss-queue entry
+     - misses, first-pass or replayed, that joined an existing miss-queue entry
    * - 0x024
      - ``REPLAYS``
      - R
      - 0
-     - parked misses offered again
+     - replays that took a parked miss
    * - 0x028
      - ``WALKS``
      - R
@@ -404,15 +426,18 @@ registers are in the core domain.
      - ``DROPPED``
      - R
      - 0
-     - beats that wrote nothing and answered nothing: beats of a walk that is not outstanding, and beats of a poisoned walk
+     - beats that wrote nothing and answered nothing, which are beats of a walk that is not outstanding, beats of a poisoned walk and partial-walk beats with a level outside 1 to 3
    * - 0x030
      - ``PARITY``
      - R
      - 0
-     - ways found with a parity error
+     - parity errors, one for each bad way of a bank, and one for each cycle in which the 2 MB array or the walk unit's arrays find any
 
-Counters are 32 bits and wrap. Any other address reads 0 and completes with
-``apb_pslverr`` high and no effect.
+Counters are 32 bits and wrap. A counter shows an event one cycle after it,
+and a clear wins over an event in the same cycle. The address is decoded in
+full, so any other address, an unaligned one included, reads 0 and completes
+with ``apb_pslverr`` high and no effect. A write to ``STATUS`` or to a counter
+completes without error and has no effect.
 
 Resets
 ------
@@ -423,27 +448,31 @@ and sets the registers to their reset values. While the core domain or its
 synchronizer is in reset, ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` are
 low, and ``lkp_ready``, ``walk_fill_ready`` and ``inv_ready`` are low from the
 moment ``core_rst_n`` is asserted. After release, the three readies stay low
-until every bank has finished its reset. No beat, response or acknowledgement of
-a request from before the reset is produced after it; a beat that arrives anyway
-is taken, dropped and counted (rule 3).
+until every bank has finished its reset, and they rise no earlier than the
+seventh ``core_clk`` edge after ``core_rst_n`` rises. No beat, response or
+acknowledgement of a request from before the reset is produced after it. A beat
+that arrives anyway is taken, dropped and counted.
 
-``apb_rst_n`` alone resets only the APB interface. The registers keep their
-values. A transfer in progress is abandoned, and the first transfer after
-release completes normally.
+``apb_rst_n`` alone resets only the APB interface, and ``apb_pready`` and
+``apb_pslverr`` are low while it is asserted. The registers keep their values.
+A transfer in progress is abandoned, and a write in it may or may not have
+taken effect. The first transfer after release completes normally, once the
+core domain has finished with the abandoned one.
 
 An APB transfer whose setup phase falls while the core domain is in reset, as
 seen through a two-flop synchronizer in the ``apb_clk`` domain, completes with
 ``apb_pslverr`` high and no effect. A transfer whose crossing is interrupted by
-a core reset also completes with ``apb_pslverr`` high; a write may or may not
+a core reset also completes with ``apb_pslverr`` high, and a write may or may not
 have taken effect before the reset cleared the registers. A transfer that
-starts three or more ``apb_clk`` cycles after ``core_rst_n`` rises completes
+starts in the first ``apb_clk`` cycle after ``core_rst_n`` rises completes with
+``apb_pslverr`` high, and one that starts three or more cycles after completes
 normally.
 
 Ordering and outcomes
 ---------------------
 
-Slots. Lookups, fills that touch the lookup arrays, invalidations and replays
-of parked misses share one pipeline slot a cycle. Slots go to an invalidation
+Lookups, fills that touch the lookup arrays, invalidations and replays of
+parked misses share one pipeline slot a cycle. Slots go to an invalidation
 first, then a fill, then a parked miss, then a new lookup. A slot not given to a
 lookup shows as ``lkp_ready`` low in that cycle. Every final beat takes exactly
 one slot, whatever its kind.
@@ -454,41 +483,42 @@ one slot, whatever its kind.
    * - case
      - outcome
    * - lookup and a final beat to the same page
-     - a lookup accepted after the beat's slot sees the entry; one accepted before it misses and waits on the walk, and is answered from the beat
+     - a lookup accepted after the beat's slot sees the entry, and one accepted before it misses, waits on the walk and is answered from the beat
    * - two misses to one page, VMID, PCID and access type
-     - one walk; both are answered from its final beat, in any order
+     - one walk, whose final beat answers both in any order
    * - two misses to one page with different access types
-     - one walk each; each is answered from its own walk's final beat, so a fault answers only lookups of the access type that was walked
+     - one walk each, and each is answered from its own walk's final beat, so a fault answers only lookups of the access type that was walked
    * - a final beat and an invalidation of its page
-     - a beat of a walk that the invalidation poisoned writes nothing and the walk is issued again; a beat taken before the invalidation has its waiters answered before ``inv_done``
+     - A beat of a walk that the invalidation poisoned writes nothing, and the walk is issued again. A beat taken before the invalidation is either handled ahead of it, so that its waiters are answered before ``inv_done`` and its entry is removed, or dropped as poisoned.
    * - an invalidation and lookups in flight
-     - lookups accepted after the invalidation never see an entry that it removes, nor a response from a walk that it poisoned
+     - Lookups accepted after the invalidation never see an entry that it removes, nor a response from a walk that it poisoned. A lookup accepted at the same edge is ordered ahead of it.
    * - two matching entries in one set
-     - the lowest way answers; an invalidation removes both
+     - the lowest way answers, and an invalidation removes both
    * - a lookup that hits in both its bank and the 2 MB array
      - answered from the bank, with ``rsp_size`` 0
    * - waiter responses and hits
-     - a hit takes the response port first; a waiter response that has waited 8 cycles drops ``lkp_ready`` for one cycle and takes the free slot
+     - A hit takes the response port first. A waiter response that has waited 8 cycles drops ``lkp_ready`` for one cycle and takes the free slot.
    * - a beat whose walk ID is not outstanding
      - taken, dropped and counted in ``DROPPED``
    * - a parity error in a way
-     - a miss; the way is invalidated and ``PARITY`` counts it (only with ``CTRL`` bit 1 set)
+     - a miss, even if a clean duplicate matches in a bank, and the way is cleared and counted in ``PARITY`` (only with ``CTRL`` bit 1 set)
    * - the miss queue of a bank is full
-     - the miss is parked in its bank and offered again once an entry frees; its response has ``rsp_hit`` low
+     - the miss is parked in its bank and offered again once an entry frees, and its response has ``rsp_hit`` low
    * - an APB access and a core reset
      - as in Resets
    * - back-to-back invalidations
-     - each is taken once and acknowledged once, in order
+     - the second is taken only after the first's ``inv_done``, and each is acknowledged once, in order
 
 Partition interface
 -------------------
 
-The top drives each bank through one request slot and one fill path, and each
-bank answers with a lookup result, waiter answers, walk requests and status.
-Every bank input is registered at the bank's edge, and every bank output comes
-from a flop at that edge. All four banks have the same ports. Signal names
-below are the bank's own; at the top they are prefixed by ``bank_`` and indexed
-by bank.
+The bank's ports are internal to the block and are given here because the bank
+is hardened. The top drives each bank through one request slot and one fill
+path, and each bank answers with a lookup result, waiter answers, walk requests and status.
+Every bank input is registered at the bank's edge in a flop without reset, and
+every bank output comes from a flop at that edge. All four banks have the same
+ports. Signal names below are the bank's own, and at the top they are prefixed
+by ``bank_`` and indexed by bank.
 
 .. list-table:: Bank ports
    :header-rows: 1
@@ -504,43 +534,43 @@ by bank.
      - synchronous reset, registered at the top
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
-     - scan; ``scan_out`` is 0 until scan is inserted
+     - scan (``scan_out`` is 0 until scan is inserted)
    * - ``req_valid``
      - in
-     - a slot for this bank
+     - a slot for this bank (an invalidation slot goes to every bank, any other slot to one)
    * - ``req_kind[2:0]``
      - in
      - 0 lookup, 1 fill, 2 invalidate all, 3 invalidate VMID, 4 invalidate address, 5 invalidate guest physical, 6 replay a parked miss, 7 unused
    * - ``req_id[5:0]``
      - in
-     - lookup ID; for a fill, bits 3:0 are the miss-queue entry
+     - lookup ID, or for a fill the walk ID, whose bits 3:0 are the miss-queue entry
    * - ``req_page[47:12]``, ``req_vmid[15:0]``, ``req_pcid[11:0]``, ``req_acc[1:0]``
      - in
      - lookup or invalidation fields
    * - ``req_fill_kind[1:0]``
      - in
-     - for a fill: 0 final 4 KB, 1 final 2 MB, 2 fault
+     - for a fill: 0 final 4 KB, 1 final 2 MB, 2 fault (3 is treated as a fault)
    * - ``req_fill_poisoned``
      - in
      - for a fill: the top's walk table marks the walk poisoned
    * - ``req_fill_data[127:0]``
      - in
-     - for a fill: the beat
+     - for a fill: the beat (bits 127:110 are 0 and unused)
    * - ``large_hit``
      - in
-     - the top's 2 MB hit for the slot now in L3 (0 for a replay slot); the bank registers it at the end of L3 and commits the miss at L4
+     - the top's 2 MB hit for the slot now in L3 (0 for a replay slot), which the bank registers at the end of L3 to commit the miss at L4
    * - ``ctrl_enable``, ``ctrl_parity``
      - in
      - ``CTRL`` bits 0 and 1
    * - ``lres_valid``
      - out
-     - end of L3: a lookup or replay slot of this bank has its array result
+     - end of L3: a lookup or replay slot of this bank has its array result (a replay slot that finds the retry buffer empty gives none)
    * - ``lres_id[5:0]``, ``lres_hit``, ``lres_replay``, ``lres_frame[39:0]``, ``lres_perm[3:0]``
      - out
      - its ID, hit, whether the slot was a replay, and the entry
    * - ``ans_valid``
      - out
-     - one waiter answer, a pulse; sent only with a credit
+     - one waiter answer, a pulse, sent only with a credit
    * - ``ans_id[5:0]``, ``ans_fault``, ``ans_frame[39:0]``, ``ans_perm[3:0]``, ``ans_size``
      - out
      - the answer
@@ -549,39 +579,43 @@ by bank.
      - pulse: the top has freed one place of its answer buffer for this bank (two places, so a bank starts with two credits)
    * - ``walk_valid``
      - out
-     - a walk request is offered (held until taken)
+     - a walk request is offered, held until taken
    * - ``walk_take``
      - in
      - pulse: the top has taken the offered walk request
    * - ``walk_entry[3:0]``, ``walk_page[47:12]``, ``walk_vmid[15:0]``, ``walk_pcid[11:0]``, ``walk_acc[1:0]``
      - out
-     - the request
+     - the request (entry 0 to 6)
    * - ``retry_room``
      - out
-     - the retry buffer has room for every lookup that may be in flight to this bank
+     - at least 6 of the retry buffer's 8 places are free
    * - ``parked``
      - out
-     - a parked miss is ready to be offered again
+     - a parked miss can be replayed, because a miss-queue entry is free (low while a replay slot is at the bank's input or edge register)
    * - ``busy``
      - out
-     - a sweep is running, or a waiter answer from a final beat is still to be taken
+     - high from the cycle after an invalidation slot reaches the edge until the last swept set is clear, while a final beat is in L2 to L4, while an entry is answering, and while fewer than two answer credits are held
    * - ``ready``
      - out
-     - the bank has finished its reset
-   * - ``event_merge``, ``event_replay``, ``event_parity``
+     - the bank has finished its reset (``rst_n`` registered once more)
+   * - ``event_merge``, ``event_replay``
      - out
      - one-cycle counter pulses (hits and misses are counted by the top at L4)
+   * - ``event_parity``
+     - out
+     - one pulse for each valid way found with a parity error, queued so that several bad ways in one set give several pulses
 
 A walk request stays offered until ``walk_take`` has been seen at the bank's
 edge, and the bank then holds ``walk_valid`` low for at least one cycle before
 it offers the next. The top takes an offer only if it has seen ``walk_valid``
-low since its last take from that bank, so each request is taken once.
+low since its last take from that bank, so each request is taken once and a
+bank offers at most one walk in four cycles.
 
-The top's walk table is the only record of poison. A walk stays outstanding
-until its final beat has had its slot, and the table is read as the slot is
-granted, so an invalidation accepted at or before that edge poisons the beat.
-A fill slot carries the beat and that poisoned flag to the bank. A beat whose
-walk is not outstanding never reaches a bank. For a poisoned final beat the
-bank writes nothing, answers nobody and offers the same entry's walk again. A bank sweep starts with an
-invalidation slot of kind 3, 4 (when the bank's large-page flag is set) or 5,
-and the bank holds ``busy`` until it has ended.
+The top's walk table is the only record of poison. The table is read as a
+final beat's slot is granted, and a fill slot carries the beat and that
+poisoned flag to the bank. A beat whose walk is not outstanding never reaches
+a bank. For a poisoned final beat the bank writes nothing, answers nobody and
+offers the same entry's walk again. A bank sweep starts with an invalidation
+slot of kind 3, 4 (when the bank's large-page flag is set) or 5, and the bank
+holds ``busy`` until it has ended. A slot that reaches the bank during a sweep
+holds the sweep for that cycle.

@@ -102,16 +102,20 @@ Ports
      - 2 ns of 10 ns, ``shift`` only
 
 Budgets count from the mean clock arrival at the block's port registers. Every
-port is registered beside its pin with no logic in between. The one exception
-is the reset gate on ``lkp_ready``, ``walk_fill_ready`` and ``inv_ready``
-(see Resets and APB). Inputs are assumed to be driven by a
+port is registered beside its pin with no logic in between, except for one
+reset gate. ``lkp_ready``, ``walk_fill_ready``, ``inv_ready``, ``rsp_valid``,
+``walk_req_valid`` and ``inv_done`` are each their flop ANDed with the output
+of the core reset synchronizer, and ``apb_pready`` and ``apb_pslverr`` with
+that of the APB one (see Resets and APB). Inputs are assumed to be driven by a
 ``BUFx4_ASAP7_75t_R``. Outputs on the north edge are timed into 10 fF and all
 others into 5 fF. The minimum outside delay is 0 ps, so hold is met inside the
 block.
 
-Every valid/ready input whose ready is a registered output keeps a skid
-entry, so its ready is high only when a transfer can be taken in this cycle
-and the next. The fill input is two beats deep.
+``lkp_ready`` and ``inv_ready`` are registered, and each is raised only for a
+cycle in which the transfer can be taken at once, so neither port needs a skid
+entry. Walker beats go into a four-beat queue whose registered ready is set
+only while two places are free, so a beat offered in the cycle after the
+queue fills still has a place.
 
 Lookup pipeline
 ---------------
@@ -136,15 +140,16 @@ gives each stage by the edge that ends it, for a lookup accepted at edge E.
    * - L2, ends at E+2
      - 2 MB parity and tag compare, ``large_hit`` registered and sent to the
        banks
-     - four way macros read, with the valid and PLRU flops of the set
+     - four way macros and the set's valid flops read
    * - L3, ends at E+3
      - ``large_hit`` registered at the bank's west edge
      - parity, tag compare and way select, result registered at the west edge
-       (``lres_``), miss-queue match against the page
+       (``lres_``)
    * - L4, ends at E+4
      - response chosen from the bank or the 2 MB array and registered beside
        the west pins
-     - miss-queue merge or allocation committed with ``large_hit``
+     - miss merged, allocated or parked with ``large_hit``, and clears and
+       PLRU touches found at L3 applied
 
 The load-store unit samples ``rsp_valid`` at E+5, so a hit returns in 5 cycles
 against a bound of 7. The two spare cycles are kept for a repeater stage on the
@@ -157,16 +162,33 @@ registered, like every other bank input. A lookup that hits in the 2 MB array
 but misses in its bank must not allocate a walk, and the bank learns this only
 at the end of L3.
 
+A 4 KB fill writes its way and sets its valid flop at L2, so the slot behind
+it sees the entry. Clears found at L3 are applied at the end of L4, which keeps
+the fan-out to 256 sets off the compare path, and the valid read at L2 and L3
+is bypassed with any clear still pending. When a fill at L2 writes the way
+that a clear at L3 names, the clear is dropped, because it matched the old
+entry.
+
 Slots
 ~~~~~
 
 Lookups, final beats, invalidations and replays of parked misses share one
-pipeline slot each cycle. Slots go to an invalidation first, then a final
-beat, then a parked miss, then a new lookup. Since ``lkp_ready`` is a
-registered output, the slot arbiter decides one cycle ahead. Every final beat
-takes exactly one slot, whatever its kind, so with one fill every 16 cycles
-the port accepts 15 lookups in 16 cycles (0.94 a cycle) against the required
-0.9.
+pipeline slot each cycle. Since ``lkp_ready`` is a registered output, the slot
+arbiter decides one cycle ahead whether the next slot is free for a lookup. A
+slot that is not given to a lookup goes to an invalidation first, then a final
+beat, then a parked miss, and otherwise stays empty. Every final beat takes
+exactly one slot, whatever its kind, so with one fill every 16 cycles the port
+accepts 15 lookups in 16 cycles (0.94 a cycle) against the required 0.9.
+
+Three rules space the slots out. Fill slots are never given in consecutive
+cycles, because the 2 MB write buffer takes a fill's row only at the end of
+L2. After a replay, its bank gets no other replay for 3 cycles, so that the
+bank's ``parked`` flag has fallen. An aged waiter answer asks for an empty slot
+only if none of the last 5 slots left the response port free, since such a
+slot is still on its way to L4.
+
+From the cycle in which an invalidation is accepted until its ``inv_done``,
+the arbiter gives no lookup, fill or replay slot, only the invalidation's own.
 
 Arrays
 ------
@@ -207,9 +229,14 @@ Every macro sits behind a wrapper (``stlb_sram_256x128``,
 218 ps clock-to-output and no write mask. ``fakeram7_64x256`` ships no
 simulation model, so the project keeps its own. Valid bits and replacement
 state of every array are flops, so a flush is a flop clear and never an SRAM
-write. Each 128-bit entry has even parity over its tag half (bits 63:0) and
-over its data half (bits 127:64). A parity error is treated as a miss, the way
-is invalidated, and the event is counted.
+write.
+
+Each 128-bit entry has even parity over its tag half (bits 63:0) and over its
+data half (bits 127:64), with bits 63 and 127 as the parity bits. Parity is
+checked while ``CTRL`` bit 1 is set, on every read that is compared, whatever
+``CTRL`` bit 0 says. A valid way with an error is cleared and counted, and a
+lookup that meets one is a miss. In a bank an error in any matching way makes
+the lookup a miss even when a clean duplicate also matches.
 
 Entries are stored at the smaller of the guest and host page sizes, and every
 combined entry keeps its guest page size. A 2 MB or 1 GB guest page that the
@@ -221,9 +248,15 @@ defined result and an invalidation removes them all.
 Combined 4 KB entry
 ~~~~~~~~~~~~~~~~~~~
 
-The bank is chosen by ``gva[13:12]`` and the set by ``gva[21:14]``. Way
-victims are chosen by a 3-bit tree PLRU per set, with an invalid way taken
-first.
+The bank is chosen by ``gva[13:12]`` and the set by ``gva[21:14]``. A fill
+takes the lowest invalid way of its set, or else the way that the set's 3-bit
+tree PLRU points to. Bit 0 of the tree chooses the pair (0 for ways 0 and 1),
+and bits 1 and 2 choose the way within the low and the high pair. Every fill,
+and every lookup or replay that hits, points bit 0 at the other pair and the
+bit of its own pair at the other way. For example, fills of ways 0 to 3 in
+turn leave all three bits 0, so way 0 is the next victim, and a hit on way 0
+then makes way 2 the victim. The PLRU bits have no reset, because they are
+read only once all four ways are valid, and by then fills have written them.
 
 .. list-table::
    :header-rows: 1
@@ -236,20 +269,21 @@ first.
      - VMID
    * - 53:42
      - PCID
-   * - 55:54
-     - guest page size: 0 4 KB, 1 2 MB, 2 1 GB
-   * - 62:56
+   * - 62:54
      - 0
    * - 63
-     - even parity of the tag half
+     - parity of the tag half
    * - 103:64
      - host frame, PA 51:12
    * - 107:104
      - permissions R, W, X, U
-   * - 126:108
+   * - 109:108
+     - guest page size: 0 4 KB, 1 2 MB, 2 1 GB (3 is never written and reads
+       as 4 KB)
+   * - 126:110
      - 0
    * - 127
-     - even parity of the data half
+     - parity of the data half
 
 Combined 2 MB entry
 ~~~~~~~~~~~~~~~~~~~
@@ -269,31 +303,33 @@ The set is chosen by ``gva[26:21]``. Ways 0 and 1 share a row of
      - VMID
    * - 48:37
      - PCID
-   * - 50:49
-     - guest page size: 1 2 MB, 2 1 GB
-   * - 62:51
+   * - 62:49
      - 0
    * - 63
-     - even parity of the tag half
+     - parity of the tag half
    * - 94:64
      - host frame of the 2 MB page, PA 51:21
    * - 98:95
      - permissions
-   * - 126:99
+   * - 100:99
+     - guest page size: 1 2 MB, 2 1 GB
+   * - 126:101
      - 0
    * - 127
-     - even parity of the data half
+     - parity of the data half
 
 A way is half a row and the macro has no write mask, so a 2 MB fill needs the
-other way of its row. The fill's slot reads the row of the victim's macro, and
-the merged row is held in a one-row write buffer. Lookups and sweeps compare
-against the buffer, which overrides the macro's row for its set. The buffer
-is written back in the next slot in which its macro is free, which is any slot
-that is not a lookup or a 2 MB sweep step. A 2 MB fill's own slot writes the
-buffer into one macro while it reads the other. When the buffer is full, the
-next fill therefore takes its victim from the macro that the buffer does not
-hold. In this way every fill still takes one slot, and no fill removes its row
-mate, so all 256 entries are usable.
+other way of its row. The fill's slot reads the row of the victim's macro at
+L1, and the merged row is held in a one-row write buffer at the end of L2.
+Lookups and sweeps compare against the buffer, which stands in for the
+macro's row of its set. The buffer is written back in the next cycle without
+a lookup, and a sweep reads the macros only while the buffer is empty. The
+victim is the lowest invalid way, or else the tree PLRU way, and while the
+buffer is full both are taken from the macro that the buffer does not hold.
+The tree works as in a bank set, and fills and hits move it.
+A 2 MB fill's slot thus writes the buffer into one macro while it reads the
+other. In this way every fill still takes one slot, and no fill removes its
+row mate, so all 256 entries are usable.
 
 Stage-two entry
 ~~~~~~~~~~~~~~~
@@ -310,29 +346,30 @@ keep the host page size, which an invalidation by guest physical address uses.
      - tag, ``gpa[51:20]``
    * - 47:32
      - VMID
-   * - 49:48
-     - host page size: 0 4 KB, 1 2 MB, 2 1 GB
-   * - 62:50
+   * - 62:48
      - 0
    * - 63
-     - even parity of the tag half
+     - parity of the tag half
    * - 103:64
      - host frame of the 4 KB guest physical page
    * - 107:104
      - permissions
-   * - 126:108
+   * - 109:108
+     - host page size: 0 4 KB, 1 2 MB, 2 1 GB (3 is never written and
+       matches any address in a guest physical sweep)
+   * - 126:110
      - 0
    * - 127
-     - even parity of the data half
+     - parity of the data half
 
 Partial-walk entry
 ~~~~~~~~~~~~~~~~~~
 
 A pointer to a level-1 table is found under ``gva[47:21]``, one to a level-2
 table under ``gva[47:30]`` and one to a level-3 table under ``gva[47:39]``.
-The row is the low six bits of that range: ``gva[26:21]``, ``gva[35:30]`` or
-``gva[44:39]``. Each row holds two entries (bits 127:0 and 255:128 of the
-macro word) and one replacement flop.
+The row is the low six bits of that range (``gva[26:21]``, ``gva[35:30]`` or
+``gva[44:39]``). Each row holds two entries (bits 127:0 and 255:128 of the
+macro word).
 
 .. list-table::
    :header-rows: 1
@@ -341,92 +378,129 @@ macro word) and one replacement flop.
      - field
    * - 26:0
      - ``gva[47:21]``, zero below the level's range
-   * - 29:27
+   * - 28:27
      - level of the table pointed to: 3, 2 or 1
-   * - 45:30
+   * - 44:29
      - VMID
-   * - 57:46
+   * - 56:45
      - PCID
-   * - 62:58
+   * - 62:57
      - 0
    * - 63
-     - even parity of the tag half
+     - parity of the tag half
    * - 103:64
      - guest physical frame of the table
    * - 126:104
      - 0
    * - 127
-     - even parity of the data half
+     - parity of the data half
 
 Stage-two and partial-walk fills are off the lookup path. They read their set
-first and overwrite a matching entry, or else an invalid way or the victim, so
-concurrent walks that return the same beat leave no duplicate.
+first and overwrite a matching entry, or else an invalid one (an entry with a
+parity error counts as invalid), or else the entry that the set's victim flop
+points to, so concurrent walks that return the same beat leave no duplicate.
+A partial-walk fill reads its row twice before writing it whole, because the
+macro's output holds only in the cycle after a read. Each of these arrays has
+one port, which a sweep gets first, then a fill, then a probe or translation,
+and a fill and a probe never interleave.
 
 Misses, walks and fills
 -----------------------
 
 A lookup that misses in its bank and in the 2 MB array is committed at L4. It
-merges into a miss-queue entry of its bank with the same page, VMID, PCID and
-access type, or it allocates a new entry. Merging on the access type as well
-keeps a fault private to the lookups of the type that was walked. The bank has
-``MQ_ENTRIES`` entries (planned 8, accepted 6 to 12). Each holds the page,
-VMID, PCID, access type, a state (waiting for its walk, or answering) and a
-poisoned bit. An entry that is answering takes no merges, and a new miss to
-the same page allocates another entry.
+merges into a miss-queue entry of its bank that waits for a walk of the same
+page, VMID, PCID and access type, or it takes the lowest free entry, or it is
+parked. An access type of 3 merges and walks as a load. Merging on the access
+type keeps a fault private to the lookups of the type that was walked.
+Allocations and releases are both made at L4 in slot order, so each miss meets
+the queue as every earlier slot left it.
+
+The bank has ``MQ_ENTRIES`` entries, set to 7 at the first synthesis (see
+Size). An entry holds the page, VMID, PCID and access type, and it is either
+waiting for its walk or answering. Once its final beat has had an unpoisoned
+slot, the entry answers its waiters and is then free. An answering entry takes no
+merges, so a new miss to the same page allocates another entry. Its key
+fields are overwritten at release by the walk's result (frame, permissions,
+size and fault), which saves a result register in every entry.
 
 Waiting lookups are kept in a waiter table indexed by lookup ID, with 64 rows
 of a valid bit and an entry number, so the list of waiters can never be full.
-A miss that finds the queue full is parked in the bank's retry buffer (8
-places) and offered again once, in a replay slot, when an entry frees. The top
-keeps ``lkp_ready`` low while any bank reports that its retry buffer lacks room
-for every lookup that may be in flight to it. ``rsp_hit`` is 1 only for a
-lookup answered from the arrays on its first pass, and only those responses
-count against the 7-cycle bound.
+A miss that finds the queue full is parked at the tail of the bank's retry
+buffer (8 places). While any entry is free the bank raises ``parked``, and the
+top gives a replay slot, which takes the oldest parked miss through L2 to L4
+again. A replayed miss that finds the queue full parks again at the tail, and
+a replay slot that finds the buffer empty gives no result. ``parked`` is held
+low while a replay slot is at the bank's input or edge register, so one parked
+miss gets one replay.
+
+The bank raises ``retry_room`` while at least 6 of its 8 places are free. Room
+is counted after the commit at the end of cycle k and goes straight into the
+top's ``lkp_ready`` flop in k+1, so the six lookups accepted in k-3 to k+2 can
+still park against that count. ``rsp_hit`` is 1 only for a lookup answered
+from the arrays on its first pass, and only those responses count against the
+7-cycle bound.
 
 Walks
 ~~~~~
 
-Each new entry offers a walk request to the top. The walk unit takes requests
-round-robin from the four banks. It probes the partial-walk cache for the
-deepest guest table pointer, with up to three reads starting at level 1, and
-translates that pointer through the stage-two TLB before it issues the walk on
-the north port. With no pointer the walk starts at the guest root
-(``walk_req_level`` 4). A pointer that misses in the stage-two TLB is sent as
-guest physical with ``walk_req_ptr_host`` low. The walk ID is the bank and
-entry number, so up to ``4 x MQ_ENTRIES`` walks are in flight.
+An entry that needs a walk offers it to the top, lowest entry first. The offer
+is held until the top's take is seen at the bank's edge and is then low for at
+least one cycle, so a bank offers at best one walk every four cycles. The walk
+unit takes one request at a time, round-robin over the banks. It probes the
+partial-walk cache for the deepest guest table pointer, reading the rows of
+levels 1, 2 and 3 in consecutive cycles, and translates that pointer through
+the stage-two TLB before it loads the walk request register. With no pointer
+the walk starts at the guest root (``walk_req_level`` 4). A pointer that
+misses in the stage-two TLB is sent as guest physical with
+``walk_req_ptr_host`` low. The walk ID is the bank in bits 5:4 and the entry
+in bits 3:0, so up to 28 walks are in flight.
 
-The top keeps a walk table indexed by walk ID, holding an outstanding bit, a
-poisoned bit, a two-bit poison count and the VMID. It is the only record of
-poison.
+The top keeps a walk table with one row per walk ID, holding an outstanding
+bit, a poisoned bit, a two-bit poison count and the VMID. It is the only
+record of poison. A walk is outstanding from the edge at which it is loaded
+into the walk request register, whether or not the walker has taken it, until
+its final beat has an unpoisoned slot.
 
 Beats
 ~~~~~
 
-The walker returns beats on ``walk_fill_``. Stage-two and partial-walk beats
-are written by the walk unit into the top arrays, unless the walk is poisoned.
-While a sweep of those arrays is running, such beats wait in the skid. A final
-beat or a fault takes a slot, and the walk table is read as the slot is
-granted. The slot carries the beat and its poisoned flag to the bank.
+Beats are taken into the four-beat queue and handled in arrival order at its
+head. Stage-two and partial-walk beats are written by the walk unit into the
+top arrays, unless the walk is poisoned. Poison is checked in every cycle up to
+the write, and a fill under way when a sweep of its array starts is dropped and
+done again after the sweep. A final beat or a fault at the head asks for a
+slot, and the walk table is read as the slot is granted. The slot carries the
+beat and its poisoned flag to the bank.
 
-* A 4 KB final beat is written into the bank's victim way. It answers every
+* A 4 KB final beat is written into its bank's victim way. It answers every
   waiter of the entry with ``rsp_hit`` low and frees the entry.
 * A 2 MB final beat is written into the top's 2 MB array through the write
   buffer and still goes to the bank, which answers the waiters without writing
   its own array.
-* A fault answers the waiters with ``rsp_fault`` high and writes nothing.
-* For a poisoned final beat the bank writes nothing, answers nobody, and offers
-  the same entry's walk again. The walk stays outstanding under the same ID.
-* A beat whose walk is not outstanding, which can follow a reset, is taken,
-  dropped and counted, and never reaches a bank.
+* A fault answers the waiters with ``rsp_fault`` high and writes nothing. A
+  slot with the unused fill kind 3 is treated as a fault.
+* For a poisoned final beat the bank writes nothing and answers nobody, and the
+  entry offers its walk again. The walk stays outstanding under the same ID and
+  keeps its poison count.
+* A beat whose walk is not outstanding, which can follow a reset, is dropped at
+  the head and counted, and never reaches a bank. An entry number of 7 or more
+  is never outstanding. A partial-walk beat with a level outside 1 to 3, and
+  every beat of a poisoned walk other than its final beat, is dropped and
+  counted in the same way. Beats of kinds 5 to 7 are neither stored nor
+  counted.
 
 Answers
 ~~~~~~~
 
-A bank offers its waiter answers one a cycle into a two-place buffer at the
-top, paced by credits. A hit takes the response port first, and answers go out
-on the free response cycles. An answer that has waited 8 cycles makes the
-arbiter drop ``lkp_ready`` for one cycle, and the empty slot carries it out.
-Under a full stream of hits, waiters are thus still answered.
+Answering entries take turns, lowest first. A turn costs one cycle to choose
+the entry and one to load its waiters, and then the entry sends one answer per
+credit. The top keeps a two-place answer buffer for each bank and returns a
+credit for every answer that it drives. A credit comes back five cycles after
+its answer was sent, so a bank sends at most two answers in five cycles. A hit
+takes the response port first, and answers go out on the free response cycles,
+taking the banks in turn. An answer that has waited 8 cycles makes the arbiter
+leave one slot empty, which carries it out. Under a full stream of hits,
+waiters are thus still answered.
 
 Invalidation
 ------------
@@ -438,23 +512,23 @@ Invalidation
      - work
      - cycles to ``inv_done``
    * - 0 all
-     - clears every valid flop of every array and the sticky flags
-     - a few, plus the answer drain
+     - clears every valid flop of every array and the large-page flags
+     - about 10, plus the answer drain
    * - 1 VMID
      - sweeps all 256 sets of every bank, the 64 sets of the 2 MB array, the
        256 stage-two sets and the 64 partial-walk rows for entries of the VMID
-     - 264
+     - 266
    * - 2 VMID, PCID, address
-     - probes the address's set in its bank and in the 2 MB array, and sweeps
-       the 64 partial-walk rows for the VMID. A bank whose sticky flag is set
-       sweeps its 256 sets, and the 2 MB array sweeps its 64 sets when its own
-       flag is set.
-     - up to about 80, or 264 with a bank sweep
+     - probes the address's set in every bank and in the 2 MB array, and sweeps
+       the 64 partial-walk rows for the VMID. A bank whose large-page flag is
+       set sweeps its 256 sets instead, and the 2 MB array sweeps its 64 sets
+       when its own flag is set. The stage-two TLB is left alone.
+     - about 10, about 70 with a 2 MB sweep, or 266 with a bank sweep
    * - 3 VMID, guest physical address
      - sweeps every stage-two set for entries of the VMID whose host page holds
        the address, every bank and the 2 MB array for combined entries of the
        VMID, and the 64 partial-walk rows for the VMID
-     - 264
+     - 266
 
 Combined entries keep no guest physical address, so a stage-two invalidation
 removes every combined entry of its VMID. It also removes the VMID's
@@ -464,89 +538,108 @@ mapping that is being changed.
 An address invalidation removes every combined entry whose guest page contains
 the address, using the guest page size stored with the entry. The 4 KB pieces
 of a 2 MB or 1 GB guest page are spread over every set of every bank, so each
-bank keeps a sticky flag that is set when it is filled with such a piece. The
-2 MB array keeps the same flag for entries whose guest page is 1 GB. A flag
-is cleared by an invalidation of kind 0 and by reset, and a sweep over all
-sets of its array sets it again only if a large-page entry survives the sweep.
+bank keeps a large-page flag, set when it is filled with such a piece. The
+2 MB array keeps the same flag for entries whose guest page is 1 GB, and it
+also counts a 1 GB fill still in L2 when the invalidation arrives. A flag is
+cleared only by kind 0 and by reset. In the 2 MB array an address sweep
+matches a 2 MB guest page only in its own set, and a 1 GB guest page on
+``gva[47:30]`` in any set.
 
 Poisoning
 ~~~~~~~~~
 
-Every invalidation poisons walks at the edge that accepts it. Kind 0 poisons
-every walk, and the other kinds poison every walk of their VMID, because a
-walk for one page can return a 2 MB entry that covers another. The banks mark
-their miss-queue entries by the same rule, except entries that are already
-answering. A poisoned walk's beats write no array, and its entry is issued
-again when its final beat arrives. A poisoned entry keeps taking merges,
-because the reissued walk starts after the invalidation.
+Every invalidation poisons the outstanding walks that it covers. Kind 0
+poisons every walk, and the other kinds poison every walk of their VMID,
+because a walk for one page can return a 2 MB entry that covers another. The
+poison pulse comes from the invalidation's pin register, one edge after
+acceptance, and from then until ``inv_done`` no walk is loaded and no final
+beat is given a slot. A walk loaded at or before the accepting edge is
+therefore poisoned. A final beat whose slot was granted at that edge is not,
+and since its slot is ahead of the invalidation's, the invalidation clears
+what it wrote and its waiters are answered before ``inv_done``.
 
-A stream of invalidations could otherwise keep one walk poisoned for ever. The
-walk table counts poisonings, and a walk poisoned three times holds
-``inv_ready`` low from its reissue until its final beat has been handled.
+A poisoned walk's beats write no array, and its entry offers the walk again
+when the final beat has had its slot. The entry keeps its waiters and goes on
+taking merges, because the new walk starts after the invalidation. A request
+that the walk unit is still probing is not yet outstanding. Its probe is
+stopped by the invalidation and started again after it, so the walk reads the
+cleaned arrays.
+
+A stream of invalidations could keep one lookup waiting without end, so two
+holds keep ``inv_ready`` low. A walk's poison count is kept until the walk ends
+with an unpoisoned slot, and from its third poisoning the walk holds
+``inv_ready`` low until then. A request that an invalidation has held up in the
+walk unit also holds ``inv_ready`` low until it has been loaded, so each
+request waits behind one invalidation at most.
 
 Sweeps and completion
 ~~~~~~~~~~~~~~~~~~~~~
 
-One invalidation is in flight at a time. The walk unit issues no walk while
-one is in progress and probes again any request that it held across it. The
-banks sweep their own sets in parallel, one set a cycle with all four ways
-read, and report ``busy`` until the sweep has ended and every waiter answer
-from a final beat already taken has left the bank. ``lkp_ready`` and
-``walk_fill_ready`` stay low during a sweep, and no final beat gets a slot
-between the invalidation's slot and ``inv_done``.
+One invalidation is in flight at a time. It takes one slot to every bank and
+to the 2 MB array, and the walk unit starts its sweeps of the stage-two TLB and
+the partial-walk cache as the slot is granted. The banks sweep their own sets
+in parallel, one set a cycle with all four ways read, and clear at L3 what
+matches. A bank raises ``busy`` in the cycle after an invalidation slot
+reaches its edge. It keeps it high through the clear of the last swept set,
+while a final beat is in L2 to L4, while any entry is answering, and while it
+holds fewer than two answer credits.
 
-``inv_done`` pulses when every array is clean, every lookup accepted before
-the invalidation has left L4, every bank has dropped ``busy``, and every
-answer from a final beat that had its slot before the invalidation has been
-driven on ``rsp_``. Lookups still waiting then are waiting for a walk that the
-invalidation did not poison, or for the reissue of one that it did.
+``inv_done`` pulses once the slot has been given and at least 6 cycles have
+passed since (the time that a bank's ``busy`` takes to reach the invalidation
+unit), no bank is busy, the 2 MB and walk-side sweeps have ended, no lookup or
+replay is left in the pipeline and the top's answer buffers are empty. Lookups
+still waiting then are waiting for a walk that the invalidation did not
+poison, or for the new issue of one that it did.
 
-The count for a VMID flush, from the accepting edge A to the edge at which
-the invalidation source samples ``inv_done``, is:
+The count for a VMID flush, from the accepting edge A to the edge at which the
+invalidation source samples ``inv_done``, is:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - edge
-   * - slot arbiter registers the invalidation
+   * - invalidation in the pin register
+     - A
+   * - walks poisoned, invalidation current
      - A+1
-   * - invalidation slot in the slot register
+   * - slot in the slot register, walk-side sweeps started
      - A+2
    * - slot registered at the bank's west edge
      - A+3
    * - sets 0 to 255 read, one an edge
-     - A+4 to A+259
-   * - last compare, valid flops cleared
-     - A+260
-   * - bank drops ``busy`` at its edge
+     - A+5 to A+260
+   * - last compare registered
      - A+261
-   * - ``busy`` registered at the top
+   * - valid flops of the last set cleared
      - A+262
-   * - ``inv_done`` registered
+   * - bank drops ``busy`` at its edge
      - A+263
-   * - ``inv_done`` sampled
+   * - ``busy`` registered at the top
      - A+264
+   * - ``inv_done`` registered
+     - A+265
+   * - ``inv_done`` sampled
+     - A+266
 
-That is 264 cycles against the 300-cycle bound, leaving 36. The stage-two
-sweep of 256 sets runs in the walk unit alongside the bank sweeps and ends no
-later. The answer drain adds nothing here. At most 64 answers can be owed (one
-a lookup ID), and with no lookups accepted during the sweep the response port
-carries one a cycle, so they have left by about A+75. Without a sweep, the
-drain can set the time, and it is bounded by the 8-cycle aging rule at about
-80 cycles.
+That is 266 cycles against the 300-cycle bound, leaving 34. The stage-two sweep
+of 256 sets starts a cycle earlier and ends no later, and the answer drain runs
+alongside. Without a sweep the drain can set the time. With no lookup slots
+given, a bank sends two answers every five cycles, so 64 answers owed by one
+bank leave in about 160 cycles.
 
 Ordering rules
 --------------
 
 1. A lookup accepted after a fill's slot sees the fill. A lookup accepted
    after an invalidation never sees an entry that it removes, nor a response
-   built from a walk that it poisoned.
-2. The merge commit at L4 sees the allocations and releases made by the three
-   slots ahead of it. Two misses to one page in consecutive cycles therefore
-   make one walk, and a miss one slot ahead of its fill is still answered.
+   built from a walk that it poisoned. A lookup accepted at the same edge as
+   an invalidation is ordered ahead of it.
+2. Every miss commits at L4 against the miss queue as the slots ahead of it
+   left it. Two misses to one page in consecutive cycles therefore make one
+   walk, and a miss one slot ahead of its fill is still answered.
 3. A beat whose walk ID is not outstanding is taken, dropped and counted.
-4. A parity error is a miss. The way is invalidated and counted.
+4. A parity error is a miss. The way is cleared and counted.
 5. Every answer from a final beat that had its slot before an invalidation is
    driven on ``rsp_`` before that invalidation's ``inv_done``.
 
@@ -559,11 +652,12 @@ Resets and APB
 ``core_rst_n`` enters a two-flop synchronizer (``stlb_reset_sync``) whose
 output is asserted asynchronously and released on ``core_clk``. The
 synchronized reset is registered once to give the synchronous reset of every
-top flop, and once more for each bank's ``rst_n``. ``lkp_ready``,
-``walk_fill_ready`` and ``inv_ready`` are each their flop ANDed with the
-synchronizer's output, so they fall as soon as ``core_rst_n`` is asserted.
-That AND is the only cell between a port and its flop. After release the top
-keeps the three readies low until every bank reports its reset done.
+top flop, and once more for each bank's ``rst_n``. The gated outputs listed
+under Ports fall as soon as ``core_rst_n`` is asserted. That AND is the only
+cell between a port and its flop, and the bank's edge registers take no reset
+for the same reason. After release the top keeps the three readies low until
+every bank reports its reset done, which is five edges after the synchronizer
+releases.
 
 A core reset alone clears every valid flop, the miss queues, the waiter
 tables, the retry buffers, all walks and an invalidation in progress, and
@@ -571,15 +665,25 @@ returns the registers to their reset values. The L1 TLBs, the walker and the
 invalidation source share the core reset, so no beat or acknowledgement from
 before a reset is expected after it, and rule 3 covers one that comes anyway.
 
-``apb_rst_n`` has its own synchronizer and resets only the APB interface. The
-registers live in the core domain and keep their values. A transfer crosses
-into the core domain by a four-phase request and acknowledge through two-flop
-synchronizers, with address, write flag and write data held while the request
-is high. The read data holding register is not reset, and completion follows
-the acknowledge. The APB side senses the core reset through its own two-flop
-synchronizer, and a transfer that starts while the core domain is in reset
-completes with ``apb_pslverr`` high and no effect. The register map is given
-in *Interface of Jekabpils-STLB*, section APB port.
+``apb_rst_n`` has its own synchronizer and resets only the APB slave. The
+registers live in the core domain and keep their values. The slave takes the
+address, write flag and write data when it sees ``apb_psel``, and raises its
+request to ``stlb_csr`` one ``apb_clk`` cycle later. The request crosses by a
+four-phase handshake through two-flop synchronizers, with the fields held
+while it is high. ``stlb_csr`` serves it in one ``core_clk`` cycle and holds
+its acknowledge until the request falls, and ``apb_pready`` stays low until
+the acknowledge has been seen. The acknowledge synchronizer on the APB side
+has no reset, so after an APB reset a new request is raised only once the core
+has dropped the acknowledge of the abandoned one.
+
+The slave senses the core reset through its own two-flop synchronizer of
+``core_rst_n``. A transfer that starts, or is still crossing, while that
+synchronizer shows a reset completes with ``apb_pslverr`` high and no effect.
+``stlb_csr`` answers any request that is already high as it leaves reset with
+an error and no effect, which covers a core reset shorter than an APB cycle.
+The read data holding register in ``stlb_csr`` is neither reset nor loaded
+during reset, so read data seen with the acknowledge stays valid. The register
+map is given in *Interface of Jekabpils-STLB*, section APB port.
 
 Test
 ----
@@ -589,8 +693,9 @@ which need an asynchronous reset that the ASAP7 scan flops lack. In ``shift``,
 ``scan_mode`` holds those synchronizers released. Clock gates are the ASAP7
 ICG behind ``stlb_clock_gate``, with the test enable tied to ``scan_en`` and
 the domain's reset ORed into the enable, so that flops behind a gate still see
-their synchronous reset. Gates are used on register groups that load rarely,
-such as miss-queue entries and the walk table.
+their synchronous reset. Gates are used on register groups that load rarely:
+each miss-queue entry's key and each retry place in a bank, and each walk
+table row, fill queue place and the walk request register at the top.
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +703,19 @@ such as miss-queue entries and the walk table.
    * - chains
      - ``scan_in`` and ``scan_out`` bits
      - clock
-     - flops a chain (estimate)
+     - flops a chain (first synthesis)
    * - four in each bank b
      - 4b+3 to 4b
      - ``core_clk``
-     - about 875
+     - about 960
    * - three of the top
      - 18 to 16
      - ``core_clk``
-     - about 1,130
+     - about 1,630
    * - one of the top
      - 19
      - ``apb_clk``
-     - about 100
+     - about 90
 
 That makes 20 chains, shifted at 100 MHz. No chain mixes the two clocks. The
 first stage of a synchronizer is stitched straight into its own second stage,
@@ -929,60 +1034,94 @@ estimated, with the derate, OCV and uncertainty, as follows.
    * - total, of the 1,111 ps period
      - 867
 
-The miss-queue match at L3 starts from the page, which is known at L1, so
-only the hit decision gates it. The commit itself is at L4.
+The miss-queue merge is decided at L4 from the registered result and the
+queue's own flops, so it stays off this path.
 
 Size
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - own cells
-     - own flops
-     - macros
-   * - ``stlb_bank``
-     - about 20,000
-     - about 3,500
-     - 4
-   * - ``stlb``
-     - about 14,000
-     - about 3,500
-     - 5
-   * - whole block
-     - about 94,000
-     -
-     - 21
-
-``MQ_ENTRIES`` moves the bank's size most. It is planned at 8 and accepted
-from 6 to 12, and at the first synthesis it is set within that range to come
+``MQ_ENTRIES`` moves the bank's size most. It was planned at 8 and accepted
+from 6 to 12, and at the first synthesis it was set within that range to come
 nearest 20,000 cells a bank. The walk table follows it, with
 ``4 x MQ_ENTRIES`` rows.
 
-First synthesis
-~~~~~~~~~~~~~~~
+The counts below are from ASAP7 synthesis by ``flow/synth.tcl`` with a
+1,111 ps clock at SS, before placement. The count does not rise steadily
+with the queue, so the choice rests on the measured counts rather than on a
+trend. Counts at 11 and 12 entries were not taken.
 
-The cell, flop and area counts of the first synthesis of each level are
-recorded in this section, and the floorplan and budget figures above are
-derived again from them.
+.. list-table:: Bank cells without buffers, by ``MQ_ENTRIES``
+   :header-rows: 1
+
+   * - ``MQ_ENTRIES``
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - cells
+     - 21,038
+     - 20,614
+     - 21,258
+     - 22,090
+     - 21,993
+
+With 7 entries the bank has 20,614 cells without buffers (22,608 with them)
+and 3,837 flops. The top level was synthesized with the bank as a black box.
+
+.. list-table:: First synthesis, ``MQ_ENTRIES`` = 7
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - cells (without buffers)
+     - flops
+     - macros
+   * - ``stlb_bank``
+     - about 20,000
+     - 22,608 (20,614)
+     - 3,837
+     - 4
+   * - ``stlb``, own
+     - about 14,000
+     - about 31,100 (28,100)
+     - about 4,970
+     - 5
+   * - whole block
+     - about 94,000
+     - about 121,500
+     - about 20,300
+     - 21
+
+Of the top's own cells, the walk unit takes about 14,800 and the 2 MB array
+about 7,900. The top is about twice the plan's estimate of 14,000, which left
+out several large groups of state. The stage-two TLB keeps 768 valid and victim
+flops, each read and written through a 256-way select. The walk table holds
+28 rows of state and VMID with a compare on every row, the fill queue holds
+four 119-bit beats, and the 2 MB array has its 256-bit write buffer and the
+row merge in front of it. The whole block therefore comes to about 121,500
+cells against the 94,000 planned. The floorplan figures above still rest on
+the planned counts and are to be derived again from these.
 
 Verification
 ------------
 
-The miss-queue, fill and invalidation ordering is model-checked in Murphi
-before the miss queue's RTL is written. One model covers the messages between
+The miss-queue, fill and invalidation ordering was model-checked in Murphi
+before the miss queue's RTL was written. One model covers the messages between
 a bank and the walker, in which a message that a state does not expect is an
-error. The other covers the bank pipeline cycle by cycle, with its reads of
-the miss queue and valid flops at L3 and its writes after them. Both run at the
-smallest size at which requests collide, and ``make model`` runs them outside
-CI. Their findings, what their writer had to decide, and what they leave out
-are added to this section as the models run.
+error. The other covers the bank pipeline cycle by cycle, with its reads of the
+miss queue and valid flops and its writes after them. Both run at the smallest
+size at which requests collide, and ``make model`` runs them outside CI. Their
+findings are part of the rules above, among them the hold for a request
+delayed by an invalidation and the rule that every miss meets the queue as the
+slots ahead of it left it. *Protocol models* gives the models, what they leave
+out and their counterexamples.
 
 The self-checking top-level testbench is written from *Interface of
 Jekabpils-STLB* by someone other than the RTL's author, and it checks
 against a reference model. The banks are tested where they stand, through the
-top.
+top. *Verification of Jekabpils-STLB* gives the stimulus and checks of each
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1141,8 @@ top.
      - each invalidation kind against filled arrays, large-page pieces and
        stage-two pieces, printing ``FIGURE vmid_flush_cycles``
    * - ``test=inv_walks``
-     - invalidations against walks in flight, reissue and the poison hold
+     - invalidations against walks in flight, reissue and the holds on
+       ``inv_ready``
    * - ``test=core_reset``
      - core reset alone in mid-traffic, and an access in the first cycle after
    * - ``test=apb_reset``
@@ -1013,6 +1153,9 @@ top.
      - the request pairs of the ordering table
    * - ``test=faults``
      - faults, parity errors and stray beats
+   * - ``test=registers``
+     - reset values, address decode, ``CTRL``, ``CLEAR``, ``STATUS`` and every
+       counter
 
 Sign-off is ``signoff run`` on the configurations of the two levels. The
 project's own scripts cover the scan shift simulation through every chain, a
@@ -1036,10 +1179,10 @@ the sections above, and the table gives where.
    * - S1 waiter answers after ``inv_done``
      - answers from beats slotted before an invalidation leave before its
        ``inv_done``, banks stay busy until then, and answering entries take no
-       merges and are not poisoned
+       merges and are no longer outstanding
      - Sweeps and completion
    * - S2 1 GB guest page on 2 MB host pages
-     - 2 MB entries keep the guest page size, and a sticky flag makes an
+     - 2 MB entries keep the guest page size, and a large-page flag makes an
        address invalidation sweep all 64 sets (256 in a bank)
      - Invalidation
    * - S3 merged load given a store's fault
@@ -1052,6 +1195,7 @@ the sections above, and the table gives where.
      - kind 3 also sweeps the partial-walk cache for the VMID
      - Invalidation
    * - S6 repeated invalidations starving a walk
-     - a walk poisoned three times holds ``inv_ready`` low until its final
-       beat is handled
+     - a walk poisoned three times holds ``inv_ready`` low until it ends
+       unpoisoned, and a request held up by an invalidation holds it until
+       the request is loaded
      - Poisoning

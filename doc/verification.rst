@@ -67,6 +67,13 @@ walk's request was taken, and every invalidation with its acceptance and
   response with ``rsp_hit`` low may use any final beat taken before it.
 - A beat removed by an invalidation accepted before the lookup, or by one whose
   ``inv_done`` came before the response, is not a legal source.
+- A lookup must hit when its entry is still held: the final beat was taken at
+  least 24 cycles before the lookup, its walk was not poisoned, no
+  invalidation accepted before the lookup was still in progress when the beat
+  was taken, and the set has had few enough fills since the last reset or
+  invalidation of all that none can have been evicted. That is four for a
+  bank set, and two for a 2 MB set, because a fill that meets a full write
+  buffer may only take a way of the other macro.
 - A 2 MB beat answers every 4 KB page of its region, with the page's own low
   frame bits and ``rsp_size`` 1. A 4 KB beat answers its own page only.
 - A fault answers a lookup only if a fault beat of a walk of the same page,
@@ -94,11 +101,14 @@ Where the contract leaves the outcome free the model accepts every legal one:
 hit or miss, the order of waiter answers, extra entries removed, and whether a
 final beat taken just before an invalidation was written.
 
-The counters are checked against the model's own counts since the last reset
-or clear: ``LOOKUPS``, ``HITS_4K``, ``HITS_2M`` (hits by ``rsp_size``),
-``MISSES``, ``WALKS`` and ``DROPPED`` in any run without invalidations during
-walks, and ``MERGES`` as misses less walks in a run with no reissue and no
-parked miss.
+At the end of every run the counters are read and checked against the
+model's own counts since the last reset or clear. ``LOOKUPS``, ``HITS_4K``,
+``HITS_2M`` (hits by ``rsp_size``), ``MISSES`` and ``WALKS`` are always exact.
+Every miss either allocates an entry, which walks once, or merges, so
+``MERGES`` is the misses less the walks that were not reissues, parked misses
+included. ``DROPPED`` is checked while no walk has been poisoned since the last
+reset or clear, and ``PARITY`` must be 0, since the bench cannot corrupt an
+array. ``REPLAYS`` is checked in ``stride``, where it is exact.
 
 Runs
 ----
@@ -123,12 +133,17 @@ Runs
    * - ``stride``
      - 768 lookups at a 16 KB stride, so every miss lands in bank 0, with a
        walker latency of 100 to 140 cycles. Every lookup is answered. Prints
-       ``FIGURE stride_lookups_per_cycle``.
+       ``FIGURE stride_lookups_per_cycle``. Then eight misses to each bank with
+       the beats held, so that seven take the entries and one parks, and
+       ``REPLAYS`` must rise by exactly four.
      - R7
    * - ``invalidate``
      - Each kind against warm 4 KB, 2 MB, stage-two and partial-walk entries
        of two VMIDs, with lookups before, during and after. Prints
        ``FIGURE vmid_flush_cycles`` (largest of four). Fails above 300.
+       Level-1 pointers in all 64 partial-walk rows, then an address
+       invalidation with walks in every row started as soon as it is done,
+       last row first, which must not use an old pointer.
      - R1, R9
    * - ``inv_walks``
      - Each kind against walks whose stage-two, partial-walk, 2 MB and final
@@ -136,14 +151,20 @@ Runs
        guest 2 MB page in all four banks, 2 MB and 4 KB pieces of guest 1 GB
        pages, and stage-two pieces of one host 2 MB page, each removed by one
        invalidation. A stream of invalidations of one VMID against a 400-cycle
-       walk, whose lookup must be answered within 12,000 cycles.
-     - R1, R2, R3
+       walk, whose lookup must be answered within 12,000 cycles. A walk held
+       by the walker and poisoned three times: the second and third
+       invalidations are taken, the fourth only after the walk has ended
+       unpoisoned, and the count starts again for the next walk.
+     - R1, R2, R3, S6, V2
    * - ``core_reset``
      - Core reset alone in mid-traffic with walks outstanding, once in a sweep
        and once with every ready high, with an APB transfer in its crossing. A
        lookup, an invalidation, a stale beat and an APB read are offered from
        the first cycle after release. ``CTRL``, ``LOOKUPS`` and ``DROPPED`` are
-       read back.
+       read back, with beats left in the fill queue at the first reset. A core
+       reset 0.3 ns after an APB request is raised, once for 5 cycles, which
+       the APB side never sees, and once for 40: both transfers complete with
+       ``apb_pslverr``, and a read three cycles after release normally.
      - R10
    * - ``apb_reset``
      - APB reset alone in the middle of a read, a write and another read, with
@@ -155,7 +176,7 @@ Runs
        every cycle (at least 16 in a row) across the start of a sweep, for a
        VMID with or without walks in flight. Each invalidation is acknowledged
        once and every lookup answered once.
-     - R8
+     - R8, V1
    * - ``ordering``
      - Lookups to one set across a fill (a lookup 8 or more cycles after the
        final beat must hit). Two misses to one page make one walk, three access
@@ -164,7 +185,14 @@ Runs
        a 2 MB entry is answered with ``rsp_size`` 0. Six waiters under a
        full-rate hit stream are answered within 84 cycles of their final beat.
        Duplicate 2 MB entries from eight concurrent walks are removed by one
-       invalidation, and ``PARITY`` stays 0.
+       invalidation, and ``PARITY`` stays 0. Then exact replacement in all
+       1,024 bank sets and all 64 2 MB sets, from VMID 0, PCID 0 and tag 0
+       up, so that a valid flop that leaves reset set would hit on the zeroed
+       macros: four fills a set, every way hit in a random order, a fifth fill
+       and hits on the four tags that the tree leaves. A bench copy of each
+       set's ways and tree, updated in beat order, predicts every hit and
+       miss. 2 MB beats are held until a group of misses is in and then sent
+       6 cycles apart, so every fill finds the write buffer empty.
      - R4, R5, R9
    * - ``faults``
      - Faults of one access type among loads, stores and fetches to one page,
@@ -181,7 +209,9 @@ R11 is covered by the four-state reset simulation, not by this bench.
 
 Two bounds are derived rather than stated. A fill takes a slot within two
 cycles of being taken when no invalidation is pending, and its entry can be
-read by the next lookup, so 8 cycles leave a margin. A waiter is at the top
+read by the next lookup, so 8 cycles leave a margin. Behind up to three
+beats in the fill queue, each holding the head for a few cycles, the model
+allows 24 cycles. A waiter is at the top
 about 10 cycles after its beat is taken, waits 8 cycles, costs one bubble a
 cycle ahead and 5 cycles to reach the port, so the first answer is due within
 24 cycles and each further waiter within 12 more.

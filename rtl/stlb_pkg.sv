@@ -2,7 +2,7 @@
 package stlb_pkg;
 
   // Miss-queue entries a bank (accepted range 6 to 12)
-  localparam int MQ_ENTRIES = 8;
+  localparam int MQ_ENTRIES = 7;
 
   // Retry buffer of a bank
   localparam int RETRY_ENTRIES = 8;
