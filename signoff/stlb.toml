@@ -19,7 +19,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "stlb_bank"
 lef = "build/stlb_bank/stlb_bank.lef"
 gds = "build/stlb_bank/6_final.gds"
-lib = { slow = "build/stlb_bank/stlb_bank_slow.lib", fast = "build/stlb_bank/stlb_bank_fast.lib" }
+lib = { slow = "build/stlb_bank/stlb_bank_slow.lib", typical = "build/stlb_bank/stlb_bank_typical.lib", fast = "build/stlb_bank/stlb_bank_fast.lib" }
 
 [[mode]]
 name = "func"

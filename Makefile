@@ -1,0 +1,123 @@
+# Jekabpils-STLB build: synthesis through placement of the bank and the top
+
+NUM_THREADS ?= 4
+BUILD ?= build
+RTL_LIST ?= flow/rtl.f
+export FLOW_HOME NUM_THREADS RTL_LIST
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+
+BANK := $(BUILD)/stlb_bank
+TOP := $(BUILD)/stlb
+SHELL := /bin/bash
+RTL_FILES := $(shell cat $(RTL_LIST) 2>/dev/null)
+SETUP := flow/settings.tcl flow/common.tcl flow/checks.tcl
+SIGNOFF ?= signoff
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: ci ci-top ci-bank ci-bank-flow ci-top-early reset-check all bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
+	top-synth top-floorplan top-pdn top-place check-floorplan bank-check top-check model FORCE
+
+all: top-place
+
+bank-synth: $(BANK)/1_synth.v
+bank-floorplan: $(BANK)/2_1_floorplan.odb
+bank-pdn: $(BANK)/2_2_pdn.odb
+bank-place: $(BANK)/3_place.odb
+bank-abstract: $(BANK)/stlb_bank.lef
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-pdn: $(TOP)/2_2_pdn.odb
+top-place: $(TOP)/3_place.odb
+
+# Stamps
+# A stamp holds the md5 of a stage's inputs and is rewritten only when they change,
+# so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage appends its run time to times.txt beside its outputs
+timed = start=$$(date +%s) && $(2) && echo "$(1) $$(($$(date +%s) - start)) s" | tee -a $(@D)/times.txt
+
+$(BUILD)/%/synth.md5: $(RTL_LIST) $(RTL_FILES) flow/synth.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/floorplan.md5: $(BUILD)/%/1_synth.v flow/floorplan.tcl $(SETUP) constraints/%.func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/%/pdn.md5: $(BUILD)/%/2_1_floorplan.odb flow/pdn.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(BUILD)/%/place.md5: $(BUILD)/%/2_2_pdn.odb flow/place.tcl $(SETUP) constraints/%.func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/%/abstract.md5: $(BUILD)/%/3_place.odb flow/abstract.tcl $(SETUP) constraints/%.func.sdc FORCE
+	$(stamp)
+
+# The top reads the bank's views from its placed database
+$(TOP)/floorplan.md5 $(TOP)/place.md5: $(BANK)/stlb_bank.lef $(BANK)/stlb_bank_slow.lib $(BANK)/stlb_bank_fast.lib
+
+# Stages
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.md5
+	@$(call timed,synth,DESIGN=$* BUILD_DIR=$(@D) $(YOSYS) -q -l $(@D)/1_synth.log -c flow/synth.tcl)
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/floorplan.md5
+	@$(call timed,floorplan,DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) -log $(@D)/2_1_floorplan.log flow/floorplan.tcl > /dev/null)
+
+$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/pdn.md5
+	@$(call timed,pdn,DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) -log $(@D)/2_2_pdn.log flow/pdn.tcl > /dev/null)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.md5
+	@$(call timed,place,DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) -log $(@D)/3_place.log flow/place.tcl > /dev/null)
+	@cat $(@D)/3_place.txt
+
+# One session a corner, so that each view keeps its own clock-to-output; sign-off of the top also reads the typical one
+$(BANK)/stlb_bank.lef $(BANK)/stlb_bank_slow.lib $(BANK)/stlb_bank_typical.lib $(BANK)/stlb_bank_fast.lib &: $(BANK)/abstract.md5
+	@$(call timed,abstract_slow,DESIGN=stlb_bank BUILD_DIR=$(@D) CORNER=slow $(OPENROAD) -log $(@D)/abstract_slow.log flow/abstract.tcl > /dev/null)
+	@$(call timed,abstract_typical,DESIGN=stlb_bank BUILD_DIR=$(@D) CORNER=typical $(OPENROAD) -log $(@D)/abstract_typical.log flow/abstract.tcl > /dev/null)
+	@$(call timed,abstract_fast,DESIGN=stlb_bank BUILD_DIR=$(@D) CORNER=fast $(OPENROAD) -log $(@D)/abstract_fast.log flow/abstract.tcl > /dev/null)
+
+# Floorplan and scan rules on the placed databases
+check-floorplan: bank-check top-check
+
+bank-check: $(BANK)/3_place.odb
+	DESIGN=stlb_bank DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+top-check: $(TOP)/3_place.odb
+	DESIGN=stlb DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+model:
+	model/run.sh
+
+# Four-state reset simulation of the RTL
+reset-check:
+	scripts/reset_x_check.sh
+
+# Continuous integration, the README's test command. The four parts are
+# independent, so make -j runs them side by side.
+CI_OUT := $(BUILD)/ci
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+ci:
+	$(MAKE) -j4 ci-top ci-bank ci-bank-flow ci-top-early
+
+ci-top:
+	$(SIGNOFF) run signoff/stlb.toml --only $(CI_CHECKS) -j 5 --out $(CI_OUT)/stlb
+
+ci-bank:
+	$(SIGNOFF) run signoff/stlb_bank.toml --only $(CI_CHECKS) -j 5 --out $(CI_OUT)/stlb_bank
+
+ci-bank-flow: $(BANK)/3_place.odb
+	$(SIGNOFF) run signoff/stlb_bank.toml --early $(BANK)/3_place.odb --out $(CI_OUT)/stlb_bank.early
+	$(MAKE) bank-check
+
+ci-top-early: $(TOP)/1_synth.v $(BANK)/stlb_bank.lef
+	$(SIGNOFF) run signoff/stlb.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/stlb.early
+
+include flow/backend.mk

@@ -1,0 +1,60 @@
+# Power grid
+source flow/common.tcl
+read_db $build_dir/2_1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$design eq "stlb_bank"} {
+
+  # Rails on M1 and M2, straps on M5 and M6, supply pins on M6 for the top's M7 straps
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # SRAM supply pins are M4 rails, joined by the M5 straps that cross them
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+
+} else {
+
+  # Rails on M1 and M2, straps on M5 and M6 in the strip, M7 straps over everything, M8 and M9 for power alone
+  # Vias from M6 to M7 get a wider cut pitch, because pdngen's default array breaks the V6 spacing rule; M8 to M9 likewise.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Banks: their M6 supply pins take vias from the M7 straps above them
+  define_pdn_grid -name bank -voltage_domains CORE -macro -cells stlb_bank \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+  # SRAMs of the strip
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build_dir/2_2_pdn.odb

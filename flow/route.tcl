@@ -1,0 +1,62 @@
+# Global route, repair on its parasitics, fill and detailed route
+source flow/common.tcl
+read_db $build_dir/4_cts.odb
+read_timing {slow fast}
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer
+
+# Layer adjustments
+# M2 carries the rails' neighbours and most pin access, so it keeps half its tracks free for the detailed router.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
+
+global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global-route parasitics
+# Global routing is routed again from scratch afterwards, because incremental routing stopped in hold repair
+# with a wrapped edge count (GRT-0228), and a full pass takes under a minute here.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $build_dir/5_1_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so no diodes are inserted and check_antennas after routing has
+# nothing to measure against.
+
+# Fill before detailed routing, so that the router sees every cell in the rows
+# Each Vt has its own implant, so fill of every flavor is offered.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Detailed route on the session's thread count, which the result depends on
+detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+write_db $build_dir/5_route.odb
+
+# Figures
+source flow/figures.tcl
+estimate_parasitics -global_routing
+write_figures $build_dir/5_route.txt [list \
+  "congested_gcells [count_markers $build_dir/5_1_congestion_repair.rpt]" \
+  "route_violations [count_markers $build_dir/5_route_drc.rpt]"]
