@@ -1150,7 +1150,8 @@ run.
    * - ``test=back_to_back``
      - back-to-back invalidations and fills on every cycle
    * - ``test=ordering``
-     - the request pairs of the ordering table
+     - the request pairs of the ordering table, and exact replacement in
+       every bank set and 2 MB set
    * - ``test=faults``
      - faults, parity errors and stray beats
    * - ``test=registers``

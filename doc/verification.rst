@@ -74,6 +74,10 @@ walk's request was taken, and every invalidation with its acceptance and
   invalidation of all that none can have been evicted. That is four for a
   bank set, and two for a 2 MB set, because a fill that meets a full write
   buffer may only take a way of the other macro.
+- By the same rule a walk request must start from the deepest partial-walk
+  pointer that is held, where a row counts as safe with at most two distinct
+  keys. A table frame sent guest physical must not have a stage-two entry
+  that is held, with at most two distinct keys in its set.
 - A 2 MB beat answers every 4 KB page of its region, with the page's own low
   frame bits and ``rsp_size`` 1. A 4 KB beat answers its own page only.
 - A fault answers a lookup only if a fault beat of a walk of the same page,
@@ -104,11 +108,13 @@ final beat taken just before an invalidation was written.
 At the end of every run the counters are read and checked against the
 model's own counts since the last reset or clear. ``LOOKUPS``, ``HITS_4K``,
 ``HITS_2M`` (hits by ``rsp_size``), ``MISSES`` and ``WALKS`` are always exact.
-Every miss either allocates an entry, which walks once, or merges, so
-``MERGES`` is the misses less the walks that were not reissues, parked misses
-included. ``DROPPED`` is checked while no walk has been poisoned since the last
-reset or clear, and ``PARITY`` must be 0, since the bench cannot corrupt an
-array. ``REPLAYS`` is checked in ``stride``, where it is exact.
+Every miss allocates an entry, which walks once, or merges, or parks and is
+replayed, when it may also hit. ``MERGES`` is therefore the misses less the
+walks, less at most one for each replay that ``REPLAYS`` shows. It and
+``DROPPED`` are checked while no walk has been poisoned since the last reset
+or clear, because a beat taken just before an invalidation may or may not
+count as poisoned. ``PARITY`` must be 0, since the bench cannot corrupt an
+array. ``REPLAYS`` is checked on its own in ``stride``, where it is exact.
 
 Runs
 ----
@@ -195,9 +201,13 @@ Runs
        6 cycles apart, so every fill finds the write buffer empty.
      - R4, R5, R9
    * - ``faults``
-     - Faults of one access type among loads, stores and fetches to one page,
-       a fault that is not kept, faults in a 2 MB page, the fault beat of a
-       poisoned walk, reserved beat kinds, and mixed random faults.
+     - Straight after reset, level-1 pointers of VMID 0 to tables with tag 0
+       in all 256 stage-two sets, each walked three times: to leave the
+       pointer, from the pointer sent guest physical (which brings its
+       stage-two beat), and from the pointer sent translated. Then faults of
+       one access type among loads, stores and fetches to one page, a fault
+       that is not kept, faults in a 2 MB page, the fault beat of a poisoned
+       walk, reserved beat kinds, and mixed random faults.
      - R2
    * - ``registers``
      - Reset values, unmapped addresses (read 0 with ``apb_pslverr``),

@@ -52,6 +52,7 @@ module stlb_ref_model
   bit trace;
   bit hold_possible;
   bit expect_no_hits;
+  bit check_presence;
   int inv_bound;
 
   // Results
@@ -111,6 +112,15 @@ module stlb_ref_model
   int partial [bit [57:0]][$];
   int stage2 [bit [55:0]][$];
   longint stale_beats;
+  longint reissues;
+
+  // Fills into each bank set and 2 MB set since the last reset or invalidation of all
+  int fills_4k [1024];
+  int fills_2m [64];
+
+  // Distinct keys written into each stage-two set and partial-walk row since then
+  int stage2_keys [256][bit [55:0]];
+  int partial_keys [64][bit [57:0]];
 
   // Invalidations
   seen_inv_t invs [$];
@@ -148,8 +158,20 @@ module stlb_ref_model
     stage2.delete();
     invs.delete();
     inv_next_done = 0;
+    clear_fill_counts();
     offer_pending = 1'b0;
     clear_counters();
+  endfunction
+
+  function automatic void clear_fill_counts();
+    for (int i = 0; i < 1024; i++)
+      fills_4k[i] = 0;
+    for (int i = 0; i < 64; i++)
+      fills_2m[i] = 0;
+    for (int i = 0; i < 256; i++)
+      stage2_keys[i].delete();
+    for (int i = 0; i < 64; i++)
+      partial_keys[i].delete();
   endfunction
 
   function automatic void clear_counters();
@@ -159,6 +181,7 @@ module stlb_ref_model
     exp_misses = 0;
     exp_walks = 0;
     exp_dropped = 0;
+    reissues = 0;
     dropped_exact = 1'b1;
   endfunction
 
@@ -166,6 +189,7 @@ module stlb_ref_model
     trace = $test$plusargs("trace");
     hold_possible = 1'b0;
     expect_no_hits = 1'b0;
+    check_presence = 1'b1;
     inv_bound = 300;
     errors = 0;
     responses = 0;
@@ -201,6 +225,49 @@ module stlb_ref_model
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // An entry is still held when it was written well before the lookup and no
+  // invalidation could have removed it. A fill takes its slot within a few
+  // cycles of the beat (see the margin's derivation in the verification notes).
+  localparam int FILL_MARGIN = 24;
+
+  function automatic bit entry_in_force(int index, longint accepted);
+    if (beats[index].poisoned || beats[index].taken + FILL_MARGIN > accepted)
+      return 1'b0;
+    foreach (invs[k])
+      if (invs[k].accepted < accepted && (invs[k].done < 0 || invs[k].done >= beats[index].taken))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // With four fills or fewer in a bank set since it was last emptied, none was
+  // evicted. A 2 MB fill that meets a full write buffer may only take a way of
+  // the other macro, so there the bound is two.
+  function automatic void check_missed(logic [5:0] id, lookup_t l, longint accepted);
+    bit [63:0] key4;
+    bit [54:0] key2;
+    int list [$];
+    key4 = {l.vmid, l.pcid, l.gva};
+    if (fills_4k[{l.gva[13:12], l.gva[21:14]}] <= 4 && final_4k.exists(key4)) begin
+      list = final_4k[key4];
+      foreach (list[i])
+        if (entry_in_force(list[i], accepted)) begin
+          fail($sformatf("lookup ID %0d (page %h VMID %h PCID %h, accepted at cycle %0d) missed, but its 4 KB entry was filled at cycle %0d into bank %0d set %0d, which has had %0d fills",
+                         id, l.gva, l.vmid, l.pcid, accepted, beats[list[i]].taken, l.gva[13:12], l.gva[21:14], fills_4k[{l.gva[13:12], l.gva[21:14]}]));
+          return;
+        end
+    end
+    key2 = {l.vmid, l.pcid, l.gva[47:21]};
+    if (fills_2m[l.gva[26:21]] <= 2 && final_2m.exists(key2)) begin
+      list = final_2m[key2];
+      foreach (list[i])
+        if (entry_in_force(list[i], accepted)) begin
+          fail($sformatf("lookup ID %0d (page %h VMID %h PCID %h, accepted at cycle %0d) missed, but its 2 MB entry was filled at cycle %0d into set %0d, which has had %0d fills",
+                         id, l.gva, l.vmid, l.pcid, accepted, beats[list[i]].taken, l.gva[26:21], fills_2m[l.gva[26:21]]));
+          return;
+        end
+    end
   endfunction
 
   // A beat may stand behind a walk pointer offered from this cycle on
@@ -267,6 +334,8 @@ module stlb_ref_model
         exp_hits_4k++;
     end else begin
       exp_misses++;
+      if (check_presence && !expect_no_hits)
+        check_missed(rsp_id, l, accepted);
     end
 
     // Faults
@@ -339,6 +408,9 @@ module stlb_ref_model
     if (trace)
       $display("%0d: invalidation %0d accepted, kind %0d VMID %h addr %h, %0d in progress", cycle, k, s.inv.kind, s.inv.vmid, s.inv.addr, k - inv_next_done);
 
+    if (s.inv.kind == INV_ALL)
+      clear_fill_counts();
+
     // Poison walks in flight
     for (int i = 0; i < 64; i++)
       if (walk_out[i] && walk_taken[i] < cycle && inv_poisons(s.inv, walk_request[i].vmid)) begin
@@ -391,6 +463,17 @@ module stlb_ref_model
     end
     if (b.poisoned)
       exp_dropped++;
+    if (b.poisoned && b.kind <= BEAT_FAULT)
+      reissues++;
+    if (!b.poisoned && b.kind == BEAT_FINAL_4K)
+      fills_4k[{walk_fill_data[1:0], walk_fill_data[9:2]}]++;
+    if (!b.poisoned && b.kind == BEAT_FINAL_2M)
+      fills_2m[walk_fill_data[14:9]]++;
+    if (!b.poisoned && b.kind == BEAT_STAGE2)
+      stage2_keys[walk_fill_data[7:0]][{s2_vmid(walk_fill_data), s2_gpa(walk_fill_data)}] = 1;
+    if (!b.poisoned && b.kind == BEAT_PARTIAL && pw_level(walk_fill_data) >= 3'd1 && pw_level(walk_fill_data) <= 3'd3)
+      partial_keys[partial_row(pw_va(walk_fill_data), pw_level(walk_fill_data))][partial_key(pw_vmid(walk_fill_data),
+        pw_pcid(walk_fill_data), pw_level(walk_fill_data), pw_va(walk_fill_data))] = 1;
     index = beats.size();
     beats.push_back(b);
     if (b.removed_by < 0 && b.kind != BEAT_FAULT)
@@ -443,6 +526,60 @@ module stlb_ref_model
     return 1'b0;
   endfunction
 
+  function automatic bit [57:0] partial_key(logic [15:0] vmid, logic [11:0] pcid, logic [2:0] level, logic [47:21] va);
+    return {vmid, pcid, level, va & pw_mask(level)};
+  endfunction
+
+  function automatic int partial_row(logic [47:21] va, logic [2:0] level);
+    case (level)
+      3'd3: return int'(va[44:39]);
+      3'd2: return int'(va[35:30]);
+      default: return int'(va[26:21]);
+    endcase
+  endfunction
+
+  // A pointer or stage-two entry is held when a beat of it is in force and its
+  // row or set has had no more distinct keys since it was emptied than it has
+  // entries, so nothing was evicted
+  function automatic bit partial_held(logic [15:0] vmid, logic [11:0] pcid, logic [47:12] gva, logic [2:0] level, longint start);
+    bit [57:0] key;
+    int list [$];
+    key = partial_key(vmid, pcid, level, gva[47:21]);
+    if (!partial.exists(key) || partial_keys[partial_row(gva[47:21], level)].num() > 2)
+      return 1'b0;
+    list = partial[key];
+    foreach (list[i])
+      if (entry_in_force(list[i], start))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit stage2_held(logic [15:0] vmid, logic [39:0] gpa, longint start);
+    int list [$];
+    if (!stage2.exists({vmid, gpa}) || stage2_keys[gpa[7:0]].num() > 2)
+      return 1'b0;
+    list = stage2[{vmid, gpa}];
+    foreach (list[i])
+      if (entry_in_force(list[i], start))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The walk starts from the deepest pointer held, and a guest physical
+  // pointer whose stage-two entry is held is sent translated
+  function automatic void check_walk_start(logic [15:0] vmid, logic [11:0] pcid, logic [47:12] gva, longint start);
+    for (int level = 1; level <= 3; level++)
+      if (partial_held(vmid, pcid, gva, 3'(level), start)) begin
+        if (walk_req_level > 3'(level))
+          fail($sformatf("walk ID %0d for page %h VMID %h starts at level %0d, but a level-%0d pointer is held",
+                         walk_req_id, gva, vmid, walk_req_level, level));
+        break;
+      end
+    if (walk_req_level >= 3'd1 && walk_req_level <= 3'd3 && !walk_req_ptr_host && stage2_held(vmid, walk_req_ptr, start))
+      fail($sformatf("walk ID %0d for page %h VMID %h sends table frame %h as guest physical, but its stage-two entry is held",
+                     walk_req_id, gva, vmid, walk_req_ptr));
+  endfunction
+
   function automatic void take_walk();
     lookup_t w;
     bit [65:0] key;
@@ -472,6 +609,8 @@ module stlb_ref_model
     end else begin
       fail($sformatf("walk ID %0d with level %0d", walk_req_id, walk_req_level));
     end
+    if (check_presence)
+      check_walk_start(w.vmid, w.pcid, w.gva, offer_start);
     if (trace)
       $display("%0d: walk %0d taken for page %h VMID %h access %0d level %0d ptr %h host %0d", cycle, walk_req_id, w.gva, w.vmid, w.acc,
                walk_req_level, walk_req_ptr, walk_req_ptr_host);

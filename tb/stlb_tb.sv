@@ -397,6 +397,35 @@ module stlb_tb;
       $display("  %s = %0d", name, data);
   endtask
 
+  // Counters against the bench's own counts at a quiet point. Every miss
+  // allocates an entry, which walks, or merges, or parks and is replayed, when
+  // it may also hit. So MERGES is the misses less the first walks, less at most
+  // one for each replay. A beat taken just before an invalidation may or may
+  // not be poisoned, so MERGES and DROPPED are checked while no walk has been.
+  task automatic check_counters();
+    logic [31:0] replays;
+    logic [31:0] merges;
+    longint most;
+    bit error;
+    tick(4);
+    expect_register(REG_LOOKUPS, ref_model.exp_lookups, "LOOKUPS");
+    expect_register(REG_HITS_4K, ref_model.exp_hits_4k, "HITS_4K");
+    expect_register(REG_HITS_2M, ref_model.exp_hits_2m, "HITS_2M");
+    expect_register(REG_MISSES, ref_model.exp_misses, "MISSES");
+    expect_register(REG_WALKS, ref_model.exp_walks, "WALKS");
+    apb_read(REG_REPLAYS, replays, error);
+    apb_read(REG_MERGES, merges, error);
+    most = ref_model.exp_misses - (ref_model.exp_walks - ref_model.reissues);
+    if (ref_model.dropped_exact) begin
+      if (error || merges > most || merges + replays < most)
+        fail($sformatf("MERGES reads %0d with REPLAYS %0d, expected %0d less at most the replays", merges, replays, most));
+      else
+        $display("  MERGES = %0d, REPLAYS = %0d", merges, replays);
+      expect_register(REG_DROPPED, ref_model.exp_dropped, "DROPPED");
+    end
+    expect_register(REG_PARITY, 0, "PARITY");
+  endtask
+
   task automatic wait_ready(int limit);
     int waited;
     waited = 0;
@@ -562,6 +591,31 @@ module stlb_tb;
     $display("  %0d lookups answered, %0d walks", count, ref_model.exp_walks);
     if (count != 768)
       fail($sformatf("%0d of 768 lookups accepted", count));
+
+    // Eight misses to each bank with the beats held: seven take the entries and
+    // one parks, so REPLAYS must rise by exactly four once the walks return
+    begin
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
+      bit error;
+      apb_read(REG_REPLAYS, replays_before, error);
+      walker_latency(10, 20);
+      walker.hold = 1'b1;
+      for (int k = 0; k < 8; k++)
+        for (int bank = 0; bank < 4; bank++)
+          lookup(page(12'h051, 4 * k + bank), VM_A, PC_1, LOAD);
+      wait_walks(28, 1000, "walks of full miss queues");
+      tick(30);
+      if (ref_model.walks_outstanding() != 28)
+        fail($sformatf("%0d walks with every miss queue full, expected 28", ref_model.walks_outstanding()));
+      walker.hold = 1'b0;
+      wait_quiet(3000, "parked misses");
+      apb_read(REG_REPLAYS, replays_after, error);
+      if (replays_after - replays_before != 4)
+        fail($sformatf("REPLAYS rose by %0d for four parked misses", replays_after - replays_before));
+      else
+        $display("  REPLAYS rose by 4 for four parked misses");
+    end
   endtask
 
   // Invalidation of each kind between lookup passes
@@ -642,6 +696,25 @@ module stlb_tb;
     wait_quiet(5000, "pass after invalidation of all");
     if (ref_model.vmid_flushes < 4)
       fail("fewer than four VMID flushes completed");
+
+    // Three level-1 pointers for each of the 64 partial-walk rows, so that
+    // both entries and the victim of every row are used, then an address
+    // invalidation. Its inv_done waits for the sweep of the rows, so walks
+    // started at once, last row first, must not use an old pointer.
+    walker_beats(100, 0);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int region = 0; region < 3; region++)
+        for (int row = 0; row < 64; row++)
+          lookup({18'h0_0311, 3'(region), 6'(row), 9'(pass * 64 + row)}, VM_C, PC_2, LOAD);
+      wait_quiet(5000, "pointers in every partial-walk row");
+      walker.version_table[VM_C] = pass + 1;
+      invalidate(INV_ADDR, VM_C, PC_2, {4'h0, page(12'h061, 3)});
+      wait_accepted_invs(inv.accepted + 1, 200);
+      for (int region = 2; region >= 0; region--)
+        for (int row = 63; row >= 0; row--)
+          lookup({18'h0_0311, 3'(region), 6'(row), 9'(pass * 64 + row + 256)}, VM_C, PC_2, LOAD);
+      wait_quiet(5000, "walks after the partial-walk sweep");
+    end
   endtask
 
   // Invalidations against walks in flight
@@ -775,6 +848,36 @@ module stlb_tb;
     wait_quiet(3000, "end of the invalidation stream");
     ref_model.hold_possible = 1'b0;
     walker_latency(5, 12);
+
+    // A walk poisoned twice leaves inv_ready free, and the third poisoning holds
+    // it low until the walk ends unpoisoned. The second round shows that the
+    // count starts again for the next walk.
+    for (int round = 0; round < 2; round++) begin
+      longint since;
+      longint ended;
+      walker.hold = 1'b1;
+      since = cycle;
+      lookup(page(12'h0B1, round), VM_F, PC_1, LOAD);
+      wait_walks(1, 500, "walk to be poisoned");
+      for (int n = 0; n < 4; n++) begin
+        int waited;
+        invalidate(INV_VMID, VM_F, '0, '0);
+        waited = 0;
+        while ((inv.waiting() != 0 || ref_model.invs_in_progress() != 0) && waited < 600) begin
+          tick();
+          waited++;
+        end
+        if (n < 3 && waited >= 600)
+          fail($sformatf("invalidation after %0d poisonings of one walk not done within 600 cycles", n));
+        if (n == 3 && inv.waiting() == 0)
+          fail("an invalidation was accepted after the third poisoning of a walk still outstanding");
+      end
+      walker.hold = 1'b0;
+      wait_quiet(3000, "walk poisoned three times");
+      ended = ref_model.final_beat_cycle(VM_F, page(12'h0B1, round), since);
+      if (ended < 0 || ref_model.invs[ref_model.invs.size() - 1].accepted <= ended)
+        fail("the fourth invalidation was accepted before the walk poisoned three times had ended unpoisoned");
+    end
   endtask
 
   // Background traffic
@@ -814,8 +917,13 @@ module stlb_tb;
       traffic_on = 1'b1;
       traffic(400);
 
-      // The first reset falls in a sweep, the second with every ready high
+      // The first reset falls in a sweep, with beats waiting in the fill queue,
+      // and the second with every ready high
       if (round == 0) begin
+        walker.hold = 1'b1;
+        traffic(40);
+        walker.hold = 1'b0;
+        traffic(3);
         invalidate(INV_VMID, VM_B, '0, '0);
         wait_accepted_invs(inv.accepted + 1, 200);
         traffic(20);
@@ -914,6 +1022,36 @@ module stlb_tb;
     traffic_on = 1'b1;
     traffic(1000);
     traffic_on = 1'b0;
+    wait_quiet(3000, "traffic");
+
+    // A core reset just after an APB request has been raised, before the core
+    // can serve it: a short one that the APB side never sees, and a long one.
+    // Both transfers complete with pslverr, and a later one normally.
+    for (int round = 0; round < 2; round++) begin
+      int target;
+      target = apb.completed + 1;
+      if (round == 0)
+        apb.start(REG_LOOKUPS, 1'b0, '0);
+      else
+        apb.start(REG_CTRL, 1'b1, 32'h1);
+      @(posedge apb_psel);
+      @(posedge apb_clk);
+      @(posedge apb_clk);
+      #0.3;
+      core_rst_n = 1'b0;
+      repeat (round == 0 ? 5 : 40) @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1'b1;
+      for (int waited = 0; waited < 100 && apb.completed < target; waited++)
+        @(posedge apb_clk);
+      if (apb.completed < target)
+        fail("APB transfer interrupted by a core reset did not complete");
+      else if (!apb.slave_error)
+        fail($sformatf("APB transfer interrupted by a %s core reset completed without pslverr", round == 0 ? "short" : "long"));
+      wait_ready(100);
+      repeat (4) @(posedge apb_clk);
+      expect_register(REG_CTRL, 3, "CTRL after a crossing interrupted by a core reset");
+    end
   endtask
 
   // APB reset alone, in mid-transfer
@@ -1170,11 +1308,42 @@ module stlb_tb;
     lookup_all(warm);
     wait_quiet(2000, "after removing duplicates");
     expect_register(REG_PARITY, 0, "PARITY");
+
+    test_replacement();
+  endtask
+
+  // Level-1 pointers of VMID 0 to tables with tag 0 in every stage-two set,
+  // straight after reset, so that a valid flop set by reset would hit the
+  // zeroed macros. Per region: a walk that leaves the pointer, a walk from it
+  // that must send it guest physical and brings its stage-two beat, and a
+  // walk that must send it translated.
+  task automatic stage2_sets();
+    walker_latency(20, 30);
+    walker.beat_levels = 3'b001;
+    walker.pointer_stage2 = 1'b1;
+    for (int batch = 0; batch < 2; batch++) begin
+      lookup_t regions [$];
+      for (int k = 0; k < 128; k++) begin
+        logic [47:12] gva;
+        gva = {18'h0_0000, 3'(2 * batch + k / 64), 6'(k % 64), 9'd0};
+        walker.table_frame[{16'h0, 12'h0, 3'd1, gva[47:21]}] = {32'h0, 8'(128 * batch + k)};
+        regions.push_back(entry(gva, 16'h0, 12'h0));
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        walker_beats(100, pass == 0 ? 0 : 100);
+        foreach (regions[i])
+          lookup({regions[i].gva[47:21], 9'(pass + 1)}, 16'h0, 12'h0, LOAD);
+        wait_quiet(8000, "walks through stage-two sets");
+      end
+    end
+    walker.beat_levels = 3'b111;
+    walker.pointer_stage2 = 1'b0;
   endtask
 
   // Fault beats answer only the access type that was walked
   task automatic test_faults();
     lookup_t pages [$];
+    stage2_sets();
     walker_latency(15, 40);
     walker.fault_mask[{VM_A, PC_1, page(12'h0F0, 1)}] = 3'b010;
     walker.fault_mask[{VM_A, PC_1, page(12'h0F0, 2)}] = 3'b001;
@@ -1332,6 +1501,195 @@ module stlb_tb;
     expect_register(REG_WALKS, 0, "WALKS after clear");
   endtask
 
+
+  // Replacement state of every bank set (x = {set, bank}) and 2 MB set, by tag number
+  int way_tag [1024][4];
+  logic [2:0] tree [1024];
+
+  function automatic int tree_victim(logic [2:0] bits);
+    return bits[0] ? (bits[2] ? 3 : 2) : (bits[1] ? 1 : 0);
+  endfunction
+
+  // A fill or a hit points each tree bit that it passes away from its way
+  function automatic logic [2:0] tree_touch(logic [2:0] bits, int way);
+    bits[0] = way < 2;
+    if (way < 2)
+      bits[1] = way == 0;
+    else
+      bits[2] = way == 2;
+    return bits;
+  endfunction
+
+  function automatic int way_of(int x, int tag);
+    for (int w = 0; w < 4; w++)
+      if (way_tag[x][w] == tag)
+        return w;
+    return -1;
+  endfunction
+
+  function automatic void model_fill(int x, int tag);
+    int way;
+    way = -1;
+    for (int w = 3; w >= 0; w--)
+      if (way_tag[x][w] < 0)
+        way = w;
+    if (way < 0)
+      way = tree_victim(tree[x]);
+    way_tag[x][way] = tag;
+    tree[x] = tree_touch(tree[x], way);
+  endfunction
+
+  function automatic logic [47:12] replace_page(bit two_mb, int x, int tag);
+    if (two_mb)
+      return {21'(tag), 6'(x), 9'((x * 37 + tag * 5) % 512)};
+    return {26'(tag), 10'(x)};
+  endfunction
+
+  // One round of lookups, one list of tag numbers per set, all expected to hit or
+  // all expected to miss. The sets are independent, so they run side by side.
+  task automatic replace_round(bit two_mb, bit hits, ref int tags [$][$], input string what);
+    int sets;
+    int first_response;
+    int first_beat;
+    int bank_count [4];
+    int chunk;
+    lookup_t batch [$];
+    sets = two_mb ? 64 : 1024;
+    first_response = ref_model.response_log.size();
+    first_beat = ref_model.beats.size();
+    for (int x = 0; x < sets; x++)
+      foreach (tags[x][i]) begin
+        batch.push_back(entry(replace_page(two_mb, x, tags[x][i]), 16'h0, 12'h0));
+        if (hits)
+          tree[x] = tree_touch(tree[x], way_of(x, tags[x][i]));
+      end
+
+    // 2 MB misses go in groups that every bank queue can hold, with the beats
+    // held until all are in and then spaced, so that every fill finds the
+    // write buffer empty.
+    if (two_mb && !hits) begin
+      while (batch.size() > 0) begin
+        lookup_t rest [$];
+        bank_count = '{0, 0, 0, 0};
+        chunk = 0;
+        walker.hold = 1'b1;
+        foreach (batch[i])
+          if (bank_count[batch[i].gva[13:12]] < 7) begin
+            bank_count[batch[i].gva[13:12]]++;
+            lookup(batch[i].gva, batch[i].vmid, batch[i].pcid);
+            chunk++;
+          end else begin
+            rest.push_back(batch[i]);
+          end
+        wait_walks(chunk, 2000, what);
+        walker.beat_gap = 6;
+        walker.hold = 1'b0;
+        wait_quiet(5000, what);
+        walker.beat_gap = 0;
+        batch = rest;
+      end
+    end else begin
+      lookup_all(batch);
+      wait_quiet(40000, what);
+    end
+
+    $display("  %s: %0d lookups, done at cycle %0d", what, ref_model.response_log.size() - first_response, cycle);
+
+    // Outcomes
+    for (int i = first_response; i < ref_model.response_log.size(); i++)
+      if (ref_model.response_log[i].hit != hits)
+        fail($sformatf("%s: page %h %s, expected a %s", what, ref_model.response_log[i].lookup.gva,
+                       ref_model.response_log[i].hit ? "hit" : "missed", hits ? "hit" : "miss"));
+
+    // Fills in the order of their beats
+    for (int i = first_beat; i < ref_model.beats.size(); i++)
+      if (!ref_model.beats[i].poisoned && ref_model.beats[i].kind == (two_mb ? BEAT_FINAL_2M : BEAT_FINAL_4K)) begin
+        logic [47:12] gva;
+        gva = final_gva(ref_model.beats[i].data);
+        if (two_mb)
+          model_fill(int'(gva[26:21]), int'(gva[47:27]));
+        else
+          model_fill(int'(gva[21:12]), int'(gva[47:22]));
+      end
+  endtask
+
+  // Tag numbers held in a set, in a random order, at most count of them
+  typedef int tag_list_t [$];
+
+  function automatic tag_list_t pick_held(int x, int count);
+    int held [$];
+    tag_list_t list;
+    for (int w = 0; w < 4; w++)
+      if (way_tag[x][w] >= 0)
+        held.push_back(way_tag[x][w]);
+    held.shuffle();
+    foreach (held[i])
+      if (i < count)
+        list.push_back(held[i]);
+    return list;
+  endfunction
+
+  task automatic replace_array(bit two_mb);
+    int sets;
+    int tags [$][$];
+    string name;
+    sets = two_mb ? 64 : 1024;
+    name = two_mb ? "2 MB array" : "bank sets";
+    for (int x = 0; x < sets; x++) begin
+      for (int w = 0; w < 4; w++)
+        way_tag[x][w] = -1;
+      tree[x] = '0;
+    end
+
+    // Four fills, tag 0 first, then every way hit in an order that leaves the
+    // tree pointing at way 1 (bit 0 low, bit 1 high). The fifth tag must take
+    // way 1. Hits in the order 3, 2, 1, 0 then point it at way 3 (bit 0 and
+    // bit 2 high), which the sixth tag must take. Every bit is thus read at
+    // both values, after fills and after hits.
+    tags = {};
+    for (int x = 0; x < sets; x++)
+      tags.push_back('{0, 1, 2, 3});
+    replace_round(two_mb, 1'b0, tags, {name, ": four fills a set"});
+    foreach (tags[x])
+      tags[x] = '{way_tag[x][1], way_tag[x][0], way_tag[x][3], way_tag[x][2]};
+    replace_round(two_mb, 1'b1, tags, {name, ": every way hit"});
+    foreach (tags[x])
+      tags[x] = '{4};
+    replace_round(two_mb, 1'b0, tags, {name, ": fifth fill"});
+    foreach (tags[x])
+      tags[x] = '{way_tag[x][3], way_tag[x][2], way_tag[x][1], way_tag[x][0]};
+    replace_round(two_mb, 1'b1, tags, {name, ": hits after an eviction"});
+    foreach (tags[x])
+      tags[x] = '{5};
+    replace_round(two_mb, 1'b0, tags, {name, ": sixth fill"});
+    foreach (tags[x])
+      tags[x] = pick_held(x, 4);
+    replace_round(two_mb, 1'b1, tags, {name, ": hits after two evictions"});
+
+    // A VMID invalidation removes every way, so a held tag misses again, one
+    // way a set in turn
+    invalidate_wait(INV_VMID, 16'h0, '0, '0);
+    foreach (tags[x]) begin
+      tags[x] = '{way_tag[x][(x + x / 4) % 4]};
+      for (int w = 0; w < 4; w++)
+        way_tag[x][w] = -1;
+    end
+    replace_round(two_mb, 1'b0, tags, {name, ": a way after a VMID invalidation"});
+  endtask
+
+  // Exact replacement in every set of every bank and of the 2 MB array, from
+  // VMID 0, PCID 0 and tag 0 up, so that a valid flop set by reset shows
+  task automatic test_replacement();
+    walker_latency(10, 30);
+    walker_beats(0, 0);
+    invalidate_wait(INV_ALL, '0, '0, '0);
+    replace_array(1'b0);
+    invalidate_wait(INV_ALL, '0, '0, '0);
+    walker.default_mode = MODE_G2M_H2M;
+    replace_array(1'b1);
+    walker.default_mode = 0;
+  endtask
+
   // Run
   initial begin
     bench_errors = 0;
@@ -1375,6 +1733,7 @@ module stlb_tb;
 
     wait_quiet(5000, "end of run");
     tick(20);
+    check_counters();
     if (ref_model.hit_responses > 0)
       $display("FIGURE hit_latency_cycles %0d", ref_model.max_hit_latency);
     if (test_name == "invalidate")

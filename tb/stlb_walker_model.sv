@@ -39,6 +39,7 @@ module stlb_walker_model
   int partial_pct;
   int stage2_pct;
   bit hold;
+  int beat_gap;
   byte default_mode;
   longint rng;
 
@@ -54,10 +55,14 @@ module stlb_walker_model
   bit host_large [bit [46:0]];
   logic [39:0] table_region [bit [15:0]];
   logic [2:0] fault_mask [bit [63:0]];
+  logic [39:0] table_frame [bit [57:0]];
+  logic [3:1] beat_levels;
+  bit pointer_stage2;
 
   // Beats still to send
   walker_beat_t queue [$];
   bit offering;
+  longint next_offer;
   longint walks_taken;
   longint beats_sent;
   int fill_run;
@@ -70,6 +75,10 @@ module stlb_walker_model
     partial_pct = 50;
     stage2_pct = 50;
     hold = 1'b0;
+    beat_gap = 0;
+    next_offer = 0;
+    beat_levels = 3'b111;
+    pointer_stage2 = 1'b0;
     default_mode = MODE_4K;
     rng = 64'h1234_5678_9ABC_DEF1;
     offering = 1'b0;
@@ -120,6 +129,8 @@ module stlb_walker_model
   function automatic logic [39:0] table_gpa(logic [15:0] vmid, logic [11:0] pcid, logic [47:12] gva, logic [2:0] level);
     logic [63:0] h;
     int v;
+    if (table_frame.exists({vmid, pcid, level, gva[47:21] & pw_mask(level)}))
+      return table_frame[{vmid, pcid, level, gva[47:21] & pw_mask(level)}];
     v = version_table.exists(vmid) ? version_table[vmid] : 0;
     h = hash4({vmid, pcid, 36'h0}, {37'h0, gva[47:21] & pw_mask(level)}, {61'h0, level}, v);
     if (table_region.exists(vmid))
@@ -188,7 +199,20 @@ module stlb_walker_model
     int top;
     due = cycle + latency_min + random(latency_max - latency_min + 1);
     top = (walk_req_level >= 3'd1 && walk_req_level <= 3'd3) ? walk_req_level : 4;
+
+    // A walk from a guest physical pointer translates it first
+    if (pointer_stage2 && top < 4 && !walk_req_ptr_host && random(100) < stage2_pct) begin
+      host = host_of(walk_req_vmid, walk_req_ptr, hsize);
+      b.id = walk_req_id;
+      b.kind = BEAT_STAGE2;
+      b.data = make_s2(walk_req_ptr, walk_req_vmid, host, 4'b0011, hsize);
+      b.ready_at = due - 2 * top;
+      queue.push_back(b);
+    end
+
     for (int level = top - 1; level >= 1; level--) begin
+      if (!beat_levels[level])
+        continue;
       gpa = table_gpa(walk_req_vmid, walk_req_pcid, walk_req_gva, 3'(level));
       if (random(100) < stage2_pct) begin
         host = host_of(walk_req_vmid, gpa, hsize);
@@ -236,6 +260,7 @@ module stlb_walker_model
       if (walk_fill_valid && walk_fill_ready) begin
         offering = 1'b0;
         beats_sent++;
+        next_offer = cycle + beat_gap;
       end
       fill_run = walk_fill_valid ? fill_run + 1 : 0;
       if (fill_run > longest_fill_run)
@@ -252,7 +277,7 @@ module stlb_walker_model
       walk_req_ready = 1'b0;
     end else begin
       walk_req_ready = random(100) < req_ready_pct;
-      if (!offering && !hold)
+      if (!offering && !hold && cycle >= next_offer)
         foreach (queue[i])
           if (queue[i].ready_at <= cycle) begin
             walk_fill_id = queue[i].id;
