@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # scan_mode is a static test pin, low throughout functional operation, and selects the test mode only in shift
 set_case_analysis 0 [get_ports scan_mode]
 
+# scan_en is low throughout functional operation and rises only in shift, where it is held at 1.
+# We hold it at 0 here, so the scan flops' data inputs and the clock gates' enables are timed at speed, while the shift paths are timed in shift.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -69,12 +73,21 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 set ::sta_preset_clear_arcs_enabled 1
 
 # Resets are asynchronous inputs, asserted at any time and released through the synchronizers.
-# We bound each to one core_clk period at the registers it reaches.
+# Each has a zero delay from its own clock, so that no input is unclocked, and every path from it is bounded below.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+
+# We bound each reset to one core_clk period at the registers it reaches.
 set_max_delay 1111 -ignore_clock_latency -from $resets -to [all_registers]
 
 # The raw core_rst_n clears lkp_ready, walk_fill_ready and inv_ready through the synchronizer's asynchronous clear and one AND gate.
 # This is bounded to one core_clk period, so the readies fall in the cycle in which the reset is asserted.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {lkp_ready walk_fill_ready inv_ready}]
+# The same gate clears rsp_valid, walk_req_valid and inv_done, which get the same bound.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_ports {lkp_ready walk_fill_ready inv_ready rsp_valid walk_req_valid inv_done}]
+
+# The raw apb_rst_n clears apb_pready and apb_pslverr in the same way, within one apb_clk period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_ports {apb_pready apb_pslverr}]
 
 # An asynchronous reset has no hold relation to either clock
 set_false_path -hold -from $resets

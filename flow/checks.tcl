@@ -19,15 +19,61 @@ proc guard_sdc_queries {} {
   }
 }
 
-proc check_constrained {} {
+# Output ports that match a pattern in unstitched may be left unconstrained. They are
+# scan outputs that a hardened block's view leaves undriven until its chains are stitched.
+proc check_constrained {{unstitched {}}} {
   sta::redirect_string_begin
   check_setup -verbose
   set text [sta::redirect_string_end]
-  if {[string trim $text] ne ""} {
-    puts $text
+
+  # One section a warning, with its items indented below it
+  set sections {}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^\s} $line]} {
+      if {[llength $sections] == 0} {
+        error "check_setup: item without a warning: $line"
+      }
+      lset sections end 1 [concat [lindex $sections end 1] [list [string trim $line]]]
+    } else {
+      lappend sections [list $line {}]
+    }
+  }
+
+  set faults {}
+  set excused 0
+  foreach section $sections {
+    lassign $section warning items
+    if {[string match "*unconstrained endpoints*" $warning] && [llength $items] > 0} {
+      set left {}
+      foreach item $items {
+        set matched 0
+        foreach pattern $unstitched {
+          if {[string match $pattern $item]} {
+            set matched 1
+          }
+        }
+        if {$matched} {
+          incr excused
+        } else {
+          lappend left $item
+        }
+      }
+      if {[llength $left] == 0} {
+        continue
+      }
+      set items $left
+      regsub {There are \d+ } $warning "There are [llength $left] " warning
+    }
+    lappend faults $warning {*}[lmap item $items {string cat "  " $item}]
+  }
+  if {[llength $faults] > 0} {
+    puts [join $faults "\n"]
     error "check_setup is not clean"
   }
-  puts "check_setup: clean"
+  puts "check_setup: clean ($excused unstitched scan outputs left unconstrained)"
 }
 
 # Every macro inside the core, on the manufacturing grid, never rotated, and

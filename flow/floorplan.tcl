@@ -114,13 +114,14 @@ if {$design eq "stlb_bank"} {
   puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
   # Bank column
-  # The lookup pins of each bank face the middle of the strip, so the two southern banks are mirrored.
+  # Every bank stands R0, so its walk pins face north toward the walk unit. Mirrored, the southern pair had
+  # bank 3's walk request 330 um from the walk unit, the worst placed path, for lookup pins nearer the middle.
   set core [$block getCoreArea]
   set east [expr {double([$core xMax]) / $dbu}]
   set north [expr {double([$core yMax]) / $dbu}]
   set bank_x [expr {$east - $bank_width}]
   set y [expr {$north - $edge_gap}]
-  foreach {bank orient} {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX} {
+  foreach {bank orient} {u_bank0 R0 u_bank1 R0 u_bank2 R0 u_bank3 R0} {
     set y [expr {$y - $bank_height}]
     place_macro -macro_name $bank -location [list $bank_x $y] -orientation $orient
     set y [expr {$y - $channel}]
@@ -136,12 +137,12 @@ if {$design eq "stlb_bank"} {
   place_macro -macro_name [[find_macro *u_large_ram1*] getName] \
     -location [list [expr {$strip_east - $large_width}] [expr {$middle - $large_height}]] -orientation R0
 
-  # Stage-two ways at the north end, facing a compare column, and the partial-walk cache below them
+  # Stage-two ways at the north end, facing a compare column, and the partial-walk cache below them.
+  # The pair stands 60 rows below the core edge, so the walker's port registers and the beat queue have rows beside the pins.
   set stage2 [find_macro *u_stage2_ram1*]
   set stage2_width [expr {double([[$stage2 getMaster] getWidth]) / $dbu}]
   set stage2_height [expr {double([[$stage2 getMaster] getHeight]) / $dbu}]
-  # One track below the edge, because place_macro rounds to the nearest track
-  set stage2_y [expr {$north - $stage2_height - 0.048}]
+  set stage2_y [expr {$north - 60 * $row_height - $stage2_height}]
   place_macro -macro_name [$stage2 getName] -location [list [expr {$strip_east - $stage2_width}] $stage2_y] -orientation R0
   place_macro -macro_name [[find_macro *u_stage2_ram0*] getName] \
     -location [list [expr {$strip_east - 2 * $stage2_width - $compare_column}] $stage2_y] -orientation MY
@@ -178,14 +179,23 @@ proc pin_names {patterns} {
   return $names
 }
 
+# A pin that several groups name goes with the first of them.
 proc place_groups {edge from to groups} {
-  set total 0
+  set used {}
+  set lists {}
   foreach group $groups {
-    incr total [llength [pin_names $group]]
+    set names {}
+    foreach name [pin_names $group] {
+      if {$name ni $used} {
+        lappend names $name
+        lappend used $name
+      }
+    }
+    lappend lists $names
   }
+  set total [llength $used]
   set start $from
-  foreach group $groups {
-    set names [pin_names $group]
+  foreach names $lists {
     set end [expr {$start + ($to - $from) * [llength $names] / double($total)}]
     set low [expr {min($start, $end)}]
     set high [expr {max($start, $end)}]
@@ -209,25 +219,84 @@ if {$design eq "stlb_bank"} {
 
 } else {
 
-  # Lookup and response on the west edge beside the 2 MB ways
+  # Lookup and response on the west edge beside the 2 MB ways, with the clock at the center.
+  # lkp_ready and rsp_valid, which the core reset gates, take the ends nearest the reset corner.
   place_groups left [expr {$middle + 100}] [expr {$middle - 100}] {
-    {lkp_valid lkp_ready lkp_id* lkp_gva* lkp_vmid* lkp_pcid* lkp_acc*}
-    {core_clk core_rst_n}
+    {lkp_ready}
+    {lkp_valid lkp_id* lkp_gva* lkp_vmid* lkp_pcid* lkp_acc*}
+    {core_clk}
+    {rsp_valid}
     {rsp_*}
   }
 
-  # Walker and invalidation on the north edge, over the strip and the first bank
-  place_groups top 2 [expr {$die_width - 40}] {
+  # Walker and invalidation on the north edge, over the strip and the channel.
+  # The readies that the core reset clears stand at the west end, nearest the reset corner.
+  place_groups top 2 [expr {$bank_x - 2}] {
+    {inv_ready walk_fill_ready inv_done}
     {inv_*}
     {walk_req_*}
     {walk_fill_*}
   }
 
-  # APB and scan on the south edge
-  place_groups bottom 2 [expr {$die_width - 40}] {
+  # APB and scan on the south edge, over the strip and the channel
+  place_groups bottom 2 [expr {$bank_x - 2}] {
     {apb_*}
     {scan_en scan_mode scan_in* scan_out*}
   }
+
+  # Core reset at the north-west corner
+  # The raw core_rst_n clears lkp_ready, inv_ready and walk_fill_ready within 501 ps through the synchronizer,
+  # so the pin and the synchronizer sit where the west and north readies are both close.
+  set reset_y [expr {$north - 10}]
+  set_io_pin_constraint -pin_names core_rst_n -region left:[format %.2f [expr {$reset_y - 1}]]-[format %.2f [expr {$reset_y + 1}]]
+
+  set reset_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match u_core_reset_sync.* [$inst getName]]} {
+      lappend reset_cells $inst
+    }
+  }
+  foreach name {u_core_reset_sync.reset_n core_rst_sync_n} {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend reset_cells [$iterm getInst]
+      }
+    }
+  }
+
+  # The cells stand fixed in one row beside the pin, clear of the tap cells
+  set west [expr {double([$core xMin]) / $dbu}]
+  set reset_row {}
+  foreach row [$block getRows] {
+    set row_y [expr {double([lindex [$row getOrigin] 1]) / $dbu}]
+    if {$reset_row eq "" || abs($row_y - $reset_y) < abs($reset_row_y - $reset_y)} {
+      set reset_row $row
+      set reset_row_y $row_y
+    }
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] == round($reset_row_y * $dbu)} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set site_dbu [expr {round($site_width * $dbu)}]
+  set x [expr {int(ceil(($west + 2) * $dbu / $site_dbu)) * $site_dbu}]
+  foreach inst $reset_cells {
+    set width [[$inst getMaster] getWidth]
+    foreach span [lsort -integer -index 0 $taken] {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+        set x [expr {int(ceil(double([lindex $span 1]) / $site_dbu)) * $site_dbu}]
+      }
+    }
+    $inst setOrient [$reset_row getOrient]
+    $inst setLocation $x [expr {round($reset_row_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width + $site_dbu}]
+  }
+  puts [format "Core reset: %d cells fixed at %.2f um" [llength $reset_cells] $reset_row_y]
 }
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
 

@@ -5,18 +5,45 @@ read_db $build_dir/2_2_pdn.odb
 read_timing {slow fast}
 guard_sdc_queries
 read_sdc constraints/$design.func.sdc
-check_constrained
+
+# The banks' views from placement leave their scan outputs undriven until the chains are stitched
+check_constrained {scan_out*}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# The top holds its scan enable and test mode by case analysis in func, and the resizer skips held nets.
+# We release them while ports are buffered and nets repaired, so the scan enable gets its buffer tree.
+set held_ports {}
+if {$design eq "stlb"} {
+  set held_ports [get_ports {scan_en scan_mode}]
+}
+proc release_held {ports} {
+  if {[llength $ports] > 0} {
+    unset_case_analysis $ports
+  }
+}
+proc hold_again {ports} {
+  if {[llength $ports] > 0} {
+    set_case_analysis 0 $ports
+  }
+}
+
 # Port buffers, so each port sees one cell beside its pin
+release_held $held_ports
 buffer_ports
+hold_again $held_ports
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+release_held $held_ports
 repair_design
+hold_again $held_ports
+
+# Setup repair with a 30 ps margin, about the 34 ps that the bank's worst slack lost when its clock tree replaced the ideal clock
+repair_timing -setup -setup_margin 30
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -74,6 +74,12 @@ module stlb_large_array
   logic [11:0]       l2_pcid_q;
   logic [1:0]        l2_victim_q;
   logic [127:0]      l2_entry_q;
+  logic [127:0]      l2_word;
+  logic [1:0]        l2_from_buffer_q;
+  logic              buffer_full_next;
+  logic              buffer_macro_next;
+  logic [5:0]        buffer_set_next;
+  logic [5:0]        l2_set_next;
   logic [1:0][255:0] row;
   logic [3:0][127:0] way;
   logic [5:0]        check_index;
@@ -130,17 +136,15 @@ module stlb_large_array
     end
   end
 
-  // New way word
+  // New way word, without its parity bits, which are added in L2 off the slot path
   always_comb begin
     entry_l1          = '0;
     entry_l1[20:0]    = slot_page[47:27];
     entry_l1[36:21]   = slot_vmid;
     entry_l1[48:37]   = slot_pcid;
-    entry_l1[63]      = ^entry_l1[62:0];
     entry_l1[94:64]   = slot_fill_data[103:73];
     entry_l1[98:95]   = slot_fill_data[107:104];
     entry_l1[100:99]  = slot_fill_data[109:108];
-    entry_l1[127]     = ^entry_l1[126:64];
   end
 
   // Macro access: a lookup reads both macros, a fill reads its victim's macro,
@@ -199,10 +203,28 @@ module stlb_large_array
     end
   end
 
+  // Buffer select for L2
+  // The buffer stands in for a macro row when it is full and holds the set in L2. We compare the
+  // values that the buffer and l2_set_q take at the next edge, so the 512 row selects start at a flop.
+  assign buffer_full_next  = l2_fill_q | (buffer_full_q & ~buffer_write);
+  assign buffer_macro_next = l2_fill_q ? l2_victim_q[1] : buffer_macro_q;
+  assign buffer_set_next   = l2_fill_q ? l2_set_q : buffer_set_q;
+  assign l2_set_next       = (slot_lookup || fill_l1 || inv_l1) ? set_l1 : l2_set_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_from_buffer_q <= 2'b00;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        l2_from_buffer_q[k] <= buffer_full_next & (buffer_macro_next == 1'(k)) & (buffer_set_next == l2_set_next);
+      end
+    end
+  end
+
   // Rows seen in L2, with the write buffer in place of its macro row
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      if (buffer_full_q && buffer_macro_q == 1'(k) && buffer_set_q == l2_set_q) begin
+      if (l2_from_buffer_q[k]) begin
         row[k] = buffer_row_q;
       end else begin
         row[k] = macro_rdata[k];
@@ -261,9 +283,10 @@ module stlb_large_array
   end
 
   // Fill merge into the write buffer
+  assign l2_word    = {^l2_entry_q[126:64], l2_entry_q[126:64], ^l2_entry_q[62:0], l2_entry_q[62:0]};
   assign victim_row = row[l2_victim_q[1]];
-  assign merged_row = l2_victim_q[0] ? {l2_entry_q, victim_row[127:0]}
-                                     : {victim_row[255:128], l2_entry_q};
+  assign merged_row = l2_victim_q[0] ? {l2_word, victim_row[127:0]}
+                                     : {victim_row[255:128], l2_word};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,0 +1,43 @@
+Project checks and their failing inputs
+=======================================
+
+Each of the project's own checks was run once on the design and once on an
+input made bad on purpose, to see it fail. The bad inputs were made under
+``build/checks/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the design
+     - bad input
+     - on the bad input
+   * - ``scripts/reset_x_check.sh`` (four-state reset simulation in Icarus)
+     - ``8 passed, 0 failed``
+     - the invalidation unit's ``current_valid_q`` without its reset
+     - ``3 passed, 5 failed``: ``lkp_ready``, ``walk_fill_ready``, ``inv_ready``, ``inv_done`` and one more unknown
+   * - ``scripts/vt_share.tcl`` on the bank's clock-tree database
+     - SLVT 632 of 25,410 cells, 2.5%, ``VT PASS``
+     - every RVT cell swapped to its SLVT twin
+     - SLVT 71.6%, ``VT FAIL``, exit 1
+   * - ``flow/checks.tcl``, supplies, on the bank's placed database
+     - every pin connected, once placement ends with ``global_connect``
+     - the placed database as it was before that line
+     - 5,434 supply pins of repair buffers off their nets, the stage stops
+   * - ``flow/checks.tcl``, constrained endpoints
+     - ``check_setup`` clean on both levels
+     - the bank with only its clock constrained
+     - every input and output reported unconstrained
+   * - ``flow/checks.tcl``, constraint queries
+     - every SDC query matches
+     - ``get_ports nosuch_port``
+     - ``get_ports nosuch_port matches nothing``, the read stops
+   * - ``flow/checks.tcl``, macros
+     - four bank macros legal
+     - ``u_way0`` turned to R90
+     - ``macro u_way0.u_ram is rotated (R90)``
+
+A first version of the bad reset input, the invalidation ready flop without
+its reset, did not fail: that flop's next value is forced to 0 by
+``banks_ready`` during reset, so it comes out known. The check was then run
+on the input above.

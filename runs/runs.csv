@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+stlb_bank_scan,48590ac,stlb_bank,scan,,,,,,,"earlier netlist (3906 flops): 4 chains of 976-977, 3910 tie cells removed; shift check 4 passed 0 failed, with one chain cut 3 passed 1 failed"
+stlb_bank_cts,48590ac,stlb_bank,cts,0.6,0.0,8.5,,,3640.9,"earlier netlist: BUFx12 tree with SRAM clock buffers, SS latency 194.5-266.4 ps, skew 71.9 ps SS and 50.7 ps FF, 1761 hold buffers"
+stlb_bank_cts_final,48590ac,stlb_bank,cts,4.3,0.0,10.0,,,3603.6,"3837 flops in 4 chains of 959-960; SS latency 205.4-324.3 ps, skew 118.9 ps SS and 86.4 ps FF; u_way2 and u_way3 clocks 60 ps after the flops' median"
+stlb_place_first,6d0f747,stlb,place,-316.2,-357281.2,-16.2,,,4777.1,"first top placement: scan_en timed in func with a 500 ps budget (3894 failing SE pins), reset synchronizer at the south channel; no repair_timing"
+stlb_place_reset_repair_a,3ab0956,stlb,place,,,,,,,"stopped by check_constrained: core_rst_n and apb_rst_n had no input delay, u_apb.u_core_reset_sync first stage and 16 undriven bank scan outputs unconstrained"
+stlb_place_reset_repair_b,3ab0956,stlb,place,,,,,,,"global placement crashed (segmentation fault) in its second timing-driven pass with the reset synchronizer in a placement region; cells fixed instead"
+stlb_place_reset_repair,3ab0956,stlb,place,18.9,0.0,-3.5,,,4814.6,"scan_en held at 0 in func, reset synchronizer fixed at the north-west corner, north pins over the strip, 2 MB row select registered and fill parity in L2, repair_timing margin 30 ps (-57.5 before it, 52 VT swaps); scan_en left unbuffered"
+stlb_place_bank_orientation,3ab0956,stlb,place,26.9,0.0,-2.5,,,4846.7,"all banks R0 (bank 3 walk request 18.9 -> 104.6 ps), reset-gated pins in groups of their own, scan_en released for repair_design (4817 loads -> 1); -99.2 ps before repair_timing, 93 VT swaps; top-check fails scan-enable (854 flops 20-24 buffers deep)"
