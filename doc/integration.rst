@@ -29,22 +29,23 @@ block's LEF abstract.
      - layers
      - span
    * - west
-     - north to south: ``lkp_valid``, ``lkp_ready``, ``lkp_id``,
-       ``lkp_gva``, ``lkp_vmid``, ``lkp_pcid``, ``lkp_acc``, ``core_clk``,
-       ``core_rst_n``, ``rsp_valid``, ``rsp_id``, ``rsp_hit``, ``rsp_fault``,
+     - ``core_rst_n`` 10 um below the north corner; then, centered on
+       mid-height and north to south, ``lkp_ready``, ``lkp_valid``,
+       ``lkp_id``, ``lkp_gva``, ``lkp_vmid``, ``lkp_pcid``, ``lkp_acc``,
+       ``core_clk``, ``rsp_valid``, ``rsp_id``, ``rsp_hit``, ``rsp_fault``,
        ``rsp_frame``, ``rsp_perm``, ``rsp_size``
      - M4, M6
      - centered on mid-height, 130 pins
    * - north
-     - west to east: ``walk_req_valid``, ``walk_req_ready``,
-       ``walk_req_id``, ``walk_req_gva``, ``walk_req_vmid``,
-       ``walk_req_pcid``, ``walk_req_acc``, ``walk_req_level``,
-       ``walk_req_ptr``, ``walk_req_ptr_host``, ``walk_fill_valid``,
-       ``walk_fill_ready``, ``walk_fill_id``, ``walk_fill_kind``,
-       ``walk_fill_data``, ``inv_valid``, ``inv_ready``, ``inv_kind``,
-       ``inv_vmid``, ``inv_pcid``, ``inv_addr``, ``inv_done``
+     - west to east: ``inv_ready``, ``walk_fill_ready``, ``inv_done``,
+       ``inv_valid``, ``inv_kind``, ``inv_vmid``, ``inv_pcid``, ``inv_addr``,
+       ``walk_req_valid``, ``walk_req_ready``, ``walk_req_id``,
+       ``walk_req_gva``, ``walk_req_vmid``, ``walk_req_pcid``,
+       ``walk_req_acc``, ``walk_req_level``, ``walk_req_ptr``,
+       ``walk_req_ptr_host``, ``walk_fill_valid``, ``walk_fill_id``,
+       ``walk_fill_kind``, ``walk_fill_data``
      - M5, M7
-     - western 54.5 um, 330 pins
+     - over the strip and the channel, 330 pins
    * - south
      - west to east: ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,

@@ -886,12 +886,17 @@ Pins
    * - edge
      - pins, in order
      - layers
-   * - west, around mid-height
-     - north to south: ``lkp_`` in port-table order, ``core_clk`` and
-       ``core_rst_n`` at the center, then ``rsp_``
+   * - west, north end
+     - ``core_rst_n``, 10 um below the north core edge, with the core reset
+       synchronizer fixed in the row beside it
      - M4, M6
-   * - north, over the strip and the channel (x below 54.5 um)
-     - west to east: ``walk_req_``, ``walk_fill_``, ``inv_``
+   * - west, around mid-height
+     - north to south: ``lkp_ready``, the other ``lkp_`` pins, ``core_clk``,
+       ``rsp_valid``, then the other ``rsp_`` pins
+     - M4, M6
+   * - north, over the strip and the channel
+     - west to east: ``inv_ready``, ``walk_fill_ready`` and ``inv_done``,
+       then the other ``inv_`` pins, ``walk_req_``, ``walk_fill_``
      - M5, M7
    * - south, over the strip and the channel
      - west to east: ``apb_clk``, ``apb_rst_n``, ``apb_``, ``scan_en``,
