@@ -1,0 +1,112 @@
+# Jekabpils-STLB
+
+Jekabpils-STLB is the second-level TLB of one core of a 96-core server CPU. It
+translates a guest virtual page, tagged by VMID and PCID, straight to a host
+physical frame, keeps the stage-two and partial-walk state that shortens a
+two-dimensional walk, and hands misses to the page walker. It is built in ASAP7
+at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
+(`stlb_bank`) and 21 SRAM macros.
+
+![Placed top level: banks orange, SRAMs blue, standard cells grey](runs/stlb_placement.png)
+
+The design is not signed off. Both levels are placed at 900 MHz; the bank has
+its scan chains and clock tree, and its routing, the top's back end and every
+whole `signoff run` are still to come. The open items stand in
+`signoff/pending` and under Status below. The picture is the placed top
+(commit 18a63a9), drawn by `scripts/placement_picture.py`.
+
+## Targets and measured figures
+
+Each figure names the commit and the run that gave it. The runs are listed in
+`runs/runs.csv`, with a record of each run that decided something.
+
+| target | limit | measured | commit | run |
+|---|---|---|---|---|
+| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | 18a63a9 | bench `test=workload`, CI dry run |
+| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | 18a63a9 | bench `test=workload_2m`, CI dry run |
+| hit latency | at most 7 cycles | 5 | 18a63a9 | every bench run |
+| VMID flush | at most 300 cycles | 266 | 18a63a9 | bench `test=invalidate` |
+| coverage, lines and branches | 90% | passes at both levels | 18a63a9 | CI dry run |
+| mutants caught, all / control, top | 85% / 70% | 26 of 30 / 18 of 20 | d5757cd | `signoff run --only mutants` |
+| mutants caught, all / control, bank | 85% / 70% | 26 of 30 / 17 of 20 | d5757cd | `signoff run --only mutants` |
+| bank cells, first synthesis | about 20,000 | 20,614 without buffers, 3,837 flops (MQ_ENTRIES 7) | 6d0f747 | `flow/synth.tcl` |
+| top own cells, first synthesis | about 14,000 | 26,842 without buffers, 4,784 flops | 18a63a9 | `flow/synth.tcl` |
+| bank placed setup WNS at SS | within about 5% of 1,111 ps | +27.2 ps | 18a63a9 | `stlb_bank_place_ci` |
+| top placed setup WNS at SS | within about 5% of 1,111 ps | +26.9 ps | 18a63a9 | `stlb_place_bank_orientation` |
+| bank clock insertion, own tree | 300 ps of the 600 ps budget | 205 to 324 ps at SS | 48590ac | `stlb_bank_cts_final` |
+| clock skew | at most 100 ps | bank 118.9 ps at SS, top not built | 48590ac | `stlb_bank_cts_final` |
+| clock insertion, pin to every sink, flat | at most 600 ps | not measured | | |
+| SLVT share | at most 28% of cells | bank 2.5% after its clock tree | 48590ac | `runs/own_checks.rst` |
+| static IR drop, bank / top | 0.5% / 2.5% | not run | | |
+| DRC, LVS, flat timing with parasitics | clean, met | not run | | |
+
+## Tools
+
+The project needs the tools of the chip machine image, used where they are
+installed:
+
+- `signoff`, the sign-off command, which judges every level. Only its
+  SIGNOFF PASS counts as signed off.
+- Yosys with `read_slang`, OpenROAD, Verilator 5 and Icarus Verilog 13.
+- KLayout and its Python module (`$PYTHON_EXE`), for the GDS.
+- The ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
+  read in place.
+- rumur (Debian package) for `make model`, outside CI.
+
+## Test command
+
+```
+make ci
+```
+
+It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the bank through global and detailed placement with its stage
+checks, its early sign-off and the floorplan check, and the early sign-off of
+the top's synthesized netlist. `.ci/run` installs what it needs and calls it.
+
+## Build
+
+| command | result |
+|---|---|
+| `make bank-place`, `make top-place` | a level through placement, one database a stage under `build/` |
+| `make bank-final`, `make top-final` | scan, clock tree, routing and GDS (brought up on the bank so far; the top has not run them) |
+| `make model` | the two Murphi models of the walk protocol and the bank pipeline |
+| `make reset-check` | the four-state reset simulation in Icarus |
+
+A stage reruns when the content of its inputs changes. `build/` may be a link to
+a cache folder.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with its floorplan and clocking
+- `doc/interface.rst`: what is seen at the ports and registers
+- `doc/integration.rst`: notes for the load-store unit, walker and chip owners
+- `doc/design_review.rst`: the review table
+- `doc/verification.rst` and `doc/model.rst`: the testbench and the models
+
+## Status
+
+Done: the specification and interface, the review table, the two Murphi
+models, the RTL of both levels at full size, the testbench with its reference
+model, constraints by mode, and the flow through placement at both levels with
+the bank's scan stitching and clock tree. CI runs the function checks of both
+levels, the bank's flow through placement and the early sign-off of both.
+
+Open, each with its figure in `signoff/pending`:
+
+- The bank's detailed route left 926 markers with decaps placed before routing
+  and is being rerun with plain fill after it. GDS, hand-off views and the
+  whole `signoff run` of the bank follow.
+- The top has no scan stitching, clock tree or routing yet, so flat timing,
+  the flat clock figures and IR drop are not measured. `make signoff` does not
+  exist yet.
+- The bank's clock skew is 118.9 ps against 100 ps.
+- `walk_req_ready` reaches logic before a flop, and `lkp_valid` and `inv_valid`
+  feed the next lookup-ready decision through one gate, against the plan's rule
+  that every port is registered next to its pin.
+- The placed top fails one floorplan rule: 854 scan flops sit more than 20
+  buffers deep on the `scan_en` tree.
+- The top level synthesizes to about twice the plan's 14,000 own cells, mostly
+  in the stage-two TLB's valid and victim flops and the walk table. The locked
+  planned sizes are twice the requirement's estimates, which `signoff/pending`
+  also lists.
