@@ -36,7 +36,7 @@ Each figure names the commit and the run that gave it. The runs are listed in
 | bank clock insertion, own tree | 300 ps of the 600 ps budget | 205 to 324 ps at SS | 48590ac | `stlb_bank_cts_final` |
 | clock skew | at most 100 ps | bank 118.9 ps at SS, top not built | 48590ac | `stlb_bank_cts_final` |
 | clock insertion, pin to every sink, flat | at most 600 ps | not measured | | |
-| SLVT share | at most 28% of cells | bank 2.5% after its clock tree | 48590ac | `runs/own_checks.rst` |
+| SLVT share | at most 28% of cells | bank 2.5% after its clock tree | 48590ac | `scripts/vt_share.tcl` on `stlb_bank_cts_final` |
 | static IR drop, bank / top | 0.5% / 2.5% | not run | | |
 | DRC, LVS, flat timing with parasitics | clean, met | not run | | |
 
@@ -78,11 +78,16 @@ a cache folder.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with its floorplan and clocking
-- `doc/interface.rst`: what is seen at the ports and registers
-- `doc/integration.rst`: notes for the load-store unit, walker and chip owners
-- `doc/design_review.rst`: the review table
-- `doc/verification.rst` and `doc/model.rst`: the testbench and the models
+The documents are reStructuredText in `doc/`.
+
+| title | contents |
+|---|---|
+| Jekabpils-STLB specification | the plan, with its floorplan and clocking |
+| Interface of Jekabpils-STLB | what is seen at the ports and registers |
+| Integrating Jekabpils-STLB | notes for the load-store unit, walker and chip owners |
+| Design review of Jekabpils-STLB | the review table |
+| Verification of Jekabpils-STLB | the testbench and its runs |
+| Protocol models | the two Murphi models |
 
 ## Status
 
