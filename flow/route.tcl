@@ -37,21 +37,23 @@ report_worst_slack -min -digits 1
 # The ASAP7 technology LEF has no antenna rules, so no diodes are inserted and check_antennas after routing has
 # nothing to measure against.
 
-# Fill before detailed routing, so that the router sees every cell in the rows
-# Each Vt has its own implant, so fill of every flavor is offered.
+# Detailed route on the session's thread count, which the result depends on
+detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+# Fill after detailed routing, plain filler only
+# Decaps placed before routing left M1 spacing and M2 end-of-line markers that the router could not clear
+# (1,175 after three passes of over 20 minutes each), so the rows are filled afterwards with cells that hold
+# nothing but the rails. Each Vt has its own implant, so fill of every flavor is offered.
 set fillers {}
 foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$vt
   }
 }
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-# Detailed route on the session's thread count, which the result depends on
-detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas
 write_db $build_dir/5_route.odb
 
 # Figures

@@ -8,3 +8,4 @@ stlb_place_reset_repair_b,3ab0956,stlb,place,,,,,,,"global placement crashed (se
 stlb_place_reset_repair,3ab0956,stlb,place,18.9,0.0,-3.5,,,4814.6,"scan_en held at 0 in func, reset synchronizer fixed at the north-west corner, north pins over the strip, 2 MB row select registered and fill parity in L2, repair_timing margin 30 ps (-57.5 before it, 52 VT swaps); scan_en left unbuffered"
 stlb_place_bank_orientation,3ab0956,stlb,place,26.9,0.0,-2.5,,,4846.7,"all banks R0 (bank 3 walk request 18.9 -> 104.6 ps), reset-gated pins in groups of their own, scan_en released for repair_design (4817 loads -> 1); -99.2 ps before repair_timing, 93 VT swaps; top-check fails scan-enable (854 flops 20-24 buffers deep)"
 stlb_bank_place_ci,18a63a9,stlb_bank,place,27.2,0.0,-7.0,,,3619.4,"clean clone, .ci/run with CI=true and an empty HOME: make ci passed in 19 minutes; placement with setup repair at a 30 ps margin, 27277 cells, 55.1% utilization"
+stlb_bank_route_fill_first,48590ac,stlb_bank,route,-18.8,,9.3,0,1175,,"decaps and filler placed before detailed routing; slack at global route; router stopped in its fourth pass with 1175 markers, about 60 of them M1 spacing between cells"

@@ -1,7 +1,13 @@
 Bank scan stitching and shift check
 ===================================
 
-The placed bank (3,906 ``SDFHx1_ASAP7_75t_L`` flops, all on ``core_clk``)
+The script was developed on the placed database of an earlier bank netlist,
+whose figures follow, and then run on the current one (3,837 flops), which
+gave chains of 959, 959, 959 and 960 flops, the first three inverted, with
+3,841 tie cells removed. The shift check was run on the earlier netlist
+only, since the current one has not been routed to a final netlist.
+
+The earlier placed bank (3,906 ``SDFHx1_ASAP7_75t_L`` flops, all on ``core_clk``)
 was stitched by ``flow/scan.tcl`` into four chains of equal length, cut into
 bands from the south and run as loops from the scan pins on the west edge.
 The bank has no synchronizer, so no first stage had to be paired, and every
