@@ -177,7 +177,8 @@ Walk port (north)
 A walk ends with exactly one final beat (kind 0, 1 or 2), which may follow any
 number of stage-two and partial-walk beats of the same ID. The walker may
 return walks in any order. The ``walk_req_valid`` offer is held, with its
-fields, until it is taken. ``walk_fill_ready`` is high only while the block's
+fields, until it is taken, and ``walk_req_valid`` is then low for at least one
+cycle before the next offer. ``walk_fill_ready`` is high only while the block's
 four-beat input queue has two free places, no invalidation is in progress and
 every bank is out of reset.
 

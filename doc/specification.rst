@@ -103,10 +103,20 @@ Ports
 
 Budgets count from the mean clock arrival at the block's port registers. Every
 port is registered beside its pin with no logic in between, except for one
-reset gate. ``lkp_ready``, ``walk_fill_ready``, ``inv_ready``, ``rsp_valid``,
-``walk_req_valid`` and ``inv_done`` are each their flop ANDed with the output
-of the core reset synchronizer, and ``apb_pready`` and ``apb_pslverr`` with
-that of the APB one (see Resets and APB). Inputs are assumed to be driven by a
+reset gate and two exceptions below. ``lkp_ready``, ``walk_fill_ready``,
+``inv_ready``, ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` are each
+their flop ANDed with the output of the core reset synchronizer, and
+``apb_pready`` and ``apb_pslverr`` with that of the APB one (see Resets and
+APB).
+
+The two exceptions come from valid/ready ports whose both ends are registered.
+``walk_req_ready`` goes straight into a flop, so the block learns of a transfer
+one cycle late. We therefore also mask ``walk_req_valid`` with that registered
+transfer, which drops the offer for the cycle after each transfer and costs
+one cycle between back-to-back walks. ``inv_valid`` feeds the next
+``lkp_ready`` decision through one gate, because a lookup accepted one edge
+after an invalidation must not enter ahead of the invalidation's slot, and a
+registered copy of ``inv_valid`` would arrive a cycle too late. Inputs are assumed to be driven by a
 ``BUFx4_ASAP7_75t_R``. Outputs on the north edge are timed into 10 fF and all
 others into 5 fF. The minimum outside delay is 0 ps, so hold is met inside the
 block.
@@ -653,9 +663,9 @@ Resets and APB
 output is asserted asynchronously and released on ``core_clk``. The
 synchronized reset is registered once to give the synchronous reset of every
 top flop, and once more for each bank's ``rst_n``. The gated outputs listed
-under Ports fall as soon as ``core_rst_n`` is asserted. That AND is the only
-cell between a port and its flop, and the bank's edge registers take no reset
-for the same reason. After release the top keeps the three readies low until
+under Ports fall as soon as ``core_rst_n`` is asserted. Apart from the two
+exceptions under Ports, that AND is the only cell between a port and its flop,
+and the bank's edge registers take no reset for the same reason. After release the top keeps the three readies low until
 every bank reports its reset done, which is five edges after the synchronizer
 releases.
 

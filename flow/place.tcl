@@ -35,6 +35,85 @@ buffer_ports
 hold_again $held_ports
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Scan enable tree
+# repair_design alone buffers scan_en for slew as one repeater chain down the strip, which left
+# its far flops over 20 buffers deep. We split the loads in halves across their longer extent
+# into groups of at most tree_fanout, give each group a buffer at its centre, and repeat on the
+# buffers' inputs, so repair_design only sizes the tree and repeats its long nets.
+set tree_fanout 24
+set tree_buffer BUFx4f_ASAP7_75t_R
+
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis 2
+  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+    set axis 1
+  }
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc build_tree {net master size prefix} {
+  set block [ord::get_db_block]
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no position"
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $size} {
+      break
+    }
+    set count 0
+    foreach group [split_loads $loads $size] {
+      set name ${prefix}_${level}_$count
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $output
+        incr x $load_x
+        incr y $load_y
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      incr count
+    }
+    puts "scan enable tree level $level: [llength $loads] loads in $count groups"
+    incr level
+  }
+  return $level
+}
+
+if {$design eq "stlb"} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] != 1} {
+    error "scan_en drives [llength $port_loads] pins, expected its port buffer alone"
+  }
+  set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  build_tree $enable_net [[ord::get_db] findMaster $tree_buffer] $tree_fanout scan_enable_tree
+}
+
 estimate_parasitics -placement
 
 release_held $held_ports

@@ -2,7 +2,9 @@
 // the deepest guest table pointer in the partial-walk cache, translates it
 // through the stage-two TLB and offers the walk to the walker. A request still
 // being probed when an invalidation starts is probed again after it ends. The
-// request register holds its offer until the walker takes it.
+// request register holds its offer until the walker takes it. The walker's
+// ready is registered at the pin, so a transfer is seen a cycle late and the
+// offer is masked for that cycle, which leaves one idle cycle after each walk.
 module stlb_walk_issue (
   input  logic               clk,
   input  logic               rst_n,
@@ -72,6 +74,10 @@ module stlb_walk_issue (
   logic [3:0]  take_onehot;
   logic        load;
   logic        request_clk;
+  logic        offer_q;
+  logic        offered_q;
+  logic        ready_q;
+  logic        taken;
 
   // Request under probe
   logic [5:0]   request_id;
@@ -126,7 +132,7 @@ module stlb_walk_issue (
   // Probe sequence
   assign probe_start = (state == WAIT) & ~inv_busy & probe_ready;
   assign translate_start = (state == TRANSLATE) & ~inv_busy & translate_ready;
-  assign load = (state == READY) & ~inv_busy & (~walk_req_valid | walk_req_ready);
+  assign load = (state == READY) & ~inv_busy & (~offer_q | taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,17 +210,28 @@ module stlb_walk_issue (
   assign probe_pcid = request_pcid;
   assign translate_frame = request_ptr;
 
+  // Walker ready pin register
+  always_ff @(posedge clk) begin
+    ready_q <= walk_req_ready;
+  end
+
   // Walk request register
+  // The offer at the edge just past is known only from ready_q, so the output
+  // is masked while a transfer seen there is pending, or it would be taken twice.
+  assign taken = offered_q & ready_q;
+  assign walk_req_valid = offer_q & ~taken;
+  assign event_walk = taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_req_valid <= 1'b0;
-      event_walk     <= 1'b0;
+      offer_q   <= 1'b0;
+      offered_q <= 1'b0;
     end else begin
       if (load)
-        walk_req_valid <= 1'b1;
-      else if (walk_req_ready)
-        walk_req_valid <= 1'b0;
-      event_walk <= walk_req_valid & walk_req_ready;
+        offer_q <= 1'b1;
+      else if (taken)
+        offer_q <= 1'b0;
+      offered_q <= walk_req_valid;
     end
   end
 

@@ -146,15 +146,19 @@ module stlb_walk_unit_tb;
   int       parity_seen = 0;
   int       takes_seen [4] = '{0, 0, 0, 0};
   logic     grant_enable;
+  bit       request_taken = 1'b0;
 
   assign final_grant = final_valid & grant_enable;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      if (walk_req_valid && walk_req_ready)
+      if (walk_req_valid && walk_req_ready) begin
+        check(!request_taken, "walk request: valid low at the edge after a transfer");
         requests.push_back('{walk_req_id, walk_req_gva, walk_req_vmid, walk_req_pcid, walk_req_acc,
                              walk_req_level, walk_req_ptr, walk_req_ptr_host});
+      end
+      request_taken <= walk_req_valid && walk_req_ready;
       if (final_valid && final_grant)
         finals.push_back('{final_id, final_kind, final_data, final_poisoned});
       walks_seen <= walks_seen + int'(event_walk);
@@ -511,7 +515,7 @@ module stlb_walk_unit_tb;
 
     // Offers from every bank at once are each taken once
     fork
-      offer(0, 4'd7, PAGE_A, 16'h0009, PCID_A, 2'd0);
+      offer(0, 4'd5, PAGE_A, 16'h0009, PCID_A, 2'd0);
       offer(1, 4'd6, PAGE_A, 16'h0009, PCID_A, 2'd0);
       offer(2, 4'd6, PAGE_A, 16'h0009, PCID_A, 2'd0);
       offer(3, 4'd6, PAGE_A, 16'h0009, PCID_A, 2'd0);
@@ -526,8 +530,8 @@ module stlb_walk_unit_tb;
       end
       check(banks_seen == 4'b1111, "round robin: one request a bank");
     end
-    send_beat(6'h07, 3'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7));
-    expect_final(6'h07, 2'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7), 1'b0, "round robin end 0");
+    send_beat(6'h05, 3'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7));
+    expect_final(6'h05, 2'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7), 1'b0, "round robin end 0");
     send_beat(6'h16, 3'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7));
     expect_final(6'h16, 2'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7), 1'b0, "round robin end 1");
     send_beat(6'h26, 3'd0, final_beat(PAGE_A, 16'h0009, PCID_A, 40'h7));
@@ -569,20 +573,20 @@ module stlb_walk_unit_tb;
     finish_walk(6'h05, PAGE_A_NEAR, VMID_A, PCID_A, "held request end");
 
     // A probe under way when an invalidation begins is probed again after it
-    offer(1, 4'd7, PAGE_A_NEAR, VMID_A, PCID_A, 2'd0);
+    offer(1, 4'd5, PAGE_A_NEAR, VMID_A, PCID_A, 2'd0);
     invalidate(2'd2, VMID_A, 40'd0, sweep_cycles);
-    expect_request(6'h17, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, "probe across invalidation");
+    expect_request(6'h15, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, "probe across invalidation");
     check(sweep_cycles <= 70, "address sweep: partial-walk rows only");
 
     // VMID sweep: timing, and both arrays lose the VMID's entries
-    send_beat(6'h17, 3'd4, partial_beat(PAGE_A, 3'd1, VMID_A, PCID_A, TABLE_1));
-    send_beat(6'h17, 3'd3, stage2_beat(TABLE_1, VMID_A, HOST_1, 2'd0));
-    send_beat(6'h17, 3'd4, partial_beat(PAGE_A, 3'd1, 16'h0009, PCID_A, TABLE_3));
-    send_beat(6'h17, 3'd3, stage2_beat(TABLE_3, 16'h0009, HOST_1 + 40'd3, 2'd0));
-    finish_walk(6'h17, PAGE_A_NEAR, VMID_A, PCID_A, "before vmid sweep");
-    offer(1, 4'd7, PAGE_A_NEAR, VMID_A, PCID_A, 2'd0);
-    expect_request(6'h17, PAGE_A_NEAR, 3'd1, HOST_1, 1'b1, "before vmid sweep: hit");
-    finish_walk(6'h17, PAGE_A_NEAR, VMID_A, PCID_A, "before vmid sweep 2");
+    send_beat(6'h15, 3'd4, partial_beat(PAGE_A, 3'd1, VMID_A, PCID_A, TABLE_1));
+    send_beat(6'h15, 3'd3, stage2_beat(TABLE_1, VMID_A, HOST_1, 2'd0));
+    send_beat(6'h15, 3'd4, partial_beat(PAGE_A, 3'd1, 16'h0009, PCID_A, TABLE_3));
+    send_beat(6'h15, 3'd3, stage2_beat(TABLE_3, 16'h0009, HOST_1 + 40'd3, 2'd0));
+    finish_walk(6'h15, PAGE_A_NEAR, VMID_A, PCID_A, "before vmid sweep");
+    offer(1, 4'd5, PAGE_A_NEAR, VMID_A, PCID_A, 2'd0);
+    expect_request(6'h15, PAGE_A_NEAR, 3'd1, HOST_1, 1'b1, "before vmid sweep: hit");
+    finish_walk(6'h15, PAGE_A_NEAR, VMID_A, PCID_A, "before vmid sweep 2");
     offer(1, 4'd4, PAGE_A_NEAR, 16'h0009, PCID_A, 2'd0);
     expect_request(6'h14, PAGE_A_NEAR, 3'd1, HOST_1 + 40'd3, 1'b1, "before vmid sweep: other vmid");
 
@@ -614,9 +618,9 @@ module stlb_walk_unit_tb;
     offer(1, 4'd4, PAGE_A_GIGABYTE, 16'h0009, PCID_A, 2'd0);
     expect_request(6'h14, PAGE_A_GIGABYTE, 3'd2, HOST_1 + 40'd2, 1'b1, "vmid sweep: held beats written");
     finish_walk(6'h14, PAGE_A_GIGABYTE, 16'h0009, PCID_A, "held beats end");
-    offer(1, 4'd7, PAGE_A_NEAR, VMID_A, PCID_A, 2'd0);
-    expect_request(6'h17, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, "after vmid sweep: no pointer");
-    finish_walk(6'h17, PAGE_A_NEAR, VMID_A, PCID_A, "after vmid sweep end");
+    offer(1, 4'd5, PAGE_A_NEAR, VMID_A, PCID_A, 2'd0);
+    expect_request(6'h15, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, "after vmid sweep: no pointer");
+    finish_walk(6'h15, PAGE_A_NEAR, VMID_A, PCID_A, "after vmid sweep end");
     offer(1, 4'd4, PAGE_A_NEAR, 16'h0009, PCID_A, 2'd0);
     expect_request(6'h14, PAGE_A_NEAR, 3'd1, HOST_1 + 40'd3, 1'b1, "vmid sweep: other vmid kept");
 

@@ -32,7 +32,7 @@ Each figure names the commit and the run that gave it. The runs are listed in
 | bank cells, first synthesis | about 20,000 | 20,614 without buffers, 3,837 flops (MQ_ENTRIES 7) | 6d0f747 | `flow/synth.tcl` |
 | top own cells, first synthesis | about 14,000 | 26,842 without buffers, 4,784 flops | 18a63a9 | `flow/synth.tcl` |
 | bank placed setup WNS at SS | within about 5% of 1,111 ps | +27.2 ps | 18a63a9 | `stlb_bank_place_ci` |
-| top placed setup WNS at SS | within about 5% of 1,111 ps | +26.9 ps | 18a63a9 | `stlb_place_bank_orientation` |
+| top placed setup WNS at SS | within about 5% of 1,111 ps | +4.2 ps, with a scan enable tree 3 to 8 buffers deep | see log | `stlb_place_scan_enable_tree` |
 | bank clock insertion, own tree | 300 ps of the 600 ps budget | 205 to 324 ps at SS | 48590ac | `stlb_bank_cts_final` |
 | clock skew | at most 100 ps | bank 118.9 ps at SS, top not built | 48590ac | `stlb_bank_cts_final` |
 | clock insertion, pin to every sink, flat | at most 600 ps | not measured | | |
@@ -106,11 +106,10 @@ Open, each with its figure in `signoff/pending`:
   the flat clock figures and IR drop are not measured. `make signoff` does not
   exist yet.
 - The bank's clock skew is 118.9 ps against 100 ps.
-- `walk_req_ready` reaches logic before a flop, and `lkp_valid` and `inv_valid`
-  feed the next lookup-ready decision through one gate, against the plan's rule
-  that every port is registered next to its pin.
-- The placed top fails one floorplan rule: 854 scan flops sit more than 20
-  buffers deep on the `scan_en` tree.
+- `walk_req_valid` is masked by the registered transfer of the last edge, so
+  that `walk_req_ready` can go straight into a flop, and `inv_valid` feeds the
+  next lookup-ready decision through one gate. Both stray from the plan's rule
+  that every port is registered next to its pin, as the specification explains.
 - The top level synthesizes to about twice the plan's 14,000 own cells, mostly
   in the stage-two TLB's valid and victim flops and the walk table. The locked
   planned sizes are twice the requirement's estimates, which `signoff/pending`
