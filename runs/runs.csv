@@ -9,5 +9,5 @@ stlb_place_reset_repair,3ab0956,stlb,place,18.9,0.0,-3.5,,,4814.6,"scan_en held 
 stlb_place_bank_orientation,3ab0956,stlb,place,26.9,0.0,-2.5,,,4846.7,"all banks R0 (bank 3 walk request 18.9 -> 104.6 ps), reset-gated pins in groups of their own, scan_en released for repair_design (4817 loads -> 1); -99.2 ps before repair_timing, 93 VT swaps; top-check fails scan-enable (854 flops 20-24 buffers deep)"
 stlb_bank_place_ci,18a63a9,stlb_bank,place,27.2,0.0,-7.0,,,3619.4,"clean clone, .ci/run with CI=true and an empty HOME: make ci passed in 19 minutes; placement with setup repair at a 30 ps margin, 27277 cells, 55.1% utilization"
 stlb_bank_route_fill_first,48590ac,stlb_bank,route,-18.8,,9.3,0,1175,,"decaps and filler placed before detailed routing; slack at global route; router stopped in its fourth pass with 1175 markers, about 60 of them M1 spacing between cells"
-stlb_walk_ready_register,18acb9e,stlb,bench,,,,,,,"walk_req_ready registered at its pin, walk_req_valid masked for the cycle after a transfer: bench 15 of 15 (0.9234 lookups a cycle, hit latency 5, VMID flush 266), mutants 26 of 30 and 18 of 20, walk unit bench 463 passed"
-stlb_place_scan_enable_tree,18acb9e,stlb,place,4.2,0.0,-1.5,,,4867.1,"scan_en tree built after global placement (272 buffers, groups of at most 24), scan flops 3 to 8 buffers deep, top-check passes; -80.4 ps before repair_timing, 97 resizes (91 VT); worst path fill queue to partial-walk write data"
+stlb_walk_ready_register,4f599b8,stlb,bench,,,,,,,"walk_req_ready registered at its pin, walk_req_valid masked for the cycle after a transfer: bench 15 of 15 (0.9234 lookups a cycle, hit latency 5, VMID flush 266), mutants 26 of 30 and 18 of 20, walk unit bench 463 passed"
+stlb_place_scan_enable_tree,4f599b8,stlb,place,4.2,0.0,-1.5,,,4867.1,"scan_en tree built after global placement (272 buffers, groups of at most 24), scan flops 3 to 8 buffers deep, top-check passes; -80.4 ps before repair_timing, 97 resizes (91 VT); worst path fill queue to partial-walk write data"

@@ -32,7 +32,7 @@ Each figure names the commit and the run that gave it. The runs are listed in
 | bank cells, first synthesis | about 20,000 | 20,614 without buffers, 3,837 flops (MQ_ENTRIES 7) | 6d0f747 | `flow/synth.tcl` |
 | top own cells, first synthesis | about 14,000 | 26,842 without buffers, 4,784 flops | 18a63a9 | `flow/synth.tcl` |
 | bank placed setup WNS at SS | within about 5% of 1,111 ps | +27.2 ps | 18a63a9 | `stlb_bank_place_ci` |
-| top placed setup WNS at SS | within about 5% of 1,111 ps | +4.2 ps, with a scan enable tree 3 to 8 buffers deep | see log | `stlb_place_scan_enable_tree` |
+| top placed setup WNS at SS | within about 5% of 1,111 ps | +4.2 ps, with a scan enable tree 3 to 8 buffers deep | 4f599b8 | `stlb_place_scan_enable_tree` |
 | bank clock insertion, own tree | 300 ps of the 600 ps budget | 205 to 324 ps at SS | 48590ac | `stlb_bank_cts_final` |
 | clock skew | at most 100 ps | bank 118.9 ps at SS, top not built | 48590ac | `stlb_bank_cts_final` |
 | clock insertion, pin to every sink, flat | at most 600 ps | not measured | | |
