@@ -95,8 +95,8 @@ The documents are reStructuredText in `doc/`.
 
 Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size, the testbench with its reference
-model, constraints by mode, and the flow through placement at both levels with
-the bank's scan stitching and clock tree. CI runs the function checks of both
+model, constraints by mode, and the flow through placement at both levels, with
+the bank's scan stitching, clock tree and detailed route. CI runs the function checks of both
 levels, the bank's flow through placement and the early sign-off of both.
 
 Open, each with its figure in `signoff/pending`:
