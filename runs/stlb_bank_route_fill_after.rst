@@ -52,3 +52,31 @@ Slack and clock figures here rest on estimated parasitics. The skew of
 118.4 ps at SS is still over the 100 ps limit (two SRAM clock pins arrive
 late), and no extracted timing, GDS or whole sign-off run of the bank was made
 from this database yet.
+
+Final database
+--------------
+
+``make bank-final`` then wrote the final database, netlist, SPEF and GDS in
+100 s. With parasitics extracted from the routed wires, the figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at detailed route (estimated)
+     - final (extracted)
+   * - setup WNS at SS
+     - +1.8 ps
+     - -30.6 ps (TNS -863.5 ps)
+   * - hold WNS at FF
+     - +8.0 ps
+     - +5.1 ps
+   * - clock latency at SS
+     - 214.5 to 332.9 ps
+     - 186.3 to 296.5 ps
+   * - skew at SS / FF
+     - 118.4 / 87.2 ps
+     - 110.2 / 78.8 ps
+
+The setup miss is for an ECO round on this database, and the skew for the
+SRAM clock feed noted in the clock-tree record.
