@@ -9,10 +9,11 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 ![Placed top level: banks orange, SRAMs blue, standard cells grey](runs/stlb_placement.png)
 
-The design is not signed off. Both levels are placed at 900 MHz, the bank is
-scan-stitched and routed with no router markers, and the top has its scan
-chains. The bank's GDS and views, the top's tree and routing, and every whole
-`signoff run` are still to come. The open items stand in
+The design is not signed off. Both levels are placed at 900 MHz. The bank is
+scan-stitched and routed with no router markers and has a first GDS, whose
+extracted setup misses by 30.6 ps at SS. The top has its scan chains. The
+top's tree and routing, the bank's ECO and every whole `signoff run` are still
+to come. The open items stand in
 `signoff/pending` and under Status below. The picture is the placed top
 (commit 18a63a9), drawn by `scripts/placement_picture.py`.
 
@@ -35,8 +36,9 @@ Each figure names the commit and the run that gave it. The runs are listed in
 | bank placed setup WNS at SS | within about 5% of 1,111 ps | +27.2 ps | 18a63a9 | `stlb_bank_place_ci` |
 | top placed setup WNS at SS | within about 5% of 1,111 ps | +4.2 ps, with a scan enable tree 3 to 8 buffers deep | 4f599b8 | `stlb_place_scan_enable_tree` |
 | bank clock insertion, own tree | 300 ps of the 600 ps budget | 205 to 324 ps at SS | 48590ac | `stlb_bank_cts_final` |
-| clock skew | at most 100 ps | bank 118.4 ps at SS after routing, top not built | 4f599b8 | `stlb_bank_route_fill_after` |
-| bank detailed route | no markers | 0 router markers, setup +1.8 ps at SS, hold +8.0 ps at FF (estimated parasitics) | 4f599b8 | `stlb_bank_route_fill_after` |
+| clock skew | at most 100 ps | bank 110.2 ps at SS on its final database, top not built | 4f599b8 | `stlb_bank_final` |
+| bank detailed route | no markers | 0 router markers | 4f599b8 | `stlb_bank_route_fill_after` |
+| bank setup / hold, final database, own extraction | met at SS / FF | -30.6 ps / +5.1 ps | 4f599b8 | `stlb_bank_final` |
 | clock insertion, pin to every sink, flat | at most 600 ps | not measured | | |
 | SLVT share | at most 28% of cells | bank 2.5% after its clock tree | 48590ac | `scripts/vt_share.tcl` on `stlb_bank_cts_final` |
 | static IR drop, bank / top | 0.5% / 2.5% | not run | | |
@@ -102,14 +104,15 @@ levels, the bank's flow through placement and the early sign-off of both.
 Open, each with its figure in `signoff/pending`:
 
 - The bank is routed with no router markers, with filler placed after the
-  route (decaps placed before it had stalled the router). Its GDS, hand-off
-  views, extracted timing and whole `signoff run` follow.
+  route (decaps placed before it had stalled the router), and has a first
+  final database and GDS. Extracted, it misses setup by 30.6 ps at SS, which
+  an ECO round on that database is to close. Its whole `signoff run` follows.
 - The top is scan-stitched (three core chains of 1,574 flops and one
   `apb_clk` chain of 59) but has no clock tree or routing yet, so flat timing,
   the flat clock figures and IR drop are not measured. `make signoff` does not
   exist yet.
-- The bank's clock skew is 118.4 ps against 100 ps: two SRAM clock pins arrive
-  60 ps after the flops' median.
+- The bank's clock skew is 110.2 ps against 100 ps: two SRAM clock pins arrive
+  about 60 ps after the flops' median.
 - `walk_req_valid` is masked by the registered transfer of the last edge, so
   that `walk_req_ready` can go straight into a flop, and `inv_valid` feeds the
   next lookup-ready decision through one gate. Both stray from the plan's rule
