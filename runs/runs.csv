@@ -14,3 +14,4 @@ stlb_place_scan_enable_tree,4f599b8,stlb,place,4.2,0.0,-1.5,,,4867.1,"scan_en tr
 stlb_bank_route_fill_after,4f599b8,stlb_bank,route,1.8,0.0,8.0,0,0,3608.0,"filler after detailed routing; passes 8490, 1411, 1033, 23, 2, 0 markers; route stage 4249 s at 6 threads; skew 118.4 ps SS; estimated parasitics"
 stlb_bank_final,4f599b8,stlb_bank,final,-30.6,-863.5,5.1,0,0,3608.0,"6_final with extracted parasitics (one ASAP7 rule set for both corners); setup misses by 30.6 ps at SS where estimates gave +1.8; skew 110.2 ps SS, 78.8 ps FF; GDS streamed in 8 s"
 stlb_bank_scan_shift_final,4f599b8,stlb_bank,final,,,,,,,"scripts/scan_shift_check.sh on the final netlist: 4 passed 0 failed; chains of 959, 959, 959 (inverted) and 960"
+stlb_bank_signoff_partial,4f599b8,stlb_bank,signoff,-30.6,-863.5,5.1,0,0,3608.0,"signoff run --only timing,layout,structure: placement, macros, grid, routing, antenna, power (31.5 mW), corners, parasitics, clocks, sdc, constrained, exceptions pass; slack -30.6 ps func SS; 6 slew pins over 0.32 ns; IR 1.04% VDD against 0.5%; structure lists two reasons since"

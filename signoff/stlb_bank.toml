@@ -45,3 +45,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement"
+
+# Beat bits 127:110 are zero in every beat format, so the bank reads none of them
+[[allow]]
+what = "unread_input"
+names = ["req_fill_data[110]", "req_fill_data[111]", "req_fill_data[112]", "req_fill_data[113]", "req_fill_data[114]", "req_fill_data[115]", "req_fill_data[116]", "req_fill_data[117]", "req_fill_data[118]", "req_fill_data[119]", "req_fill_data[120]", "req_fill_data[121]", "req_fill_data[122]", "req_fill_data[123]", "req_fill_data[124]", "req_fill_data[125]", "req_fill_data[126]", "req_fill_data[127]"]
+reason = "bits 127:110 of a walker beat carry no field in any beat kind"
+
+# The walk request's entry field is four bits wide for up to 12 miss-queue entries
+[[allow]]
+what = "constant_output"
+names = ["walk_entry[3]"]
+reason = "with MQ_ENTRIES at 7 the top bit of the four-bit entry number is always 0"
