@@ -41,7 +41,9 @@ Each figure names the commit and the run that gave it. The runs are listed in
 | bank setup / hold, final database, own extraction | met at SS / FF | -30.6 ps / +5.1 ps | 4f599b8 | `stlb_bank_final` |
 | clock insertion, pin to every sink, flat | at most 600 ps | not measured | | |
 | SLVT share | at most 28% of cells | bank 2.5% after its clock tree | 48590ac | `scripts/vt_share.tcl` on `stlb_bank_cts_final` |
-| static IR drop, bank / top | 0.5% / 2.5% | not run | | |
+| static IR drop, bank / top | 0.5% / 2.5% | bank 1.04% on VDD, 0.99% on VSS; top not run | 4f599b8 | `stlb_bank_signoff_partial` |
+| bank power, bench workload | no limit | 31.5 mW | 4f599b8 | `stlb_bank_signoff_partial` |
+| bank routing, antenna, grid, macros, placement | `signoff run` checks | pass | 4f599b8 | `stlb_bank_signoff_partial` |
 | DRC, LVS, flat timing with parasitics | clean, met | not run | | |
 
 ## Tools
@@ -105,10 +107,15 @@ Open, each with its figure in `signoff/pending`:
 
 - The bank is routed with no router markers, with filler placed after the
   route (decaps placed before it had stalled the router), and has a first
-  final database and GDS. Extracted, it misses setup by 30.6 ps at SS, which
-  an ECO round on that database is to close. Its whole `signoff run` follows.
+  final database and GDS. `signoff run --only timing,layout,structure` passes
+  placement, macros, grid, routing, antenna, power, corners, parasitics,
+  clocks and the constraint checks. It misses setup by 30.6 ps at SS (the fill
+  to PLRU path), leaves six pins over the slew limit and drops 1.04% against
+  the bank's 0.5% share. An ECO round and a denser grid are next, then DRC,
+  LVS, gate simulation and the equivalence checks, which were not run.
 - The top is scan-stitched (three core chains of 1,574 flops and one
-  `apb_clk` chain of 59) but has no clock tree or routing yet, so flat timing,
+  `apb_clk` chain of 59). Its first clock-tree run was stopped in setup repair
+  with 4,380 failing endpoints, so it has no tree or routing yet, and flat timing,
   the flat clock figures and IR drop are not measured. `make signoff` does not
   exist yet.
 - The bank's clock skew is 110.2 ps against 100 ps: two SRAM clock pins arrive
