@@ -15,3 +15,4 @@ stlb_bank_route_fill_after,4f599b8,stlb_bank,route,1.8,0.0,8.0,0,0,3608.0,"fille
 stlb_bank_final,4f599b8,stlb_bank,final,-30.6,-863.5,5.1,0,0,3608.0,"6_final with extracted parasitics (one ASAP7 rule set for both corners); setup misses by 30.6 ps at SS where estimates gave +1.8; skew 110.2 ps SS, 78.8 ps FF; GDS streamed in 8 s"
 stlb_bank_scan_shift_final,4f599b8,stlb_bank,final,,,,,,,"scripts/scan_shift_check.sh on the final netlist: 4 passed 0 failed; chains of 959, 959, 959 (inverted) and 960"
 stlb_bank_signoff_partial,4f599b8,stlb_bank,signoff,-30.6,-863.5,5.1,0,0,3608.0,"signoff run --only timing,layout,structure: placement, macros, grid, routing, antenna, power (31.5 mW), corners, parasitics, clocks, sdc, constrained, exceptions pass; slack -30.6 ps func SS; 6 slew pins over 0.32 ns; IR 1.04% VDD against 0.5%; structure lists two reasons since"
+stlb_cts_attempt,4f599b8,stlb,cts,,,,,,,"top scan stitched: 3 core_clk chains of 1574 flops and the apb_clk chain of 59 (inverted); first tree run stopped in its setup repair after 56 minutes with 4380 failing endpoints, no tree database written"
