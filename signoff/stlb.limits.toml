@@ -92,3 +92,19 @@ max = 7
 [[goal]]
 figure = "bench_max_vmid_flush_cycles"
 max = 300
+
+# Outline, fixed at RTL freeze: 2:1 along the load-store unit, its height set by the
+# bank column (four bank dies at 54% starting utilization, three 10 um channels and two 10 um edge gaps)
+[[goal]]
+figure = "die_width_um"
+min = 241.10
+max = 241.12
+
+[[goal]]
+figure = "die_height_um"
+min = 482.21
+max = 482.23
+
+[[goal]]
+figure = "die_area_um2"
+max = 116269

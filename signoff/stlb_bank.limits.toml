@@ -26,3 +26,18 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline, fixed at RTL freeze: the synthesized cells and four ways at 54% starting utilization
+[[goal]]
+figure = "die_width_um"
+min = 161.45
+max = 161.47
+
+[[goal]]
+figure = "die_height_um"
+min = 107.45
+max = 107.47
+
+[[goal]]
+figure = "die_area_um2"
+max = 17351
