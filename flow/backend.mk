@@ -35,7 +35,7 @@ $(BUILD)/%/cts.md5: $(BUILD)/%/3_scan.odb flow/cts.tcl $(BACKEND) $(SETUP) const
 $(BUILD)/%/route.md5: $(BUILD)/%/4_cts.odb flow/route.tcl $(BACKEND) $(SETUP) constraints/%.func.sdc FORCE
 	$(stamp)
 
-$(BUILD)/%/eco.md5: $(BUILD)/%/5_route.odb flow/eco.tcl $(SETUP) constraints/%.func.sdc FORCE
+$(BUILD)/%/eco.md5: $(BUILD)/%/5_route.odb flow/eco.tcl $(BACKEND) $(SETUP) constraints/%.func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/%/final.md5: $(BUILD)/%/5_eco.odb flow/finish.tcl flow/stream.py $(BACKEND) $(SETUP) \

@@ -171,9 +171,13 @@ if {$design eq "stlb"} {
 
   # Clock slew
   # A few of the tree's nets spread their sinks over 50 um or more, and the far sinks of one leaf came out at
-  # 74 ps of clock slew at TT against signoff's 60 ps. A net whose sinks see more than 60 ps at SS by estimate
-  # is split in two across its longer side: a copy of its driver, fed from the same net, takes the far half, so
-  # the depth of the tree stays the same.
+  # 74 ps of clock slew at TT against signoff's 60 ps. A net whose sinks see more than 60 ps at SS by estimate,
+  # or a leaf whose registers lie more than clock_net_span_um apart in half-perimeter, is cut into groups within that span by halving
+  # across the longer side. The driver keeps the first group and a copy of it, fed from the same net, drives
+  # each other one, so the depth of the tree stays the same. Cut only in two halves by count, one leaf kept
+  # sinks 113 um apart, and its far flop ended at 109 ps of clock slew at TT.
+  set ::clock_net_span_um 40.0
+
   proc sink_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -195,61 +199,74 @@ if {$design eq "stlb"} {
     return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
   }
 
+  # Sinks {iterm x y} in groups whose half-perimeter is within span
+  proc span_groups {sinks span} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] == 1 || $dx + $dy <= $span} {
+      return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [span_groups [lrange $sorted $half end] $span]]
+  }
+
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![from_port $net 1]} {
       continue
     }
     set output [$net getFirstOutput]
-    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] || [sink_slew $net] <= 60.0} {
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
       continue
     }
-    set driver [$output getInst]
     set sinks {}
-    set xs {}
-    set ys {}
+    set leaf 1
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         lassign [pin_centre $iterm] px py
         lappend sinks [list $iterm $px $py]
-        lappend xs $px
-        lappend ys $py
+        set leaf [expr {$leaf && [is_register [$iterm getInst]]}]
       }
     }
-    if {[llength $sinks] < 2} {
+    set groups [list $sinks]
+    if {$leaf} {
+      set groups [span_groups $sinks [expr {round($::clock_net_span_um * $dbu)}]]
+    }
+    if {[llength $groups] == 1 && [sink_slew $net] <= 60.0} {
       continue
     }
-    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $across $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set near {}
-    set far {}
-    foreach sink [lrange $sorted 0 [expr {$half - 1}]] {
-      lappend near [lindex $sink 0]
+    if {[llength $groups] == 1} {
+      set sorted [lsort -integer -index 1 $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
     }
-    foreach sink [lrange $sorted $half end] {
-      lappend far [lindex $sink 0]
+    set driver [$output getInst]
+    foreach group [lrange $groups 1 end] {
+      set iterms [lmap sink $group {lindex $sink 0}]
+      set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_buffer_$split"]
+      set out [odb::dbNet_create $block "clock_split_net_$split"]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $out
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $copy setLocation {*}[centre $iterms]
+      $copy setPlacementStatus PLACED
+      incr split
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_buffer_$split"]
-    set out [odb::dbNet_create $block "clock_split_net_$split"]
-    $out setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $out
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    $copy setLocation {*}[centre $far]
-    $copy setPlacementStatus PLACED
-    $driver setLocation {*}[centre $near]
-    puts [format "Clock: %s split, %d sinks to %s" [$net getName] [llength $far] [$copy getName]]
-    incr split
+    $driver setLocation {*}[centre [lmap sink [lindex $groups 0] {lindex $sink 0}]]
+    puts [format "Clock: %s cut in %d groups" [$net getName] [llength $groups]]
   }
   if {$split > 0} {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "Clock: $split nets split for slew"
+  puts "Clock: $split driver copies for slew and spread"
 
   # Leaf balance
   # The tree builder spread the registers' arrivals over about 105 ps by estimate, against the clock's whole
@@ -296,6 +313,10 @@ if {$design eq "stlb"} {
   puts [format "Clock: leaves' latest arrivals %.1f to %.1f ps, target %.1f" [lindex $latest 0] [lindex $latest end] $target]
 
   # Late leaves
+  # Candidates are tried nearest the target by the model first, and a move stands only if the leaf comes earlier
+  # without falling more than 10 ps below the target, and neither the leaf's sinks nor those of its new net end
+  # slower than 55 ps at SS or than they were. Without these tests a leaf split off for slew was moved to a net
+  # 80 um away and ended at 109 ps of clock slew at TT, and another fell from 414 to 324 ps against a target of 396.
   set points [tap_points]
   set moved 0
   dict for {name arrivals} $groups {
@@ -305,39 +326,39 @@ if {$design eq "stlb"} {
       continue
     }
     set input [$driver findITerm A]
+    set old [$input getNet]
+    set own_net [[$driver findITerm Y] getNet]
     set own [expr {$late - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set slew_before [expr {max([sink_slew $own_net], 55.0)}]
     lassign [$driver getLocation] x y
-    set best ""
-    set best_error 1e9
+    set ranked {}
     foreach point $points {
       lassign $point iterm px py arrival
       set distance [expr {double(abs($px - $x) + abs($py - $y)) / $dbu}]
-      if {$distance > $::clock_tap_reach_um || [$iterm getInst] eq $driver} {
+      if {$distance > $::clock_tap_reach_um || [$iterm getInst] eq $driver || [$iterm getNet] eq $old} {
         continue
       }
       set expected [expr {$arrival + [tap_delay $distance] - 30.0 + $own}]
-      if {abs($expected - $target) < $best_error} {
-        set best [$iterm getNet]
-        set best_error [expr {abs($expected - $target)}]
+      lappend ranked [list [$iterm getNet] [expr {abs($expected - $target)}]]
+    }
+    set result "left"
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 3] {
+      set net [lindex $candidate 0]
+      set net_slew [expr {max([sink_slew $net], 55.0)}]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set now [tcl::mathfunc::max {*}[dict get [leaf_groups] $name]]
+      if {$now < $late && $now >= $target - 10.0 && [sink_slew $own_net] <= $slew_before && [sink_slew $net] <= $net_slew} {
+        set result [format "moved to %s, %.1f to %.1f ps" [$net getName] $late $now]
+        incr moved
+        break
       }
-    }
-    set old [$input getNet]
-    if {$best eq "" || $best eq $old} {
-      continue
-    }
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    set now [tcl::mathfunc::max {*}[dict get [leaf_groups] $name]]
-    if {$now >= $late} {
       $input disconnect
       $input connect $old
       estimate_parasitics -placement
-      puts [format "Clock: %s left at %.1f ps" $name $late]
-    } else {
-      puts [format "Clock: %s moved to %s, %.1f to %.1f ps" $name [$best getName] $late $now]
-      incr moved
     }
+    puts [format "Clock: %s %s" $name [expr {$result eq "left" ? [format "left at %.1f ps" $late] : $result}]]
   }
 
   # Early leaves
@@ -501,45 +522,55 @@ if {$design eq "stlb"} {
     detailed_placement
     estimate_parasitics -placement
   }
-  set arrivals {}
+  proc bank_pin_mean {bank_clocks} {
+    set arrivals {}
+    dict for {name pin} $bank_clocks {
+      lappend arrivals [get_property [get_pins $name/core_clk] arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
   dict for {name pin} $bank_clocks {
-    set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
-    lappend arrivals $arrival
-    puts [format "Clock: %s core_clk by its spine at %.1f ps" $name $arrival]
+    puts [format "Clock: %s core_clk by its spine at %.1f ps" $name [get_property [get_pins $name/core_clk] arrival_max_rise]]
   }
   puts "Clock: $padding buffers lengthen the nearer spines"
-  set bank_pin [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set delay [expr {$bank_pin + $bank_middle - $reg_middle}]
+  set delay [expr {[bank_pin_mean $bank_clocks] + $bank_middle - $reg_middle}]
   puts [format "Clock: banks' flops would arrive %.1f ps after the registers' middle" $delay]
 
-  # Delay the register tree: buffers between the port's net and the tree's root buffer, one at a time
-  set root ""
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match clock_spine_* [$inst getName]]} {
-      set root $inst
-    }
-  }
+  # Delay the register tree: buffers between the port's net and every load on it that is not a spine, one at a
+  # time. The split for slew can leave a copy of the tree's root beside it on the port's net, and a chain ahead
+  # of the root alone left the copy's registers 235 ps early.
   set added 0
-  while {$delay > 15.0 && $added < 12 && $root ne ""} {
+  while {$delay > 15.0 && $added < 12} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {![string match clock_spine_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      break
+    }
     set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] BUFx12_ASAP7_75t_L] "clock_root_delay_$added"]
     set out [odb::dbNet_create $block "clock_root_delay_net_$added"]
     $out setSigType CLOCK
-    set input [$root findITerm A]
-    set net [$input getNet]
-    $input disconnect
-    [$buffer findITerm A] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $out
-    $input connect $out
-    $buffer setLocation {*}[$root getLocation]
+    $buffer setLocation {*}[centre $loads]
     $buffer setPlacementStatus PLACED
-    set root $buffer
     incr added
     detailed_placement
     estimate_parasitics -placement
+    # The spines speed up once the tree's root leaves the port's net, so their arrival is read again
     lassign [register_arrivals] reg_early reg_late
     set reg_middle [expr {($reg_early + $reg_late) / 2}]
-    set delay [expr {$bank_pin + $bank_middle - $reg_middle}]
+    set delay [expr {[bank_pin_mean $bank_clocks] + $bank_middle - $reg_middle}]
+  }
+  dict for {name pin} $bank_clocks {
+    puts [format "Clock: %s core_clk at %.1f ps" $name [get_property [get_pins $name/core_clk] arrival_max_rise]]
   }
   puts [format "Clock: %d delay buffers at the register tree's root; registers now %.1f to %.1f ps, banks' flops %.1f ps after their middle" \
     $added $reg_early $reg_late $delay]
@@ -600,6 +631,196 @@ foreach entry $tapped {
   puts [format "Clock: %s tapped from %s, arrives %.1f ps" $name [$net getName] [tap_arrival $name $pin]]
 }
 
+# Scan chains by clock leaf (top)
+# The chains are stitched by location before the tree exists, so neighbours in a chain often hang on different
+# leaves, and with the skew between leaves most scan paths needed a hold buffer in the route stage (5,014 at the
+# top). Each chain now takes the flops of one leaf in a row: leaves in the order in which the chain first reached
+# them, and the flops of a leaf nearest first from where the chain stands. A synchronizer's first stage keeps
+# its second stage behind it. The bank's layout predates this step, so it runs at the top only for now.
+if {$design eq "stlb"} {
+  proc chain_load {net} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        return $iterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set load [chain_load [[$inst findITerm Y] getNet]]
+        if {$load ne ""} {
+          return $load
+        }
+      }
+    }
+    return ""
+  }
+
+  # The scan_out buffer's input behind a chain's last net, through buffers
+  proc chain_end {net} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getBTerms]] > 0 && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
+        return $iterm
+      }
+      set end [chain_end $output]
+      if {$end ne ""} {
+        return $end
+      }
+    }
+    return ""
+  }
+
+  proc flop_xy {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+  }
+
+  # Removes a buffer left without loads, and those that fed only it
+  proc drop_unloaded {net} {
+    set block [ord::get_db_block]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upstream
+    }
+  }
+
+  set order_file [open $build_dir/scan_order_cts.txt w]
+  foreach bit {16 17 18 19} {
+    set head [[[$block findInst "scan_in${bit}_buffer"] findITerm Y] getNet]
+    set tail ""
+    set units {}
+    set net $head
+    while {1} {
+      set load [chain_load $net]
+      if {$load eq ""} {
+        break
+      }
+      set flop [$load getInst]
+      set unit [list $flop]
+      set net [[$flop findITerm QN] getNet]
+      if {[string match *first_stage* [$flop getName]]} {
+        set second [[chain_load $net] getInst]
+        lappend unit $second
+        set net [[$second findITerm QN] getNet]
+      }
+      lappend units $unit
+    }
+    set port_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set tail [[$driver getInst] findITerm A]
+    }
+    if {$tail eq "" || [llength $units] == 0} {
+      error "chain $bit: no scan_out buffer after [llength $units] units"
+    }
+    set expected ""
+    set file [open $build_dir/scan_chains.txt]
+    while {[gets $file line] >= 0} {
+      if {[lindex $line 0] eq $bit} {
+        set expected [lindex $line 4]
+      }
+    }
+    close $file
+    set found [llength [concat {*}$units]]
+    if {$found != $expected} {
+      error "chain $bit: $found flops found, $expected stitched"
+    }
+    if {[chain_end $net] ne $tail} {
+      error "chain $bit: the last of [llength $units] units does not reach scan_out\[$bit\]"
+    }
+
+    # Leaves in the order first reached
+    set leaves {}
+    set crossings_before 0
+    set previous ""
+    foreach unit $units {
+      set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+      dict lappend leaves [$leaf getName] $unit
+      foreach flop $unit {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr crossings_before
+        }
+        set previous $leaf
+      }
+    }
+
+    # Nearest first within a leaf
+    set ordered {}
+    lassign [flop_xy [lindex [lindex $units 0] 0]] cx cy
+    dict for {leaf members} $leaves {
+      while {[llength $members] > 0} {
+        set best 0
+        set best_distance ""
+        foreach unit $members index [lsearch -all $members *] {
+          lassign [flop_xy [lindex $unit 0]] x y
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        set unit [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend ordered $unit
+        lassign [flop_xy [lindex $unit end]] cx cy
+      }
+    }
+
+    # Stitch again
+    set previous $head
+    set crossings_after 0
+    set previous_leaf ""
+    set count 0
+    foreach unit $ordered {
+      foreach flop $unit {
+        set input [$flop findITerm SI]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $previous
+        drop_unloaded $old
+        set previous [[$flop findITerm QN] getNet]
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+          incr crossings_after
+        }
+        set previous_leaf $leaf
+        puts $order_file "$bit flop [$flop getName]"
+        incr count
+      }
+    }
+    set old [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    drop_unloaded $old
+    puts "Scan: chain $bit, $count flops on [dict size $leaves] leaves, leaf changes $crossings_before before and $crossings_after after"
+  }
+  close $order_file
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Constraints again, now with the latency of the built tree
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -619,3 +840,5 @@ estimate_parasitics -placement
 source flow/figures.tcl
 write_figures $build_dir/4_cts.txt
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+report_clock_slew

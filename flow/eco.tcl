@@ -1,4 +1,5 @@
-# ECO on the routed database: the last setup repairs, on extracted parasitics, by threshold-voltage swaps only
+# ECO on the routed database: the last setup, slew and hold repairs, on extracted parasitics, by threshold-voltage
+# swaps only
 # A swap between the LVT, RVT and SLVT flavors of a cell keeps its outline and pins, so the routing stands as it
 # is and only the GDS changes.
 #
@@ -11,7 +12,8 @@
 # repair_design and repair_timing, detailed_placement with the routed cells held, odb::dbWire_destroy on every
 # net whose pins changed, detailed_route) stopped twice on the bank's first routed database with a segmentation
 # fault in the router's connectivity check ("checkConnectivity break, net req_fill_data[102]") after about
-# 30 minutes, so hold and slew are left to the route stage's margins.
+# 30 minutes, so slew and hold are repaired here by swaps as well: a slow driver moves one flavor faster, and a cell
+# on a short path one flavor slower.
 source flow/common.tcl
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "find"}]
 read_db $build_dir/5_route.odb
@@ -81,6 +83,52 @@ proc faster {master} {
   }
   return ""
 }
+
+proc slower {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
+    return "${base}_ASAP7_75t_[dict get {SL L L R} $flavor]"
+  }
+  return ""
+}
+
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach pin [$mterm getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Whether new can replace old in place: same outline, and every pin of old in new with the same shapes
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_to {inst target} {
+  if {$target eq ""} {
+    return 0
+  }
+  set master [odb::dbDatabase_findMaster [ord::get_db] $target]
+  if {$master eq "NULL" || ![same_footprint [$inst getMaster] $master]} {
+    return 0
+  }
+  return [$inst swapMaster $master]
+}
+
+proc is_clock_cell {inst} {
+  return [regexp {^(clkbuf|clkload|clock_)} [$inst getName]]
+}
 set swapped 0
 for {set round 0} {$round < 20 && $setup < $margin_ps} {incr round} {
   set candidates [dict create]
@@ -102,14 +150,7 @@ for {set round 0} {$round < 20 && $setup < $margin_ps} {incr round} {
   }
   set count 0
   dict for {name inst} $candidates {
-    set target [faster [[$inst getMaster] getName]]
-    if {$target eq ""} {
-      continue
-    }
-    set master [odb::dbDatabase_findMaster [ord::get_db] $target]
-    if {$master ne "NULL" && [$inst swapMaster $master]} {
-      incr count
-    }
+    incr count [swap_to $inst [faster [[$inst getMaster] getName]]]
   }
   incr swapped $count
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
@@ -118,6 +159,122 @@ for {set round 0} {$round < 20 && $setup < $margin_ps} {incr round} {
     break
   }
 }
+
+# Slew
+# Each driver of a pin over its slew limit moves one flavor faster, in up to three rounds.
+proc slew_violators {} {
+  set text [with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ECO: cannot read slew line: $line"
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "ECO: read [llength $pins] slew violators, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+set slew_swaps 0
+for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![is_clock_cell $inst]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    incr count [swap_to $inst [faster [[$inst getMaster] getName]]]
+  }
+  incr slew_swaps $count
+  puts [format "ECO slew round %d: %d drivers of %d faster, %d slew pins left" $round $count [dict size $drivers] \
+    [sta::max_slew_violation_count]]
+  if {$count == 0} {
+    break
+  }
+}
+
+# Hold
+# Paths short of hold_margin_ps at either corner get one cell one flavor slower: of the cells on the path, the
+# launching flop included and the capturing one not, the one whose output has the most setup slack, and only
+# with setup_room_ps of it, so that setup keeps its margin. A scan path between neighbouring flops has no
+# other cell than the launching flop.
+set hold_margin_ps 2.0
+set setup_room_ps 25.0
+set hold_swaps 0
+proc worst_hold {} {
+  return [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
+    [sta::worst_slack_scene [sta::find_scene fast] min])}]
+}
+for {set round 0} {$round < 10 && [worst_hold] < $hold_margin_ps} {incr round} {
+
+  # The output pins of each short path, all taken before any slack is asked for: a setup slack query
+  # updates the timing and leaves the hold path ends dangling (a segmentation fault in PathExpanded)
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_margin_ps * 1e-12}] -sort_by_slack] {
+    set pins {}
+    foreach point [lrange [get_property $path_end points] 0 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend paths $pins
+  }
+
+  set picks [dict create]
+  set stuck 0
+  foreach pins $paths {
+    set best ""
+    set room $setup_room_ps
+    foreach name $pins {
+      set pin [get_pins $name]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_clock_cell $inst]
+          || [string match ICG* [[$inst getMaster] getName]] || [slower [[$inst getMaster] getName]] eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack > $room} {
+        set best $inst
+        set room $slack
+      }
+    }
+    if {$best eq ""} {
+      incr stuck
+    } else {
+      dict set picks [$best getName] $best
+    }
+  }
+  set count 0
+  dict for {name inst} $picks {
+    incr count [swap_to $inst [slower [[$inst getMaster] getName]]]
+  }
+  incr hold_swaps $count
+  puts [format "ECO hold round %d: %d cells slower, %d paths without a cell to swap, hold %.1f ps" \
+    $round $count $stuck [worst_hold]]
+  if {$count == 0} {
+    break
+  }
+}
+puts "ECO: $swapped swaps for setup, $slew_swaps for slew, $hold_swaps for hold"
 
 # Every change must be a swap to a master of the same outline and pins, and no cell may come or go
 set swaps 0
@@ -131,29 +288,8 @@ foreach inst [$block getInsts] {
   if {[$old getName] eq [$new getName]} {
     continue
   }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "ECO: $name changed outline, [$old getName] to [$new getName]"
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      error "ECO: $name lost pin [$mterm getName] in [$new getName]"
-    }
-    set shapes {}
-    foreach pin [$mterm getMPins] {
-      foreach box [$pin getGeometry] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set other_shapes {}
-    foreach pin [$other getMPins] {
-      foreach box [$pin getGeometry] {
-        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    if {[lsort $shapes] ne [lsort $other_shapes]} {
-      error "ECO: $name pin [$mterm getName] differs between [$old getName] and [$new getName]"
-    }
+  if {![same_footprint $old $new]} {
+    error "ECO: $name changed outline or pins, [$old getName] to [$new getName]"
   }
   incr swaps
 }
@@ -184,3 +320,5 @@ if {$bare > 0} {
   error "ECO: $bare nets lost their wires"
 }
 slacks after
+source flow/figures.tcl
+report_clock_slew

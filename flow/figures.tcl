@@ -80,3 +80,22 @@ proc write_figures {file {extra {}}} {
   }
   close $report
 }
+
+# Clock slew at the registers' and macros' clock pins, worst corner loaded
+proc report_clock_slew {} {
+  set slews {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */clk]] {
+    lappend slews [get_property $pin slew_max]
+  }
+  set slews [lsort -real $slews]
+  foreach low {0 30 40 50 60} high {30 40 50 60 1e9} {
+    set count 0
+    foreach slew $slews {
+      if {$slew >= $low && $slew < $high} {
+        incr count
+      }
+    }
+    puts [format "Clock slew from %d ps: %d pins" $low $count]
+  }
+  puts [format "Clock slew: %d pins, worst %.1f ps" [llength $slews] [lindex $slews end]]
+}

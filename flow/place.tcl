@@ -41,27 +41,33 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # its far flops over 20 buffers deep. We split the loads in halves across their longer extent
 # into groups of at most tree_fanout, give each group a buffer at its centre, and repeat on the
 # buffers' inputs, so repair_design only sizes the tree and repeats its long nets.
+# A leaf group is also split until its loads lie within tree_leaf_span of half-perimeter: split by
+# count alone, the sparse registers of the CSR block gave one BUFx4f 19 loads over 185 um, which
+# ended at 336 ps of slew at SS after routing, against Liberty's 320 ps.
 set tree_fanout 24
+set tree_leaf_span 45.0
 set tree_buffer BUFx4f_ASAP7_75t_R
 
-proc split_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+proc split_loads {loads size span} {
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= $size && ($span == 0 || $extent <= $span || [llength $loads] == 1)} {
+    return [list $loads]
+  }
   set axis 2
   if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
     set axis 1
   }
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_loads [lrange $sorted $half end] $size]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_loads [lrange $sorted $half end] $size $span]]
 }
 
-proc build_tree {net master size prefix} {
+proc build_tree {net master size leaf_span prefix} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set level 0
   while {1} {
     set loads {}
@@ -78,7 +84,8 @@ proc build_tree {net master size prefix} {
       break
     }
     set count 0
-    foreach group [split_loads $loads $size] {
+    set span [expr {$level == 0 ? round($leaf_span * $dbu) : 0}]
+    foreach group [split_loads $loads $size $span] {
       set name ${prefix}_${level}_$count
       set buffer [odb::dbInst_create $block $master $name]
       # The net takes a name of its own: a wire and a cell of one name make an illegal netlist
@@ -112,7 +119,7 @@ if {$design eq "stlb"} {
     error "scan_en drives [llength $port_loads] pins, expected its port buffer alone"
   }
   set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
-  build_tree $enable_net [[ord::get_db] findMaster $tree_buffer] $tree_fanout scan_enable_tree
+  build_tree $enable_net [[ord::get_db] findMaster $tree_buffer] $tree_fanout $tree_leaf_span scan_enable_tree
 }
 
 estimate_parasitics -placement

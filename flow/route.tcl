@@ -24,10 +24,13 @@ report_worst_slack -min -digits 1
 # with a wrapped edge count (GRT-0228), and a full pass takes under a minute here.
 # Margins: the bank's first route read +1.8 ps of setup at global route and -30.6 ps once extracted, and six
 # pins came out over Liberty's 320 ps slew limit at SS, so repair works to 30 ps of setup and 20% of slew in hand.
-# The top's first route still left five pins over the slew limit and hold 9.2 ps short at FF once extracted,
-# on scan paths between neighbouring flops, so the top keeps 35% of slew and 25 ps of hold in hand.
+# The top's first route still left five pins over the slew limit, so the top keeps 35% of slew in hand.
+# Hold at the top: on the second top layout, extraction read hold at FF 7.3 ps worse than global route on average
+# over the worst 200 endpoints, 15.2 ps worse at the 5th percentile and 21.9 ps at worst. A 25 ps margin there
+# put a buffer on 5,014 paths, most of them scan paths between neighbours, so the top repairs to 15 ps and leaves
+# the few deeper misses to the ECO stage's swaps.
 set slew_margin [expr {$design eq "stlb" ? 35 : 20}]
-set hold_margin [expr {$design eq "stlb" ? 25 : 10}]
+set hold_margin [expr {$design eq "stlb" ? 15 : 10}]
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
