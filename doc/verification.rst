@@ -253,6 +253,122 @@ about 10 cycles after its beat is taken, waits 8 cycles, costs one bubble a
 cycle ahead and 5 cycles to reach the port, so the first answer is due within
 24 cycles and each further waiter within 12 more.
 
+Bank testbench
+--------------
+
+At the top the banks only ever see what the top's arbiter sends them, so
+some of the bank's own rules cannot be reached from ``stlb``. A second bench,
+``stlb_bank_tb`` in ``tb/stlb_bank_tb.sv``, drives one ``stlb_bank`` through
+its own ports as the specification's sections *Lookup pipeline*, *Slots*,
+*Misses, walks and fills*, *Answers* and *Invalidation* say that the top
+drives a bank. It uses the beat formats of ``tb/stlb_tb_pkg.sv`` and the
+slot codes of ``stlb_pkg``, and signoff runs it for coverage and mutants as
+an extra bench of ``stlb_bank`` (``[[extra_bench]]``). Signoff does not
+count an extra bench at a release.
+
+The bench drives one slot a cycle, on the falling edge, in these ways:
+
+- The first slot comes only once ``ready`` is high after reset.
+- The top sends every lookup to all four banks, so a bank's request fields
+  change with lookups that are not its own. In every cycle without a slot
+  the bench therefore drives random values on every request field and on
+  ``large_hit``, and a slot carries random values in the fields that its
+  kind does not use.
+- ``large_hit`` belongs to the lookup or replay slot two cycles earlier. It
+  is 0 there, since the bench keeps no 2 MB entries.
+- A walk offer is taken with a one-cycle ``walk_take``, and the next one
+  only after ``walk_valid`` has fallen.
+- A credit goes back 3 cycles after an answer is seen, so an answer and the
+  next one on the same credit are five cycles apart.
+- Fill slots are never consecutive. A fill carries the walk's entry in
+  ``req_id[3:0]`` and the beat's page, VMID and PCID in the request fields.
+- A replay slot is sent only while ``parked`` is high as registered at the
+  last edge, and never within 3 cycles of the last replay.
+- A lookup slot reaches the bank at edge t only if ``retry_room`` was high
+  as registered at edge t-2. That is the latest lookup that the top's
+  ``lkp_ready`` flop lets through.
+- After an invalidation slot the bench waits until ``busy`` falls and 6
+  cycles more, as the top waits before ``inv_done``.
+
+It checks these rules:
+
+- Every lookup and replay slot has its ``lres_`` result registered two
+  edges after the bank takes the slot, with the lookup's ID, or for a
+  replay with ``lres_replay`` high and the ID of a miss that has not been
+  answered.
+- A page whose fill slot came before the lookup must hit, with the fill's
+  frame and permissions, unless an invalidation has been sent since. A page
+  that the removal table of the Interface of Jekabpils-STLB removes, or one
+  never filled, must miss. A page that an invalidation may remove in
+  passing may hit or miss, and a hit gives the fill's frame. No set gets
+  more than two of the bench's pages, so no fill evicts one.
+- Every miss is answered exactly once, by a replay that hits or by an
+  answer on ``ans_``. An answer comes from a fill of its page whose slot
+  followed the miss, with that fill's frame and permissions, size 0 and no
+  fault.
+- A walk request names an entry from 0 to 6 with no walk outstanding, and
+  a page, VMID, PCID and access type (3 as a load) for which a miss waits.
+- ``busy`` is high in the cycle after an invalidation slot and falls within
+  400 cycles. ``event_parity`` stays low, and ``event_replay`` pulses once
+  for each replay result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+   * - ``sweep_fields``
+     - Twelve 4 KB pieces of one guest 2 MB page (guest page size 1), one a
+       set, the same pages under a second PCID, and six pages of another
+       VMID, each filled through its miss and walk. The pieces set the
+       large-page flag, so an address invalidation inside the 2 MB page
+       sweeps all 256 sets while the idle cycles carry random fields. Every
+       piece must then miss and is walked again. An address invalidation
+       for the second PCID and a VMID invalidation follow in the same way.
+       After an invalidation of all, which clears the flag, an address
+       invalidation of one of six 4 KB pages probes only its set.
+   * - ``retry_limit``
+     - 120 lookups to 52 pages in distinct sets with random access types,
+       70% to a new page and the rest to a page already used. Walks take
+       40 to 80 cycles, so the miss queue stays full and misses park.
+       Lookups go in at every edge that ``retry_room`` allows, and replays
+       at every edge that ``parked`` and the spacing allow. Every lookup
+       must be answered.
+
+``retry_limit`` reaches the last place of the retry buffer. A copy of the
+bench that reads ``retry_room`` one edge later, which the top never does,
+lost one or two lookups with four seeds of five (seeds 1, 2, 4 and 5).
+
+With ``stlb_bank_tb`` as the extra bench, ``signoff run
+signoff/stlb_bank.toml --only bench,coverage,mutants -j 4`` passed all three
+checks, with 100% of 408 lines and 117 branches covered. Mutant 99 (the
+sweep's PCID load enable) is now caught:
+
+::
+
+   all      pass  93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control  pass  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   99,control,caught,stlb_bank_tb.test=sweep_fields
+   BENCH FAIL: lookup ID 56 hit, but the bank must not hold page 014a38600 VMID 00a1 PCID 011
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught
+     - ``stlb_bank_signoff_v3``
+     - with ``stlb_bank_tb``
+   * - all
+     - 28 of 30
+     - 28 of 30
+   * - control
+     - 18 of 20
+     - 19 of 20
+   * - survivors
+     - 3, 6, 99, 100
+     - 3, 6, 100
+
+Gate-level simulation was not run with the new bench.
+
 Known weaknesses
 ----------------
 
@@ -262,25 +378,40 @@ Known weaknesses
   are dense the range is wide (about 50 beats in ``back_to_back``), so one
   wrongly dropped beat there goes unseen. The 28-ID part of ``inv_walks``
   is where the counts are exact.
-- Four faults of the bank cannot be seen at the ports of ``stlb``, because
-  the top never drives a bank into the state that would show them. The
-  mutation check leaves them standing:
+- Three faults of the bank cannot be seen at the ports of ``stlb``, nor at
+  the bank's own ports under the rules that the top keeps. The mutation
+  check leaves them standing:
 
   - The reset of ``l3_fill``. It feeds only ``l4_release`` and ``busy``,
-    which have their own reset, so only its value in the last reset cycle
-    counts. The top gives no slot after its own reset until it has seen
-    every bank's ``ready``, which rises only as the bank leaves reset, so no
-    fill slot reaches a bank in that cycle.
+    which have their own reset, so only the value that it takes at the last
+    reset edge counts, and that value comes from a fill slot in the last
+    cycle of ``rst_n`` low. The top clears its slot register a cycle before
+    a bank's ``rst_n`` falls, and after release it gives no slot until it
+    has seen every bank's ``ready``, which rises only as the bank leaves
+    reset. ``stlb_bank_tb`` keeps the same rule.
   - The reset term of a retry-buffer entry's clock gate. The gate is held
-    open in reset for gated flops with a synchronous reset, but the parked
-    words have none, and each is written before it is read.
-  - The load enable of the sweep's PCID register. Loading it in every cycle
-    changes nothing, because no other slot is granted while an invalidation
-    is in progress, so the bank's edge registers hold the invalidation's
-    PCID for the whole sweep.
-  - The full check of the retry buffer's push. ``retry_room`` stops the
-    lookups early enough that no miss finds the buffer full, and one that
-    did would be lost with or without the check.
+    open in reset so that gated flops see their synchronous reset, but the
+    parked words have none. Without the term a word keeps its old value
+    through reset, and after reset a replay reads only words that a park
+    has written since.
+  - The full check of the retry buffer's push. ``retry_room`` is registered
+    from the count after each commit and goes straight into the top's
+    ``lkp_ready`` flop, so at most six lookups commit against a count that
+    showed six free places, and a replay takes a lookup's slot while its
+    miss is out of the buffer. The buffer can fill all eight places but
+    never sees a ninth push. If it did, the check would drop the new miss,
+    and without the check the oldest parked miss would be overwritten and
+    the new one replayed twice. Both break the rule of one response per
+    lookup, so no passing run can tell them apart. ``retry_limit`` drives
+    the buffer to this limit and passes with and without the check.
+
+- The load enable of the sweep's PCID register can be seen only at the
+  bank's ports. At the top no other slot is granted while an invalidation
+  is in progress, so the bank's edge registers hold the invalidation's PCID
+  for the whole sweep and loading it in every cycle changes nothing there.
+  ``sweep_fields`` drives other PCIDs in the idle cycles of a sweep and
+  catches the fault. At a release signoff counts only the top's bench, where
+  it still survives.
 
 - The one-cycle core reset in ``core_reset`` shows a fill queue that keeps
   its count through reset only if three beats wait there when the reset

@@ -57,3 +57,9 @@ reason = "bits 127:110 of a walker beat carry no field in any beat kind"
 what = "constant_output"
 names = ["walk_entry[3]"]
 reason = "with MQ_ENTRIES at 7 the top bit of the four-bit entry number is always 0"
+
+# The bank's own bench, for rules at the bank's ports that the top never exercises
+[[extra_bench]]
+top = "stlb_bank_tb"
+files = ["tb/stlb_tb_pkg.sv", "tb/stlb_bank_tb.sv"]
+plusargs = ["+test=sweep_fields", "+test=retry_limit"]
