@@ -139,6 +139,12 @@ FLAT_CORNERS := func-SS func-FF shift-SS shift-FF
 .PHONY: handoff signoff own-checks flat-timing vt-share final-check
 
 handoff: $(BANK)/6_final.odb $(BANK)/6_final.lef $(TOP)/6_final.odb $(TOP)/6_final.lef
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
+
+# Top pin order from the final abstract as it stands, without rebuilding it
+.PHONY: pin-order
+pin-order:
+	$(PYTHON_EXE) scripts/pin_order.py $(TOP)/6_final.lef doc/pin_order.rst
 
 signoff: handoff
 	status=0; \
@@ -162,6 +168,17 @@ $(BUILD)/checks/flat_%.log: FORCE
 vt-share:
 	DATABASE=$(BANK)/6_final.odb $(OPENROAD) scripts/vt_share.tcl | grep '^VT'; exit $${PIPESTATUS[0]}
 	DATABASE=$(TOP)/6_final.odb $(OPENROAD) scripts/vt_share.tcl | grep '^VT'; exit $${PIPESTATUS[0]}
+
+# Instances by cause at every stage of both levels
+.PHONY: cell-census
+CENSUS_STAGES := 2_2_pdn 3_place 3_scan 4_cts 5_route 6_final
+cell-census:
+	status=0; \
+	for database in $(foreach stage,$(CENSUS_STAGES),$(BANK)/$(stage).odb $(TOP)/$(stage).odb); do \
+	  DATABASE=$$database $(OPENROAD) scripts/cell_census.tcl | grep '^CENSUS'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # Floorplan and scan rules, with utilization, on each level's final database
 final-check:
