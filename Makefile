@@ -131,12 +131,15 @@ include flow/backend.mk
 
 # Sign-off
 # Both levels rebuilt to GDS with their hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode),
-# then signoff run at each level, the bank first since the top's levels check reads its run, and the project's
-# own checks. A failing step does not stop the others; the target fails if any step failed.
+# then signoff run at each level and the project's own checks. The bank's run needs only the bank, so under
+# make -j2 it goes beside the top's flow; the top's run follows it, since its levels check reads the bank's run.
+# A failing step does not stop the others; the target fails if any step failed.
 SIGNOFF_JOBS ?= 4
+BANK_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
 FLAT_CORNERS := func-SS func-FF shift-SS shift-FF
 
-.PHONY: handoff signoff own-checks flat-timing vt-share final-check
+.PHONY: handoff signoff signoff-bank signoff-top own-checks flat-timing vt-share final-check
 
 handoff: $(BANK)/6_final.odb $(BANK)/6_final.lef $(TOP)/6_final.odb $(TOP)/6_final.lef
 	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
@@ -146,11 +149,18 @@ handoff: $(BANK)/6_final.odb $(BANK)/6_final.lef $(TOP)/6_final.odb $(TOP)/6_fin
 pin-order:
 	$(PYTHON_EXE) scripts/pin_order.py $(TOP)/6_final.lef doc/pin_order.rst
 
-signoff: handoff
+signoff-bank: $(BANK)/1_synth.v $(BANK)/6_final.odb $(BANK)/6_final.gds
+	$(SIGNOFF) run signoff/stlb_bank.toml -j $(BANK_SIGNOFF_JOBS) || echo stlb_bank >> $(SIGNOFF_FAILED)
+
+signoff-top: signoff-bank handoff
+	$(SIGNOFF) run signoff/stlb.toml -j $(SIGNOFF_JOBS) || echo stlb >> $(SIGNOFF_FAILED)
+
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	status=0; \
-	$(SIGNOFF) run signoff/stlb_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/stlb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -j2 signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff run failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; status=1; fi; \
 	exit $$status
 
 own-checks: bank-scan-check top-scan-check reset-check flat-timing vt-share final-check
