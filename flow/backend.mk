@@ -81,6 +81,11 @@ $(BUILD)/%/6_final_fast.spef $(BUILD)/%/6_final.gds: $(BUILD)/%/final.md5
 		$(if $(filter stlb,$*),$(BANK)/6_final.gds) > $(@D)/6_final_stream.log)
 	@cat $(@D)/6_final.txt
 
+# The finish stage writes its figures beside the final database; the top's clock stage reads the bank's.
+# A rule of its own, so that a build from an empty folder knows where the file comes from
+$(BUILD)/%/6_final.txt: $(BUILD)/%/6_final.odb
+	@test -s $@ || { echo "$@ was not written by the finish stage"; exit 1; }
+
 # One session a corner, so that each view keeps its own clock-to-output
 $(BUILD)/%/6_final.lef $(BUILD)/%/6_final_slow.lib $(BUILD)/%/6_final_typical.lib $(BUILD)/%/6_final_fast.lib &: $(BUILD)/%/views.md5
 	@$(call timed,views_slow,DESIGN=$* BUILD_DIR=$(@D) CORNER=slow $(OPENROAD) -log $(@D)/6_views_slow.log flow/views.tcl > /dev/null)
