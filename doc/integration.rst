@@ -1,69 +1,102 @@
 Integrating Jekabpils-STLB
 ==========================
 
-Jekabpils-STLB sits beside the load-store unit of each core, with its long
-west edge facing it. The walker and the invalidation source reach it from the
-north, past the L2, and APB and scan come in from the south. The block is one
-hard macro with four bank partitions inside, and all of its functional ports
-are synchronous to ``core_clk`` except APB. Signals, beat formats, registers
-and ordering outcomes are specified in *Interface of Jekabpils-STLB*. These
-notes cover what the owners of the neighboring units and chip integration
-need on top of that.
+Jekabpils-STLB is one hard macro beside the load-store unit of each core. Its
+long west edge faces the load-store unit, the walker and the invalidation
+source reach it from the north past the L2, and APB and scan come in from the
+south. Inside, four bank partitions stand in a column on the east side, and
+the top's own logic and five SRAMs fill a strip along the west edge. All
+functional ports are synchronous to ``core_clk`` except APB. Signals, beat
+formats, registers and ordering outcomes are specified in *Interface of
+Jekabpils-STLB*. These notes add what the owners of the neighboring units and
+chip integration need on top of that.
 
-The planned outline is 226.26 x 452.52 um. It is an estimate from the planned
-cell counts and is fixed at RTL freeze.
+Both levels pass their sign-off runs and the project's own checks. The
+figures below come from the runs named with them. The top's figures come from its third layout (commit 75007b5, runs
+``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``) except where a
+second-layout run (commit 0db6806) is named, and the bank's from its layout of
+commit 68df516. The pins and the outline are the same on both top layouts. Figures that rest on the SRAMs' typical-only model or
+on a bank's abstract are marked as estimates.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze from the synthesized netlists, as derived
+in *Jekabpils-STLB specification*, section Outline for RTL freeze. Positions
+are from the final databases of runs ``stlb_final_v2`` and ``stlb_final_v3``,
+which have the same outline and pins, measured from the
+lower-left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - top die (``stlb``)
+     - 241.11 x 482.22 um, long side on the west
+   * - bank die (``stlb_bank``), four copies
+     - 161.46 x 107.46 um, all placed R0
+   * - bank column
+     - x from 78.57 to 240.03 um, ``u_bank0`` at the north end, 10 um between banks
+   * - strip of the top's own cells and SRAMs
+     - x from 1.08 to 68.57 um, then a 10 um channel to the bank column
+   * - routing
+     - signals on M2 to M7 at the top and M2 to M6 in a bank, M8 and M9 for power only
 
 Pins
 ----
 
-Pins are placed by edge and in the order below, with vectors running from the
-most significant bit in the direction given. Exact positions are those of the
-block's LEF abstract.
+Every signal pin is on the west, north or south edge, on M4 on the west edge
+and M5 on the others. The east edge has none. The floorplan gives each group
+of ports a stretch of its edge in data-flow order, and the pin placer packs
+the pins of a group 0.096 um apart near the logic that they serve, ordering
+them by wire length. No bus is therefore in bit order. Each bit's position is
+listed in *Pin order of Jekabpils-STLB*, which ``make pin-order`` writes from
+the final abstract, and the owners of the neighboring units should take their
+pin order from there. The table below gives the order of the groups in the
+abstract of run ``stlb_final_v3`` (the same as ``stlb_final_v2``), with the
+offset along the edge in um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 12 18
+   :widths: 16 16 68
 
-   * - edge
-     - order
-     - layers
-     - span
-   * - west
-     - ``core_rst_n`` 10 um below the north corner; then, centered on
-       mid-height and north to south, ``lkp_ready``, ``lkp_valid``,
-       ``lkp_id``, ``lkp_gva``, ``lkp_vmid``, ``lkp_pcid``, ``lkp_acc``,
-       ``core_clk``, ``rsp_valid``, ``rsp_id``, ``rsp_hit``, ``rsp_fault``,
-       ``rsp_frame``, ``rsp_perm``, ``rsp_size``
-     - M4, M6
-     - centered on mid-height, 130 pins
-   * - north
-     - west to east: ``inv_ready``, ``walk_fill_ready``, ``inv_done``,
-       ``inv_valid``, ``inv_kind``, ``inv_vmid``, ``inv_pcid``, ``inv_addr``,
-       ``walk_req_valid``, ``walk_req_ready``, ``walk_req_id``,
-       ``walk_req_gva``, ``walk_req_vmid``, ``walk_req_pcid``,
-       ``walk_req_acc``, ``walk_req_level``, ``walk_req_ptr``,
-       ``walk_req_ptr_host``, ``walk_fill_valid``, ``walk_fill_id``,
-       ``walk_fill_kind``, ``walk_fill_data``
-     - M5, M7
-     - over the strip and the channel, 330 pins
-   * - south
-     - west to east: ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
-       ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
-       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_en``,
-       ``scan_mode``, ``scan_in``, ``scan_out``
-     - M5, M7
-     - western 54.5 um, 125 pins
+   * - neighbor
+     - edge
+     - groups in order
+   * - load-store unit
+     - west, north to south (y)
+     - ``core_rst_n`` (471.3), ``lkp_ready`` (339.6), the 73 ``lkp_``
+       inputs (243.5 to 236.6), ``core_clk`` (226.3), ``rsp_valid`` (224.8),
+       the 53 other ``rsp_`` outputs (223.3 to 218.3)
+   * - walker and invalidation source
+     - north, west to east (x)
+     - ``inv_done``, ``inv_ready`` and ``walk_fill_ready`` (2.5 to 2.7), the
+       other ``inv_`` inputs (12.0 to 18.7), the ``walk_req_`` outputs with
+       ``walk_req_ready`` (34.1 to 45.4), the other ``walk_fill_`` inputs
+       (63.3 to 76.5)
+   * - chip
+     - south, west to east (x)
+     - ``apb_`` with ``apb_clk`` at 46.5 and ``apb_rst_n`` at 46.6 (2.1 to
+       51.4), ``scan_`` (51.5 to 76.5)
 
-The east edge has no pins. Supplies come in from the bump array on M9 (see
-Power).
+Against the 2:1 outline, the lookup and response pins sit in a 25 um stretch
+just below the middle of the 482.22 um west edge, level with the two 2 MB
+SRAMs (y from 192.2 to 290.1 um) that they read first. The walker and
+invalidation pins take the western 77 um of the north edge, over the strip and
+the channel, so none of them is above a bank. The readies that the core reset
+clears stand at the ends of their groups nearest ``core_rst_n`` and its
+synchronizer in the north-west corner. The 30 unread ``apb_pwdata`` bits and ``apb_penable`` are
+placed at the west end of the south edge, away from the APB logic.
 
-Port budgets
-------------
+Ports
+-----
 
 A budget is the part of the cycle that belongs to the logic outside the block.
 For an input it is the latest arrival at the pin, and for an output it is the
 time the outside may use after the pin, both counted from the clock edge at
-the mean arrival at the block's port registers.
+the mean arrival at the top's port registers. That arrival is 447.6 ps after
+the ``core_clk`` pin at SS and 273.5 ps at FF (run ``stlb_signoff_v3``).
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +142,29 @@ the mean arrival at the block's port registers.
      - 0 ns
      - 5 fF, ``BUFx4_ASAP7_75t_R``
 
-Every port is registered beside its pin. ``lkp_ready``, ``walk_fill_ready``,
-``inv_ready``, ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` pass through
-one AND gate with the core reset after their flops, as do ``apb_pready`` and
-``apb_pslverr`` with the APB reset, and nothing else lies between a pin and
-its flop. A minimum of 0 ps means the block meets hold with no help from outside.
+A minimum of 0 ps means the block meets hold with no help from outside.
+Apart from the resets, no path runs from an input pin to an output pin.
+
+Functional inputs go straight into a flop beside their pin and outputs come
+straight from one, with two kinds of exception. The outputs that the core
+reset must clear at once (``lkp_ready``, ``walk_fill_ready``, ``inv_ready``,
+``rsp_valid``, ``walk_req_valid`` and ``inv_done``) are each their flop ANDed
+with the output of the core reset synchronizer, and ``apb_pready`` and ``apb_pslverr`` are
+gated by the APB one in the same way. Two more ports carry logic by design,
+because both ends of their valid/ready pair are registered:
+
+* ``walk_req_ready`` goes straight into a flop, so the block learns of a
+  transfer one edge late. ``walk_req_valid`` is therefore its offer flop,
+  masked by the reset and by the registered transfer of the last edge (the
+  offer driven at that edge ANDed with the registered ready). The walker never
+  sees a request that it has taken offered again, and back-to-back walks are
+  one idle cycle apart.
+* ``inv_valid`` goes into its pin register and also, ANDed with
+  ``inv_ready``, clears the next value of the ``lkp_ready`` flop. No lookup is
+  therefore accepted at the edge after an accepted invalidation, since it must
+  not enter the pipeline ahead of the invalidation's slot. A registered copy of
+  ``inv_valid`` would arrive a cycle too late. This path is timed inside the 445 ps input
+  budget.
 
 Load-store unit
 ~~~~~~~~~~~~~~~
@@ -150,87 +201,298 @@ bounds how long a stream of invalidations can delay a lookup.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the west edge. Insertion from that pin to
-every flop and SRAM clock pin inside the block is at most 600 ps, with at most
-100 ps of skew, and the load-store unit and walker budgets are built on that
-figure. The block's tree is planned at 550 ps (250 ps to each bank's clock pin
-and 300 ps inside a bank, with the top's own registers balanced to match).
-The chip's tree should deliver ``core_clk`` to this pin with the same timing
-as to the load-store unit's and walker's clock pins.
-
-``apb_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Every
-crossing between the two goes through the block's own synchronizers, so the
-chip needs no relation between the clocks. In ``shift`` both clocks run at
-100 MHz.
-
-Reset sequencing
-----------------
-
-``core_rst_n`` must be held low for at least four ``core_clk`` cycles with the
-clock running, and ``apb_rst_n`` for at least two ``apb_clk`` cycles. Both are
-asserted asynchronously and released through synchronizers inside the block,
-so they may be driven straight from the chip's reset controller.
-
-The L1 TLBs, the walker and the invalidation source must share the core
-reset, because the block forgets every walk and lookup in a core reset and
-produces nothing from before it. ``lkp_ready``, ``walk_fill_ready`` and
-``inv_ready`` fall as soon as ``core_rst_n`` is asserted. After release they
-rise only once every bank has finished its reset, a few cycles later, so a
-source should wait for its ready rather than count cycles.
-
-An APB reset alone resets only the APB interface, and the registers keep their
-values. An APB transfer that starts while the core domain is in reset
-completes with ``apb_pslverr`` high and no effect. A transfer that starts three
-or more ``apb_clk`` cycles after ``core_rst_n`` rises completes normally.
-
-Scan
-----
-
-The block has 20 chains, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits
-4b+3 to 4b serve bank b, bits 18 to 16 the top's ``core_clk`` flops, and
-bit 19 the top's ``apb_clk`` flops. Chain 19 must therefore be shifted by
-``apb_clk``. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1, and
-``scan_mode`` holds the reset synchronizers released. In functional use both
-are tied to 0. From the first synthesis the longest chains hold about 1,630
-flops, which take about 16.3 us to load at 100 MHz.
-
-Power
------
-
-The block takes its supplies from a bump array on M9, with the bumps of each
-rail at most 50 um apart. Inside the block, M8 and M9 carry only power. The
-static drop limit is 3% per rail at 0.63 V, of which the top level uses 2.5%
-and each bank 0.5%. The chip's grid must deliver the
-supply to the bumps within the chip's own budget. Macro power is taken as
-3.5 mW for each of the 18 ``fakeram_256x128`` and 3.0 mW for each of the
-three ``fakeram7_64x256``, 72 mW in all, and logic power comes from the
-testbench's workload run.
-
-Hand-off views
---------------
-
-The flow produces the views below from the routed database of the
-signed-off run, and ``make`` builds them from a clean checkout. None of them
-is committed to the repository.
+``core_clk`` enters on the west edge 14.8 um below its middle. From that pin
+to every flop and SRAM clock pin of both levels the insertion is at most
+600 ps, with at most 100 ps of skew. The load-store unit and the walker build
+their budgets on that 600 ps, so the chip's tree should deliver ``core_clk``
+to this pin with the same timing as to their clock pins. Flat timing of the
+top with its four banks, from the final netlists and extracted parasitics of
+both levels (run ``flat_timing_v4``, third top layout), measured:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the assembled block, with the four banks merged in
-   * - LEF
-     - the block's abstract (outline, pins, routing obstructions to M7,
-       supply on M9), and the bank partition's abstract
-   * - Liberty
-     - timing model of the block's ports at the SS and FF corners
-   * - netlist
-     - final Verilog netlists of the top and the bank
-   * - SPEF
-     - parasitics extracted from the routed top and bank
-   * - SDC
-     - the block's constraints, one file for ``func`` and one for ``shift``
+   * - corner
+     - insertion, pin to every flop and SRAM clock pin
+     - skew by late arrivals
+     - skew with the 5% derates, for information
+   * - SS
+     - 446.2 to 520.0 ps
+     - 73.8 ps
+     - 134.7 ps
+   * - FF
+     - 263.3 to 329.7 ps
+     - 66.4 ps
+     - 101.2 ps
 
-Until the design is signed off, the views come from the best routed
-database.
+Insertion stays inside the 600 ps and skew inside the 100 ps at both corners.
+Skew is judged on the late arrivals, with one derate for every pin, because
+the setup and hold checks apply the on-chip variation between two pins.
+
+``apb_clk`` enters on the south edge and has a small tree of its own. It runs
+at 100 MHz and is asynchronous to ``core_clk``. Every crossing between the two
+goes through the block's own synchronizers, so the chip needs no relation
+between the clocks. In ``shift`` both clocks run at 100 MHz.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer inside the block, so both may be driven straight from
+the chip's reset controller. A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 36 32
+
+   * - reset
+     - held low for
+     - while asserted
+     - after release
+   * - ``core_rst_n``
+     - at least 4 ``core_clk`` cycles with the clock running
+     - ``lkp_ready``, ``walk_fill_ready`` and ``inv_ready`` fall within one
+       ``core_clk`` period, and ``rsp_valid``, ``walk_req_valid`` and
+       ``inv_done`` are low. Every valid flop, the miss queues, waiter
+       tables, retry buffers, all walks and an invalidation in progress are
+       cleared, and the registers return to their reset values. An APB
+       transfer that starts meanwhile completes with ``apb_pslverr`` high and
+       no effect.
+     - The readies rise once every bank has finished its reset, no earlier
+       than the seventh ``core_clk`` edge after ``core_rst_n`` rises. An APB
+       transfer that starts in the first ``apb_clk`` cycle after completes
+       with ``apb_pslverr`` high, and one that starts three or more cycles
+       after completes normally.
+   * - ``apb_rst_n``
+     - at least 2 ``apb_clk`` cycles
+     - ``apb_pready`` and ``apb_pslverr`` are low and a transfer in progress
+       is abandoned. The registers keep their values, and lookups, walks and
+       invalidations go on.
+     - The first transfer completes normally once the core domain has
+       finished with the abandoned one. A write in the abandoned transfer
+       may or may not have taken effect.
+
+The L1 TLBs, the walker and the invalidation source must share the core
+reset, because the block forgets every walk and lookup in a core reset and
+produces nothing from before it. A beat that arrives after a reset anyway is
+taken, dropped and counted. A source should wait for its ready after a reset
+rather than count cycles. The testbench's ``core_reset`` and ``apb_reset``
+runs reset each domain alone in mid-traffic and access the block in the first
+cycle after, and both pass (run ``stlb_function_v2``).
+
+Scan
+----
+
+The block has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, listed
+below from the scan stage of the final layouts (runs ``stlb_final_v3`` and
+``stlb_bank_final_v2``); the third top layout stitches each chain again by
+clock leaf and keeps its length and pins. A bank's chains pass through the top with no flop of
+the top's added. Every scan flop shifts through its inverting output, so a
+chain of odd length delivers the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (``scan_in`` and ``scan_out`` bits)
+     - flops
+     - clock
+     - ``scan_out``
+   * - 4b, 4b+1, 4b+2 (bank b, 0 to 3)
+     - 959 each
+     - ``core_clk``
+     - inverted
+   * - 4b+3 (bank b)
+     - 960
+     - ``core_clk``
+     - as shifted in
+   * - 16, 17, 18 (top)
+     - 1,574 each
+     - ``core_clk``
+     - as shifted in
+   * - 19 (top)
+     - 59
+     - ``apb_clk``
+     - inverted
+
+Chain 19 must therefore be shifted by ``apb_clk``. In ``shift``, ``scan_en``
+and ``scan_mode`` are held at 1, and ``scan_mode`` holds the reset
+synchronizers released. In functional use both are tied to 0. The longest
+chains take 15.74 us to load at 100 MHz. On the south edge, the top's own
+``scan_in`` bits and ``scan_mode`` are at the west end of the scan stretch,
+and the banks' ``scan_in`` bits, ``scan_en`` and every ``scan_out`` are at its
+east end next to the channel.
+
+Registers
+---------
+
+The block is an APB3 slave on ``apb_clk`` with a 12-bit address and 32-bit
+data. Its register map (control, clear, status and nine event counters) is
+given in *Interface of Jekabpils-STLB*, section APB port. Every transfer is
+stretched while it crosses into the core domain, so it takes several
+``apb_clk`` cycles.
+
+Power
+-----
+
+The block takes its supplies on M9 from a bump array. VDD and VSS bumps
+alternate on a 25 um grid, so the bumps of each rail are 50 um apart along the
+rows and columns, and each bump lands on an M9 strap of its own rail. That
+gives 95 bumps a rail, VDD on the straps at x = 8.48 + 25k um and VSS at
+x = 6.08 + 25k um, in rows 25 um apart from y = 12.5 um. The static drop
+analysis feeds each bump at three points 6 um apart on its strap.
+``scripts/bump_sources.tcl`` writes these points from the top's power grid
+into the ``[power]`` table of the top's sign-off configuration. The chip's
+bump map must put a bump of the same rail on each of these sites, or the
+analysis must be run again on the chip's own sites.
+
+Power on the testbench's workload run (one fill in 16 lookups, 19.8 us) at TT
+is given below. Each rail carries the whole current, so VDD takes it in and
+VSS returns it. The SRAM power comes from their typical-only model, so every
+figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - SRAMs
+     - clock
+     - leakage
+     - current a rail at 0.70 V
+     - run
+   * - ``stlb``, own cells and five SRAMs
+     - 39.0 mW
+     - 28.8 mW
+     - 4.6 mW
+     - 0.7 mW
+     - 55.7 mA
+     - ``stlb_signoff_v2``
+   * - ``stlb_bank``, each
+     - 31.5 mW
+     - 24.3 mW
+     - 3.1 mW
+     - 0.5 mW
+     - 45.0 mA
+     - ``stlb_bank_signoff``
+   * - whole block, top and four banks
+     - 165.0 mW
+     - 125.9 mW
+     - 16.9 mW
+     - 2.9 mW
+     - 235.7 mA
+     - ``stlb_ir_banks``
+
+The 3% static drop limit per rail is shared between the levels, because their
+drops add. The top takes 2.5% and each bank 0.5%, and the chip's grid must
+deliver the supply to the bumps within its own budget. The top's analysis
+counts each bank as a load of its own run's power, and the bank's own
+analysis feeds it at its M6 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - worst place
+     - run
+   * - ``stlb``, with the banks' current
+     - 2.5%
+     - 2.02% (14.2 mV)
+     - 1.89% (13.2 mV)
+     - middle of ``u_bank3`` (VDD) and ``u_bank1`` (VSS)
+     - ``stlb_ir_banks``
+   * - ``stlb_bank``
+     - 0.5%
+     - 0.245% (1.72 mV)
+     - 0.19% (1.32 mV)
+     -
+     - ``stlb_bank_signoff``
+   * - both levels added
+     - 3%
+     - 2.27%
+     - 2.08%
+     -
+     -
+
+The analysis takes the 0.70 V supply of the typical corner. Every figure rests
+on the SRAM model's power and is an estimate. The third layout's whole run
+(``stlb_signoff_v3``) gives the same drop, 2.02% on VDD at ``u_bank3`` and
+1.89% on VSS at ``u_bank1``, for 165.3 mW. The second layout's whole run
+(``stlb_signoff_v2``) gave only 0.897% and 0.950% at the top, because it
+counted the banks at no power. Sign-off counts a hardened block with the power
+of its own passing run on the same GDS, and the bank's GDS had been written
+again after that run. Run ``stlb_ir_banks`` repeated the power and static drop
+checks alone after the bank's run was repeated on its current GDS, with the
+four banks' 126 mW drawn through the top's M7 to M9 straps.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels' views from the final databases, and
+``scripts/handoff.sh`` then collects them in one folder, ``build/handoff``,
+with a manifest (``manifest.tsv``). The script alone
+(``scripts/handoff.sh build build/handoff``) collects an existing build and
+rebuilds nothing. The manifest gives each file's size, SHA-256 and
+source, the commit, whether the working tree was clean, and any source file
+or build file that no longer matches the stage that used it. None of the
+views is committed to the repository. Until the design is signed off, they
+come from the best routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - contents
+   * - ``stlb.gds``
+     - the assembled block, with the four banks merged in
+   * - ``stlb.lef``
+     - the block's abstract: outline, signal pins on M4 and M5, supply pins
+       on the M9 straps, and obstructions on M1 to M9 over the die up to
+       x = 240.03 um
+   * - ``stlb_slow.lib``, ``stlb_typical.lib``, ``stlb_fast.lib``
+     - timing models of the block's ports at SS, TT and FF
+   * - ``stlb.v``
+     - final netlist of the top, with the banks as instances of ``stlb_bank``
+   * - ``stlb_slow.spef``, ``stlb_fast.spef``
+     - parasitics extracted from the routed top
+   * - ``stlb.func.sdc``, ``stlb.shift.sdc``
+     - the block's constraints for ``func`` and ``shift``
+   * - ``stlb_bank.lef``, ``stlb_bank_slow.lib``, ``stlb_bank_typical.lib``, ``stlb_bank_fast.lib``
+     - the bank's abstract and timing models, exactly as the top read them
+   * - ``stlb_bank.gds``
+     - the bank's layout
+
+The SDC files set the port budgets from the layout's mean clock arrival
+through the sign-off command's ``sdc.tcl``, which they source, so they must be
+read in an OpenSTA or OpenROAD session where that file is installed.
+
+Bank views
+~~~~~~~~~~
+
+The top is placed, routed and timed with each bank as a macro described by
+the bank's abstract and Liberty views. OpenSTA writes the Liberty views from
+the routed bank with its extracted parasitics and the ``func`` constraints,
+one session a corner. The typical view reads the slow corner's extraction,
+since the kit has one rule set for both. The views leave out the following:
+
+* Every path inside the bank beyond the first register stage from an input
+  and the last register stage to an output. The views hold only setup and
+  hold at the inputs and clock-to-output at the outputs, and the bank's own
+  sign-off run times the rest.
+* The spread of the bank's clock tree. The clock pin carries one early and
+  one late insertion figure (160.6 and 209.7 ps for a rising edge at SS), and
+  every constraint is a single value with no dependence on input slew. Flat
+  timing sees the arrival at every register.
+* Power. The top counts a bank with the power of the bank's own run.
+* Crosstalk and noise, for which the views carry no data and which no
+  analysis of the project includes.
+* ``shift`` mode, which the top times with the ``func`` arcs, and the unused
+  inputs ``req_fill_data[127:110]`` and the constant output
+  ``walk_entry[3]``, which have no arcs.
+
+Every figure of the top's own sign-off run that passes through a bank
+therefore rests on an abstract and is an estimate. Flat timing across both
+levels, from the two final netlists and their parasitics, is the check that
+does not.

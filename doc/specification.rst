@@ -101,25 +101,30 @@ Ports
      - south
      - 2 ns of 10 ns, ``shift`` only
 
-Budgets count from the mean clock arrival at the block's port registers. Every
-port is registered beside its pin with no logic in between, except for one
-reset gate and two exceptions below. ``lkp_ready``, ``walk_fill_ready``,
-``inv_ready``, ``rsp_valid``, ``walk_req_valid`` and ``inv_done`` are each
-their flop ANDed with the output of the core reset synchronizer, and
-``apb_pready`` and ``apb_pslverr`` with that of the APB one (see Resets and
-APB).
+Budgets count from the mean clock arrival at the block's port registers.
+Inputs go into a flop beside their pin and outputs come from one.
+``lkp_ready``, ``walk_fill_ready``, ``inv_ready``, ``rsp_valid``,
+``walk_req_valid`` and ``inv_done`` are each their flop ANDed with the output
+of the core reset synchronizer, and ``apb_pready`` and ``apb_pslverr`` with
+that of the APB one (see Resets and APB). Two ports of the north edge carry
+more logic by design.
 
-The two exceptions come from valid/ready ports whose both ends are registered.
-``walk_req_ready`` goes straight into a flop, so the block learns of a transfer
-one cycle late. We therefore also mask ``walk_req_valid`` with that registered
-transfer, which drops the offer for the cycle after each transfer and costs
-one cycle between back-to-back walks. ``inv_valid`` feeds the next
-``lkp_ready`` decision through one gate, because a lookup accepted one edge
-after an invalidation must not enter ahead of the invalidation's slot, and a
-registered copy of ``inv_valid`` would arrive a cycle too late. Inputs are assumed to be driven by a
-``BUFx4_ASAP7_75t_R``. Outputs on the north edge are timed into 10 fF and all
-others into 5 fF. The minimum outside delay is 0 ps, so hold is met inside the
-block.
+We chose to register both ends of these valid/ready pairs and to pay for it
+with a little logic at the pin. ``walk_req_ready`` goes straight into a flop,
+so the block learns of a transfer one edge late. ``walk_req_valid`` is
+therefore its offer flop masked by the reset and by the registered transfer of
+the last edge (the offer driven at that edge ANDed with the registered ready).
+This drops the offer for the cycle after each transfer, so a request is never
+taken twice, and costs one cycle between back-to-back walks. ``inv_valid``
+goes into its pin register and also, ANDed with ``inv_ready``, clears the next
+value of the ``lkp_ready`` flop. A lookup accepted one edge after an
+invalidation must not enter ahead of the invalidation's slot, and a registered
+copy of ``inv_valid`` would arrive a cycle too late. Neither port makes a path
+from an input pin to an output pin.
+
+Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R``. Outputs on the
+north edge are timed into 10 fF and all others into 5 fF. The minimum outside
+delay is 0 ps, so hold is met inside the block.
 
 ``lkp_ready`` and ``inv_ready`` are registered, and each is raised only for a
 cycle in which the transfer can be taken at once, so neither port needs a skid
@@ -979,10 +984,23 @@ Clocking
 
 Insertion from the ``core_clk`` pin to every flop and macro clock pin is at
 most 600 ps, the figure that the load-store unit and the walker are built to,
-and skew is at most 100 ps, both measured flat. The top's tree runs from the
-pin at the middle of the west edge east to the channel and then north and
-south to the clock pin in the middle of each bank's west edge, taking 250 ps
-to each. Inside a bank the tree takes 300 ps, and the top's own registers and
+and skew is at most 100 ps. Both are measured flat, on the top's netlist
+linked with the four banks' and with the extracted parasitics of both levels,
+at SS and at FF in both modes. Every flop and SRAM clock pin of both levels,
+clock gates aside, is taken at its propagated late arrival, so that one
+derate applies to all of them. Insertion is the latest of these arrivals, and
+skew is the latest less the earliest. On-chip variation between two pins is
+not counted in the skew, because the setup and hold checks apply it. OpenSTA's
+own skew figure, the latest late arrival less the earliest early one, holds
+both derates and is reported for information only. ``apb_clk`` is measured in
+the same way. In run ``flat_timing_v4`` (third top layout), ``core_clk``
+reaches its 20,093 pins at 446.2 to 520.0 ps at SS (73.8 ps of skew) and at
+263.3 to 329.7 ps at FF (66.4 ps).
+
+The top's tree runs from the pin at the middle of the west edge east to the
+channel and then north and south to the clock pin in the middle of each
+bank's west edge, taking 250 ps to each. Inside a bank the tree takes 300 ps,
+and the top's own registers and
 macros are balanced to the same 550 ps. A bank's port paths run from a top
 register to a bank register with no skew to borrow, so both ends are
 registers and the bank's pin order follows the strip. ``apb_clk`` has a small
@@ -1004,15 +1022,26 @@ SS.
 
 That spread of the register tree was more than the whole skew budget, so the
 top's tree is balanced at its leaves before the spines are built. A tree net
-whose far sinks see more than 60 ps of slew at SS is split by a copy of its
-driver, fed from the same net, so that the depth stays the same. The target
-is the 95th percentile of the leaves' latest arrivals. A leaf more than 10 ps
-after it is moved to the tree net nearby whose arrival brings it nearest the
-target, and kept there only if it got earlier. A leaf that drives only
-registers and arrives more than 22 ps before the target gets one ``BUFx12``
-ahead of its driver for each 22 ps. In the second top run (``stlb_cts_v2``)
-this took the registers from 348 to 433 ps down to 352 to 396 ps before the
-root delay, with 82 pad buffers.
+whose far sinks see more than 60 ps of slew at SS, or a leaf whose registers
+lie more than 40 um apart in half-perimeter, is cut into groups within 40 um,
+each driven by a copy of the net's driver fed from the same net, so that the
+depth stays the same. The target is the 95th percentile of the leaves' latest
+arrivals. A leaf more than 10 ps after it is moved to a tree net nearby, and
+kept there only if it comes earlier without falling more than 10 ps below the
+target and without slowing any clock pin of either net past 55 ps at SS. A
+leaf that drives only registers and arrives more than 22 ps before the target
+gets one ``BUFx12`` ahead of its driver for each 22 ps. The root delay then
+goes ahead of every load on the port's net except the spines, and the spines'
+arrival is read again after each buffer, because they speed up once the
+root's load leaves their net.
+
+Last, each scan chain of the top is stitched again so that the flops of one
+leaf follow each other. The chains are stitched by location before the tree
+exists, and with the skew between leaves most scan paths needed a hold buffer.
+In the third top run (``stlb_cts_v3``) this left 129, 136, 199 and 7 changes
+of leaf along the four chains, against 951, 1,024, 1,095 and 19 before, and
+the registers arrive at 477.5 to 539.5 ps by estimate at SS, the banks' pins
+at 273.4 to 284.7 ps.
 
 Timing budgets
 --------------
@@ -1117,6 +1146,229 @@ estimated, with the derate, OCV and uncertainty, as follows.
 The miss-queue merge is decided at L4 from the registered result and the
 queue's own flops, so it stays off this path.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+All four banks share one budget set, the one that the bank's sign-off holds.
+In ``func`` every port has 600 ps outside the bank, counted from the mean clock
+arrival at the bank's registers, which leaves the bank 476 ps of the 1,076 ps
+that remain after uncertainty. In ``shift`` every port has 2,000 ps outside of
+the 10 ns period. We derive the set from the routed top (run
+``stlb_final_v2``), timed with its SS parasitics and the bank's slow view.
+
+For each port group we measured the Manhattan distance from the bank pin to
+the top registers, macros or pins on its paths, worst over the four banks.
+Buffered wire on the routed top costs about 0.83 ps/um plus 89 ps at SS. That
+is a least-squares fit over the 390 bank inputs whose top path holds only
+buffers and inverters, from 50 to 430 um. The clock spines, a ``BUFx12`` every
+50 um, take 34 to 37 ps a stage (about 0.7 ps/um) in the flat run's
+reports, so the signal figure is close to what strong repeaters give. It is
+about eight times the 0.1 ps/um assumed above.
+
+The top side below is the part of the period that the top takes, counted from
+the same mean clock as the budget, so it compares with the 600 ps directly.
+For an input it is how late the data reaches the bank pin. For an output it is
+the time from the pin to the top register, with its setup and the clock offset
+between the two ends. The bank side is 476 ps less the worst slack of the
+group in the bank's own timing (final database of run ``stlb_bank_signoff``).
+Both are worst over the group and, for the top, over the four banks. The
+bank's registers are clocked 246.9 ps after its clock pin on average at SS.
+
+.. list-table:: Bank port groups on the routed top, ``func`` at SS
+   :header-rows: 1
+
+   * - bank ports
+     - farthest top end
+     - distance (um)
+     - wire (ps)
+     - top side (ps)
+     - bank side (ps)
+   * - request and fill, ``req_*``, ``large_hit`` (in)
+     - slot registers, to bank 3
+     - 392
+     - 414
+     - 706
+     - 422
+   * - lookup result, ``lres_*`` (out)
+     - event counters, from bank 0
+     - 393
+     - 415
+     - 774
+     - 290
+   * - walk request, ``walk_*`` (out)
+     - walk handshake registers, from bank 0
+     - 336
+     - 368
+     - 926
+     - 201
+   * - walk request, ``walk_take`` (in)
+     - walk handshake registers
+     - 98
+     - 170
+     - 204
+     - 194
+   * - answer, ``ans_*`` (out)
+     - response buffer, from bank 3
+     - 199
+     - 254
+     - 658
+     - 205
+   * - answer, ``ans_credit`` (in)
+     - credit registers
+     - 60
+     - 138
+     - 163
+     - 188
+   * - status and control, ``rst_n``, ``ctrl_*`` (in)
+     - control registers, to bank 0
+     - 430
+     - 446
+     - 435
+     - 190
+   * - status and control, ``retry_room``, ``parked``, ``busy``,
+       ``ready``, ``event_*`` (out)
+     - event counters, from bank 0
+     - 414
+     - 433
+     - 797
+     - 287
+   * - scan, ``scan_in`` (in)
+     - south pins, to bank 0
+     - 405
+     - 425
+     - in ``shift``
+     - 193
+   * - scan, ``scan_out`` (out)
+     - south pins, from bank 0
+     - 408
+     - 428
+     - in ``shift``
+     - 192
+
+The longest wire, 430 um from the control registers to bank 0, takes 446 ps
+by the fit, and the measured input with its register comes to 435 ps. So
+600 ps outside covers the wire of every group with about 150 ps in hand. The
+bank's own ports use at most 434 ps of their 476, on ``scan_en``, which only
+the bank times in ``func``, and then 422 ps from ``req_kind`` into the busy
+flag. So the split holds on the bank's side too.
+
+Where the top puts logic between its registers and a bank pin, its side goes
+past 600 ps. This holds for the slot select ahead of the request ports and,
+behind the bank's outputs, the response selection, the walk unit's round-robin
+into its probe registers (926 ps from ``walk_valid`` of bank 3), the response
+buffer and the slot arbiter. The design still meets timing because the bank
+registers its ports at its edge, so most of them use far less than their 476
+ps (the outputs 200 to 290 ps). With the bank's views the top's worst
+functional bank-port slack is +43.2 ps, and in the flat run
+(``flat_timing_v2``) every functional bank-port path has at least +4.6 ps. A
+bank that used its whole output budget would therefore fail at the top by up
+to 326 ps. Because the worst ports of the top and the bank differ within the
+request, walk request and status groups, no split of the period by group
+covers both sides there, and only the flat run proves these paths. Every
+change to the bank's port logic or to the top's logic at the banks must be
+followed by a flat run.
+
+.. list-table:: Budget set and the final flat run, worst over the four banks
+   :header-rows: 1
+
+   * - bank ports
+     - outside, inside (ps)
+     - flat top side (ps)
+     - flat bank side (ps)
+     - flat slack (ps)
+   * - request and fill, ``req_*``, ``large_hit`` (in)
+     - 600, 476
+     - 711
+     - 433
+     - +149.9 setup
+   * - lookup result, ``lres_*`` (out)
+     - 600, 476
+     - 727
+     - 308
+     - +73.6 setup
+   * - walk request, ``walk_*`` (out)
+     - 600, 476
+     - 890
+     - 234
+     - +4.3 setup
+   * - walk request, ``walk_take`` (in)
+     - 600, 476
+     - 244
+     - 206
+     - +625.9 setup
+   * - answer, ``ans_*`` (out)
+     - 600, 476
+     - 577
+     - 244
+     - +291.6 setup
+   * - answer, ``ans_credit`` (in)
+     - 600, 476
+     - 225
+     - 196
+     - +661.6 setup
+   * - status and control, ``rst_n``, ``ctrl_*`` (in)
+     - 600, 476
+     - 477
+     - 230
+     - +417.4 setup
+   * - status and control, ``retry_room``, ``parked``, ``busy``,
+       ``ready``, ``event_*`` (out)
+     - 600, 476
+     - 749
+     - 314
+     - +110.7 setup
+   * - scan in
+     - 2,000, 7,965
+     - 362
+     - 172
+     - +7,367.6 setup, +0.5 hold
+   * - scan out
+     - 2,000, 7,965
+     - 358
+     - 174
+     - +7,394.5 setup, at least +5.6 hold
+
+The functional rows are from run ``budget_flat_v4``, one OpenSTA session in
+``func`` at SS on the inputs of run ``flat_timing_v4`` at commit d8b4395.
+These are the top's third layout (run ``stlb_signoff_v3``, layout commit
+75007b5) and the bank of run ``stlb_bank_signoff_v3`` (layout commit
+68df516), loaded as the flat run loads them. Both sides are counted from the
+mean clock arrival at the registers of the bank concerned, midway between
+early and late, which is 449.5 ps (bank 1) to 471.6 ps (bank 3) at SS. A bank
+pin has no timing node of its own, so each figure is taken at the cells next
+to it and the wire across the boundary counts to the top. For an input the
+top side is the latest arrival at the first cell in the bank. For an output
+the bank side is the latest arrival at the bank's last cell. The other side is
+what remains of the 1,076 ps after that arrival and the slack at the first
+cell past the boundary, so the two sides and the slack of one pin add up to
+1,076 ps. Each column is the worst over the group's pins in all four banks,
+so the figures of one row can come from different pins. The slack is that of
+the worst setup path through the group's bank pins
+(``report_checks -through`` with ``-path_delay max``). Hold was not taken by
+group. Run ``flat_timing_v4`` keeps every hold path at FF at least 4.9 ps.
+
+Bits 110 to 127 of ``req_fill_data`` have no load in the bank and
+``walk_entry[3]`` is tied low, so these pins carry no timing and are left out
+of the figures. Note that OpenSTA keeps a slack of 127.6 ps at the top's first
+cell behind ``parked`` of bank 3, while the worst path through that pin, into
+the slot unit's ready register, has 110.7 ps. The status outputs' top side is
+therefore taken from that path, as the time from the pin to the register with
+its setup and clock offset. The pin's own slack would give 732 ps. In every
+other group the two slacks agree to 0.1 ps.
+
+On the third layout the walk request group holds the flat run's worst setup
+path, 4.3 ps from ``walk_valid`` of bank 3 into the walk unit, where the top
+takes 890 ps. The top side passes 600 ps in the request, lookup result, walk
+request and status groups. Every group stays inside its 476 ps in the bank,
+at most 433 ps from ``req_kind[2]``.
+
+The scan rows were not taken again on the third layout. They are from run
+``flat_timing_v2`` in ``shift``, from ``scan_in[3]`` into bank 0 and from a
+bank-0 chain to ``scan_out[0]`` at SS, and ``scan_in[12]`` into bank 3 at FF.
+The top times its scan inputs in ``func`` too, where ``scan_in[3]`` misses by
+22.2 ps at SS and ``scan_in[12]`` by 0.9 ps at FF against the top's own input
+delay.
+
 Size
 ----
 
@@ -1149,39 +1401,133 @@ trend. Counts at 11 and 12 entries were not taken.
 With 7 entries the bank has 20,614 cells without buffers (22,608 with them)
 and 3,837 flops. The top level was synthesized with the bank as a black box.
 
-.. list-table:: First synthesis, ``MQ_ENTRIES`` = 7
+Sizes as built
+~~~~~~~~~~~~~~
+
+The plan's estimates were low, and the sizes below replace them. A
+synthesized count is of the level's own netlist as sign-off counts it, which
+is its standard cells without the macro instances, and its logic cells leave
+out buffers and ties. A placed count is of the standard cells in the final
+database without tap and fill cells, so it also holds the clock tree, the
+scan-enable tree and the buffers of timing and hold repair. Both placed counts
+were checked with a query of the final databases (the bank's of commit
+68df516, the top's third layout of commit 75007b5).
+
+.. list-table:: Cells by level
    :header-rows: 1
 
    * - level
-     - planned cells
-     - cells (without buffers)
+     - estimate
+     - synthesized (logic)
      - flops
-     - macros
+     - placed
+     - runs
    * - ``stlb_bank``
      - about 20,000
-     - 22,608 (20,614)
+     - 22,604 (20,609)
      - 3,837
-     - 4
+     - 25,448
+     - ``stlb_bank_signoff``
    * - ``stlb``, own
      - about 14,000
-     - about 31,100 (28,100)
-     - about 4,970
-     - 5
-   * - whole block
+     - 28,167 (25,807)
+     - 4,785
+     - 33,985
+     - ``stlb_signoff_v3``, ``stlb_final_v3``
+   * - whole block, the top and four banks
      - about 94,000
-     - about 121,500
-     - about 20,300
-     - 21
+     - 118,583 (108,243)
+     - 20,133
+     - 135,777
+     -
 
-Of the top's own cells, the walk unit takes about 14,800 and the 2 MB array
-about 7,900. The top is about twice the plan's estimate of 14,000, which left
-out several large groups of state. The stage-two TLB keeps 768 valid and victim
-flops, each read and written through a 256-way select. The walk table holds
-28 rows of state and VMID with a compare on every row, the fill queue holds
-four 119-bit beats, and the 2 MB array has its 256-bit write buffer and the
-row merge in front of it. The whole block therefore comes to about 121,500
-cells against the 94,000 planned. The floorplan figures above still rest on
-the planned counts and are to be derived again from these.
+The bank's logic came out close to its estimate, and it places at 25,448
+cells, 1.3 times the estimate. The top's own logic is 1.8 times its estimate
+and places at 2.4 times it. Of the top's 8,173 inserted cells, 2,192 are hold
+buffers, against 7,735 of 13,466 on the second layout (39,278 placed), before
+its chains were stitched by clock leaf (run ``stlb_cell_census``). The whole
+block places at 135,777 cells, 1.4 times the requirements' estimate of about
+94,000.
+
+The locked ``cells`` limit of each level is a ceiling, set at twice its own
+estimate (40,000 for the bank and 28,000 for the top). Sign-off's size check
+allows the synthesized netlist up to 1.5 times that figure (60,000 and
+42,000), and both levels are inside it.
+
+The top's own cells
+~~~~~~~~~~~~~~~~~~~
+
+The plan's 14,000 for the top left out several large groups of state, each
+read and written through a wide select. The flattened netlist has no count by
+unit, so we synthesized the same RTL by ``flow/synth.tcl`` with the hierarchy
+kept (``read_slang --keep-hierarchy`` and no flattening, run
+``stlb_synth_units``). That netlist has 30,714 cells and 4,851 flops, 9% and
+1% more than the flattened one, because no logic or register is shared across
+a unit's boundary, so the cell counts below are a little high. The flop
+counts of the state in the last column are those of the flattened netlist,
+found by register name.
+
+.. list-table:: Top's own cells by unit, hierarchy kept
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - largest state, flops
+   * - 2 MB array (``u_large``)
+     - 9,254
+     - 871
+     - write buffer 256, valid 256 and PLRU 192, with the row merge
+   * - stage-two TLB (``u_walk.u_stage2``)
+     - 6,826
+     - 905
+     - valid 512 and victim 256, each through a 256-way select
+   * - partial-walk cache (``u_walk.u_partial_walk``)
+     - 3,368
+     - 283
+     - valid 128 and victim 64
+   * - response (``u_response``)
+     - 2,892
+     - 611
+     - four two-place answer buffers, 416
+   * - walk table (``u_walk.u_table``)
+     - 2,074
+     - 560
+     - 28 rows of outstanding, poisoned, poison count and VMID, with a VMID
+       compare on every row, 560
+   * - registers (``u_csr``)
+     - 1,511
+     - 338
+     - nine 32-bit counters, 288
+   * - walk issue (``u_walk.u_issue``)
+     - 1,384
+     - 249
+     -
+   * - fill queue (``u_walk.u_fill_input``)
+     - 1,219
+     - 484
+     - four 119-bit beats, 476
+   * - slot arbiter (``u_slot``)
+     - 1,203
+     - 299
+     -
+   * - invalidation unit (``u_inv``)
+     - 491
+     - 153
+     -
+   * - APB slave (``u_apb``)
+     - 387
+     - 89
+     -
+   * - reset synchronizers and glue
+     - 105
+     - 9
+     -
+
+The walk unit (the stage-two TLB, the partial-walk cache, the walk table, the
+walk issue and the fill queue) thus takes about 14,900 cells of that netlist
+and the 2 MB array about 9,300. The outline for RTL freeze under Floorplan is
+derived from the synthesized counts.
 
 Verification
 ------------

@@ -76,3 +76,324 @@ at FF (58.6 ps):
    u_bank3   450.7 to 494.8      287.3 to 318.3
 
 The check still judges the figure with derates, and misses at SS.
+
+View against flat
+-----------------
+
+The top's own sign-off run (``stlb_signoff_v2``) times each bank by the
+Liberty view that ``flow/views.tcl`` writes with ``write_timing_model``, and
+passes, while the second flat run fails on two scan inputs. We timed both
+paths both ways in ``sta`` on the same netlists and SPEF: once with the top's
+netlist and the bank's view, the SPEF read before the SDC as the sign-off run
+reads it, and once flat. The view-based figures match the sign-off run's
+report (+19.2 ps at ``u_bank0/scan_in[3]`` in func SS, +10.9 ps at
+``u_bank3/scan_in[0]`` in func FF).
+
+Up to the bank's pin the two analyses agree. Inside the bank, flat times the
+``scan_in[3]`` path at SS as follows (second run's set-up, with slews):
+
+::
+
+    Slew  Delay   Time   Description
+   172.1   28.0 1351.2 ^ u_bank0/hold8845/A (BUFx2_ASAP7_75t_R)
+    18.2   62.1 1413.3 ^ u_bank0/hold8845/Y (BUFx2_ASAP7_75t_R)
+    32.2   31.7 1445.1 ^ u_bank0/scan_in3_buffer/Y (BUFx2_ASAP7_75t_L)
+    37.9   45.5 1493.0 ^ u_bank0/hold8846/Y (BUFx2_ASAP7_75t_R)
+            2.0 1495.0 ^ u_bank0/walk_vmid[5]_reg/SI (SDFHx1_ASAP7_75t_L)
+
+The view holds a single setup check of -56.6 ps for that pin. That is the
+bank's own figure with its derates left out: 102.3 ps from the pin to ``SI``
+at the 14 ps slew of the SDC's ``BUFx4``, less 183.9 ps of clock, plus 25.0 ps
+of setup. ``write_timing_model`` sets the SDC's derates aside while it
+measures, and its checks are scalars taken at the SDC's driver. In the top the
+pin is reached from a ``BUFx2`` through 28 ps of wire at 172 ps of slew, so
+the first hold buffer takes 62.1 ps instead of 25.9 ps. With the same input
+reference, flat puts 47.1 ps more between this pin and its flop than the view
+does. About 38 ps of that is the slew and 14 ps the derates on the 102 ps port
+path and the 184 ps clock, less about 5 ps because the top's spine brings the
+bank's clock in with a slower edge than the view's ideal source.
+
+The hold at FF on ``scan_in[12]`` sees no slew effect, since an input buffer
+sits beside the bank's pin. There the view is 13.8 ps optimistic, about 9 ps
+from the derates on the 53 ps port path and the 123 ps clock, and the rest
+from the slower edge at the bank's clock pin.
+
+The view's inputs carry no slew limit either, so neither the top's repairs nor
+its sign-off look at them. On this layout 261 of the 880 bank input pins see
+more than the cells' 320 ps at SS, up to 832 ps at
+``u_bank3/req_fill_data[44]`` (a ``BUFx4`` into 70 fF and 276 ps of wire).
+
+The flat script also counted its input delays from another register. It read
+the SDC before the SPEF, so ``at_mean_arrival`` chose its reference register
+from unannotated arrivals: ``u_bank1/ans_frame[13]_reg`` at 459.2 ps (late,
+SS) and ``u_bank1/answer_entry[0]_reg`` at 250.2 ps (early, FF). The top's
+run counts from ``u_walk.u_stage2.valid[451]_reg`` at 464.8 ps and
+``u_walk.u_fill_input.beat[469]_reg`` at 248.2 ps. With the SPEF read first,
+the mean over the registers of both levels (439.1 ps at SS, against the top's
+434.7 ps) gives ``u_slot.other_page_q[34]_reg`` at 468.4 ps and
+``u_bank2/fill_data_q[48]_reg`` at 255.9 ps. Against the top's run that costs
+the setup path 3.6 ps and gives the hold path 7.7 ps, so the reference
+explains neither failure.
+
+The table gives the worst pin of each bank port group over the four banks, by
+flat slack, from the top's own run (view) and from ``flat_timing_v3`` (flat).
+Groups with ports both ways list the worse direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst pin, func SS setup
+     - view (ps)
+     - flat (ps)
+     - worst pin, func FF hold
+     - view (ps)
+     - flat (ps)
+   * - request and fill in
+     - ``u_bank3/req_kind[1]``
+     - 119.4
+     - 65.7
+     - ``u_bank0/req_fill_data[103]``
+     - 44.2
+     - 31.9
+   * - lookup result
+     - ``u_bank3/lres_valid``
+     - 93.0
+     - 86.4
+     - ``u_bank1/lres_frame[27]``
+     - 27.7
+     - 26.7
+   * - walk request
+     - ``u_bank3/walk_valid``
+     - 43.2
+     - 36.0
+     - ``u_bank1/walk_vmid[11]``
+     - 24.5
+     - 19.6
+   * - answer
+     - ``u_bank3/ans_valid``
+     - 287.1
+     - 280.0
+     - ``u_bank2/ans_frame[22]``
+     - 20.2
+     - 17.2
+   * - status and control
+     - ``u_bank0/event_parity``
+     - 157.9
+     - 152.4
+     - ``u_bank1/busy``
+     - 53.0
+     - 47.8
+   * - scan
+     - ``u_bank0/scan_in[3]``
+     - 19.2
+     - -31.5
+     - ``u_bank3/scan_in[0]``
+     - 10.9
+     - 4.8
+
+The view is optimistic in every group. On inputs the gap follows the slew at
+the pin, up to 134.4 ps of setup at ``u_bank3/req_fill_data[44]`` (still
+234.8 ps flat) and 97.5 ps at ``u_bank0/ctrl_enable``. For the worst output
+pins it is 1 to 7 ps, but the hold of some outputs is up to 41.6 ps
+optimistic (``u_bank1/walk_page[27]``, 49.2 ps flat), because a view holds
+only the latest clock-to-output of each pin. Only the scan inputs fail flat.
+
+Fix
+~~~
+
+``flow/views.tcl`` now writes views that cover flat timing at their inputs.
+Setup is taken with the cells' 320 ps slew on every input's loads, and each
+data input of the view carries that 320 ps as its ``max_transition``, so the
+level above must keep its nets within it. Hold keeps the SDC's driver. The
+late clock gets the 60 ps slew that the top's tree is built to. After writing,
+the script adds the derates' share to each check, 5% of (m + 2I) to setup and
+5% of (2I - m) to hold, with m the check and I the view's latest clock
+insertion. For the two pins above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check in the bank's view
+     - before (ps)
+     - after (ps)
+   * - ``scan_in[3]`` setup, slow, rise
+     - -56.6
+     - +19.9
+   * - ``scan_in[0]`` hold, fast, rise
+     - 75.3
+     - 90.2
+
+The clock slew also makes every clock-to-output arc 8.9 ps later in the slow
+view and 4.4 ps later in the fast one. Apart from those arcs, the clock-tree
+arcs, the 800 check values and the limits, the views do not change.
+
+We wrote the bank's three views from its current database into a build folder
+of our own and timed the current top with them, as above. At SS the top's
+worst setup is then -57.3 ps at ``u_bank0/scan_in[3]`` and -7.2 ps at
+``u_bank0/scan_in[1]``, nothing else is negative, and 264 pins are over their
+slew limit (the 261 bank inputs and the 3 that the top's own run lists). At FF the
+hold at ``u_bank3/scan_in[0]`` goes from +10.9 to -3.6 ps, again with nothing
+else negative. The top's next build thus sees these paths about as flat
+timing does, and has to buffer the bank nets at their pins. The bank's views
+in the build were since written again by make with this script and are the
+same files. The top level's own views were written with it as well (1,210
+checks, 371 inputs limited) and were not timed further.
+
+``scripts/flat_timing.tcl`` now reads the SPEF of both levels before the SDC,
+and again after it, as the sign-off run does.
+
+Third run
+---------
+
+``flat_timing_v3`` is the changed script in ``sta`` on the same netlists and
+SPEF as the second run: the top's from ``stlb_signoff_v2``, on the layout that
+commit 0db6806 built, and the bank's from ``stlb_bank_signoff_v3``, on the same
+bank database as before. Files changed against the second run:
+``scripts/flat_timing.tcl`` (SPEF before the SDC, the sequential cells from
+the sign-off run's copies, and the skew check below) and
+``doc/specification.rst`` (Clocking). ``flow/views.tcl`` changed too, but
+does not enter this run. The four runs took about six minutes each.
+
+Skew and insertion follow the specification's Clocking section: every flop and
+SRAM clock pin of both levels, clock gates aside, at its late arrival. OpenSTA's
+derated figure is printed for information only.
+
+The second run's shift figures missed 5,192 gated flops of both levels. The
+kit's clock gate gives its falling-only arc a condition, and with the gate
+held open in shift that condition disables the default arc, so no rising edge
+reached the flops behind the gates. The sign-off run reads copies of the
+sequential cells without that condition, and the script now reads the same
+copies. All 20,093 ``core_clk`` pins are reached in both modes.
+
+::
+
+   FLAT func SS setup -31.5 ps, hold 13.7 ps, core_clk insertion 501.3 ps, skew 71.2 ps (430.1 to 501.3 ps), derated skew 125.4 ps
+   FLAT func SS FAIL: setup out of bounds
+   FLAT func FF setup 177.6 ps, hold 4.8 ps, core_clk insertion 321.0 ps, skew 58.6 ps (262.4 to 321.0 ps), derated skew 90.9 ps
+   FLAT func FF PASS
+   FLAT shift SS setup 530.0 ps, hold 13.7 ps, core_clk insertion 501.3 ps, skew 71.2 ps (430.1 to 501.3 ps), derated skew 125.4 ps
+   FLAT shift SS PASS
+   FLAT shift FF setup 817.0 ps, hold 4.8 ps, core_clk insertion 321.0 ps, skew 58.6 ps (262.4 to 321.0 ps), derated skew 90.9 ps
+   FLAT shift FF PASS
+
+``apb_clk`` reaches its 61 pins within 2.6 ps at SS and 2.0 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps), v2 / v3
+     - hold (ps), v2 / v3
+     - insertion (ps)
+     - skew judged (ps), v2 / v3
+     - verdict, v2 / v3
+   * - func, SS
+     - -22.2 / -31.5
+     - +3.7 / +13.7
+     - 501.3
+     - 125.4 / 71.2
+     - FAIL / FAIL (setup)
+   * - func, FF
+     - +184.5 / +177.6
+     - -0.9 / +4.8
+     - 321.0
+     - 90.9 / 58.6
+     - FAIL / PASS
+   * - shift, SS
+     - +530.0 / +530.0
+     - +24.3 / +13.7
+     - 501.3
+     - 125.4 / 71.2
+     - FAIL / PASS
+   * - shift, FF
+     - +817.0 / +817.0
+     - +0.5 / +4.8
+     - 321.0
+     - 90.9 / 58.6
+     - PASS / PASS
+
+Setup and hold move only with the reference register and the gated flops.
+Func SS still fails on ``scan_in[3]``, which the next top build has to repair
+with the new views. The worst hold at FF is ``scan_in[12]`` into
+``u_bank3/u_lookup.plru_q[183]_reg``, +4.8 ps in both modes.
+
+To see the new skew check fail, we ran func SS once with a copy of the SDC,
+named through ``SDC``, that adds one line:
+
+::
+
+   set_timing_derate -late 1.5 -cell_delay [get_cells u_bank0/clkbuf_*]
+
+Bank 0's flops then arrive up to 581.4 ps late, and the check fails on the
+skew:
+
+::
+
+   FLAT func SS core_clk: 20093 clock pins, late arrival 430.1 ps (u_bank1/u_waiters.entry_q[225]_reg/CLK) to 581.4 ps (u_bank0/l4_page[47]_reg/CLK), skew 151.3 ps
+   FLAT func SS setup -65.4 ps, hold -43.3 ps, core_clk insertion 581.4 ps, skew 151.3 ps (430.1 to 581.4 ps), derated skew 205.5 ps
+   FLAT func SS FAIL: core_clk skew, setup, hold out of bounds
+
+Not checked: the flat script judges no slew or capacitance, so the 261 bank
+pins over 320 ps show only through the new views. The view's output hold
+optimism is covered only by the flat run.
+
+Fourth run, third top layout
+----------------------------
+
+Run ``flat_timing_v4`` timed the top's third layout (commit 75007b5, built on
+the bank's new views) from the netlist and SPEF of its whole run
+``stlb_signoff_v3``, with the bank from ``stlb_bank_signoff_v3``, by
+``make flat-timing`` at commit d8b4395. Every view passes.
+
+::
+
+   FLAT func SS setup 4.3 ps, hold 20.8 ps, core_clk insertion 520.0 ps, skew 73.8 ps (446.2 to 520.0 ps), derated skew 134.7 ps
+   FLAT func FF setup 202.7 ps, hold 4.9 ps, core_clk insertion 329.7 ps, skew 66.4 ps (263.3 to 329.7 ps), derated skew 101.2 ps
+   FLAT shift SS setup 520.6 ps, hold 20.8 ps, core_clk insertion 520.0 ps, skew 73.8 ps (446.2 to 520.0 ps), derated skew 134.7 ps
+   FLAT shift FF setup 813.1 ps, hold 4.9 ps, core_clk insertion 329.7 ps, skew 66.4 ps (263.3 to 329.7 ps), derated skew 101.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - insertion (ps)
+     - skew, judged / derated (ps)
+     - result
+   * - func SS
+     - +4.3
+     - +20.8
+     - 520.0
+     - 73.8 / 134.7
+     - PASS
+   * - func FF
+     - +202.7
+     - +4.9
+     - 329.7
+     - 66.4 / 101.2
+     - PASS
+   * - shift SS
+     - +520.6
+     - +20.8
+     - 520.0
+     - 73.8 / 134.7
+     - PASS
+   * - shift FF
+     - +813.1
+     - +4.9
+     - 329.7
+     - 66.4 / 101.2
+     - PASS
+
+The worst setup path at SS runs from ``u_bank3/walk_valid_reg`` to
+``u_walk.issue_vmid[4]_reg``, the coupled cone that the global-route
+correlation found (``runs/stlb_gr_correlation.rst``). The earliest clock pin
+is ``walk_req_ptr[17]_reg`` of the top and the latest ``u_bank3/l4_page[47]_reg``
+at both corners. The flow's ECO extraction read hold -7.4 ps at FF on
+``scan_in[13]`` into ``u_bank3`` through the bank's view, whose hold checks
+carry the derates' bound; flat, every hold path at FF keeps at least 4.9 ps.
+Insertion reaches 520.0 ps at SS, 80 ps inside the 600 ps, against 501.3 ps
+on the second layout: the spines and the root delay now put the banks' flops
+and the top's registers at the same middle.

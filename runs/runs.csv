@@ -44,3 +44,26 @@ stlb_function_v2,eb9136d,stlb,signoff,,,,,,,"signoff --only bench,coverage,mutan
 flat_timing_v2,ae9b798,stlb,flat,-22.2,,-0.9,,,,"make flat-timing on stlb_signoff_v2 and stlb_bank_signoff: func SS setup -22.2 ps (scan_in[3] into a bank-0 chain), func FF hold -0.9 ps (scan_in[12] into a bank-3 chain), shift FF passes; skew 125.4 ps SS and 90.9 ps FF with derates, 71.2 and 58.6 ps by late arrivals"
 stlb_bank_signoff_v3,eb9136d,stlb_bank,signoff,4.6,0.0,5.6,0,0,3607.6,"whole bank run repeated, -j 12 --record, 21 min, on the bank GDS that make wrote again from the same database: SIGNOFF PASS, 27 checks; mutants 28 of 30 and 18 of 20 with the stronger bench (survivors 3, 6, 99, 100, reasoned unobservable)"
 stlb_levels_v2,b1f212e,stlb,signoff,,,,,,,"signoff --only levels on the top after stlb_bank_signoff_v3: levels passes; its only failing item was the stale pending row"
+stlb_gr_correlation,0db6806,stlb,analysis,,,,,,,"global route against extraction on the second top layout: setup gap in one coupled cone (u_bank3/walk_valid into u_walk, up to 87.6 ps on the same wires), no per-layer RC fit within a few ps; extracted hold at FF 7.3 ps worse than global route on average over the worst 200 endpoints (5th percentile 15.2, worst 21.9); route hold margin set to 15 ps"
+stlb_cell_census,0db6806,both,analysis,,,,,,,"make cell-census on every stage database of the second top layout and the bank (68df516): top 13,466 inserted cells, 7,735 of them hold buffers (2,719 clock stage, 5,014 route), 5,295 feeding only scan inputs; bank 1,524 hold buffers, 905 scan-only"
+flat_timing_v3,dbb5a13,stlb,flat,-31.5,,4.8,,,,"flat timing on stlb_signoff_v2 with the reference read after the SPEF, gated flops timed in shift and skew by late arrivals: func SS -31.5 ps (scan_in[3]), func FF +4.8 ps, shift SS and FF pass; skew 71.2 ps SS, 58.6 ps FF (derated 125.4 / 90.9 for information); view against flat by bank port group in runs/flat_timing.rst"
+stlb_bank_views_v3,92d5bee,stlb_bank,views,,,,,,,"bank views with inputs limited to 320 ps and timed at it, late clock at 60 ps and the derates added to setup and hold checks: 800 checks derated, 229 inputs limited; on the second top layout they give func SS -57.3 ps at u_bank0/scan_in[3] and 261 bank inputs over 320 ps (up to 832 ps)"
+stlb_bank_mutants_v4,03c796e,stlb_bank,signoff,,,,,,,"signoff --only bench,coverage,mutants with the bank's own bench (extra_bench stlb_bank_tb: sweep_fields, retry_limit): bench 14 of 14, coverage 408/408 lines 117/117 branches, mutants 28 of 30, control 19 of 20; mutant 99 caught, 3, 6 and 100 survive (reasoned in doc/verification.rst)"
+stlb_ir_banks,a40e93f,stlb,signoff,,,,,,,"signoff --only power,ir on the second top layout after stlb_bank_signoff_v3, so that the banks count at their own run's 31.49 mW each: 164.97 mW for the block, static drop 2.02% VDD (14.2 mV) and 1.89% VSS against the top's 2.5%; stlb_signoff_v2 had counted the banks at 0 W"
+stlb_synth_units,a40e93f,stlb,synth,,,,,,,"flow/synth.tcl with the hierarchy kept, for the size breakdown by unit only: 30,714 cells, 4,851 flops (about 9% over the flat netlist); 2 MB array about 9,250 cells, stage-two TLB about 6,800"
+ci_dry_v4,d03c16c,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 667 s"
+stlb_bank_release_v1,6ad78dd,stlb_bank,signoff,4.6,0.0,5.6,0,0,3607.6,"signoff run --release on the bank's final database (layout of 68df516), -j 4, 34 min: SIGNOFF PASS, 29 passed; DRC on 38 of 187 windows, mutants 93.3% and control 90.0% by the design's own bench alone"
+stlb_cts_v3_aborted,dad019c,stlb,cts,-25.8,-25.8,9.4,,,4669.4,"first clock stage of the third run, stopped before routing: a split copy of the root beside it on the port's net kept its registers early (411 to 646 ps by estimate), then the root delay was sized on spine arrivals read before the root left the port's net (banks' flops about 55 ps before the registers); both mended"
+stlb_place_v3,92d5bee,stlb,place,26.9,0.0,-2.0,,,4784.4,"placement on the bank's v3 views with scan-enable leaves cut to 45 um of span: 274 leaves (256 before), 35,518 cells, 4,784 buffers, utilization 71.2%"
+stlb_cts_v3,6ad78dd,stlb,cts,-2.2,-2.2,9.4,,,4665.2,"27 driver copies for slew and spread, no late leaf moved, 127 pad buffers, 3 root delay buffers; registers 477.5 to 539.5 ps by estimate, banks' pins 273.4 to 284.7 ps; chains stitched by leaf (leaf changes 951/1024/1095/19 to 129/136/199/7); 1,588 hold buffers; clock slew worst 56.3 ps at SS"
+stlb_route_v3,6ad78dd,stlb,route,0.3,0.0,3.5,0,0,4754.4,"global route -45.1 / -4.6 ps before repair; repair_design 228 buffers (162 slew pins, mostly bank inputs), setup 354 resized, hold to 15 ps with 604 buffers; detailed route 9005, 1090, 637, 6, 1, 0 markers; 4,855 s at 8 threads (8,205 s before)"
+stlb_eco_v3_crash,6ad78dd,stlb,eco,,,,,,,"ECO stage's first hold phase stopped with a segmentation fault in PathExpanded (setup slack asked while hold path ends were read); pins now collected first"
+stlb_final_v3,75007b5,stlb,final,1.5,0.0,-7.4,0,0,4754.4,"ECO on its extraction: -14.5 / -7.7 SS / -10.1 FF, 12 slew pins before; 52 setup, 3 slew and 3 hold swaps; after +1.5 / +6.5 / -7.4 ps, 0 slew pins, clock slew worst 51.9 ps at SS; two hold paths (scan_in[13], scan_in[12] into u_bank3) have only an RVT port buffer; 33,985 cells, utilization 71.4%, SLVT 4.3%"
+stlb_handoff_v1,75007b5,both,handoff,,,,,,,"scripts/handoff.sh on the third top layout and the bank of 68df516: 15 files and manifest.tsv, tree clean, 0 sources differ, 0 stale"
+stlb_signoff_v3,d8b4395,stlb,signoff,1.5,0.0,3.7,0,0,4754.4,"whole signoff run of the top's third layout (75007b5), -j 12 --record, 57 min: SIGNOFF PASS, 29 checks; hold +3.7 ps at FF on scan_in[13] into u_bank3, setup +1.5 ps at SS on u_bank3/walk_valid into u_walk; IR 2.02% VDD and 1.89% VSS with the banks at their own run's power; clock skew 56.9 ps, port skew 31.9 ps, clock slew 26.7 ps at TT; DRC 0 judged on 245 of 1,225 windows; coverage 98.9/98.4%, mutants 30/30 and 20/20; power 165.3 mW"
+flat_timing_v4,d8b4395,stlb,flat,4.3,,4.9,,,,"make flat-timing on stlb_signoff_v3 and stlb_bank_signoff_v3: all four views pass; func SS setup +4.3 ps, func FF hold +4.9 ps; insertion 520.0 ps SS and 329.7 ps FF; skew 73.8 ps SS and 66.4 ps FF by late arrivals (134.7 / 101.2 derated, for information)"
+stlb_own_checks_v3,d8b4395,both,checks,,,,,,,"on the third top layout: scan shift 20 of 20 chains, reset four-state 8 passed 0 failed, SLVT share bank 3.0% top 4.3%, floorplan and scan rules pass at both levels (top utilization 71.4%), make cell-census pass"
+ci_dry_v5,ab3472d,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 790 s"
+budget_flat_v4,efaf8e4,stlb,analysis,4.3,,,,,,"per bank port group on flat_timing_v4's inputs (func SS): top side and bank side of each group, worst over the four banks, against the 600 / 476 ps budget set; worst group the walk request outputs at +4.3 ps (top side 890 ps)"
+stlb_release_v1,d8b4395,stlb,signoff,1.5,0.0,3.7,0,0,4754.4,"signoff run --release on the top's third layout (75007b5), -j 12, 51 min: SIGNOFF PASS, 30 checks (record compared)"
+ci_dry_v6,c3e4457,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 549 s"
