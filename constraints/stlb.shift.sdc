@@ -21,7 +21,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Drivers and loads
 set resets [get_ports {core_rst_n apb_rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set clock_ports [get_ports {core_clk apb_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] $clock_ports]
+# The hand-off views are written without a driver on the clocks, because write_timing_model would add its
+# delay to every arc; the integrator's clock reaches the pin with its own slew
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {walk_* inv_*}]
 
