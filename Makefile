@@ -174,6 +174,15 @@ $(BUILD)/checks/flat_%.log: FORCE
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $@ 2>&1; \
 	status=$$?; grep '^FLAT' $@; exit $$status
 
+# Bank port budget by port group on the flat run's inputs, for the specification's partition budgets; a report,
+# not a check, so it is not among the own checks
+.PHONY: port-budget
+port-budget: $(addprefix $(BUILD)/checks/budget_,$(addsuffix .log,$(FLAT_CORNERS)))
+$(BUILD)/checks/budget_%.log: FORCE
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) sta -no_init -no_splash -exit scripts/port_budget.tcl > $@ 2>&1; \
+	status=$$?; grep '^BUDGET\|FAIL' $@; grep -q 'DONE$$' $@ && exit $$status || exit 1
+
 # SLVT share of each level's final cells
 vt-share:
 	DATABASE=$(BANK)/6_final.odb $(OPENROAD) scripts/vt_share.tcl | grep '^VT'; exit $${PIPESTATUS[0]}

@@ -83,6 +83,11 @@ read_parasitics
 read_sdc $sdc
 read_parasitics
 
+# scripts/port_budget.tcl loads the design through this script and stops here
+if {[info exists ::flat_load_only]} {
+  return
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
