@@ -54,6 +54,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_eco.spef
 }
 
+# Port budgets count from the mean clock arrival (at_mean_arrival in the SDC), which picks its reference register
+# from the arrivals that it finds. Sign-off reads the parasitics before the SDC. Read here before them, the
+# reference was a register 9.1 ps later at SS than sign-off's, and the ECO read -1.0 ps on scan_out[3] where
+# sign-off read -9.9 ps. So the SDC is read again on the extracted arrivals, and the parasitics after it, whose
+# reduction takes the SDC's loads, as sign-off does.
+read_sdc constraints/$design.func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_eco.spef
+}
+
 proc slacks {label} {
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set hold_ss [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] min]}]

@@ -30,6 +30,12 @@ foreach corner {slow fast} {
   write_spef $build_dir/6_final_$corner.spef
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
+# The SDC again on the extracted arrivals, then the parasitics, so that the port budgets count from the reference
+# register that sign-off finds (see flow/eco.tcl)
+read_sdc constraints/$design.func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
 
 # Constraints as handed off, one file a mode
 foreach sdc [glob constraints/$design.*.sdc] {

@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The SDC again on the estimated arrivals, so that its port budgets count from the register nearest the mean
+# arrival with wires, as at sign-off, which reads the parasitics first (see flow/eco.tcl); the parasitics are
+# estimated again with the SDC's loads
+read_sdc constraints/$design.func.sdc
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -29,15 +34,23 @@ report_worst_slack -min -digits 1
 # over the worst 200 endpoints, 15.2 ps worse at the 5th percentile and 21.9 ps at worst. A 25 ps margin there
 # put a buffer on 5,014 paths, most of them scan paths between neighbours, so the top repairs to 15 ps and leaves
 # the few deeper misses to the ECO stage's swaps.
+# Setup at the top: the estimate puts the clock 16 to 27 ps later at the top's register leaves than extraction
+# does, which cancels between two top registers but not where a bank launches, since a bank's clock pin hangs off
+# a shallow branch (runs/stlb_gr_correlation.rst). The first layout built from an empty build/ missed by 9.9 ps
+# at sign-off on such a path (u_bank0/scan_out[3] to scan_out[3]) after repair to 30 ps here, with every cell on
+# it already SLVT. So the top repairs to 50 ps, the bank's 30 ps and the worst of that clock error.
 set slew_margin [expr {$design eq "stlb" ? 35 : 20}]
 set hold_margin [expr {$design eq "stlb" ? 15 : 10}]
+set setup_margin [expr {$design eq "stlb" ? 50 : 30}]
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/5_1_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc constraints/$design.func.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
