@@ -171,12 +171,17 @@ if {$design eq "stlb"} {
 
   # Clock slew
   # A few of the tree's nets spread their sinks over 50 um or more, and the far sinks of one leaf came out at
-  # 74 ps of clock slew at TT against signoff's 60 ps. A net whose sinks see more than 60 ps at SS by estimate,
+  # 74 ps of clock slew at TT against signoff's 60 ps. A net whose sinks see more than clock_sink_slew_ps at SS by estimate,
   # or a leaf whose registers lie more than clock_net_span_um apart in half-perimeter, is cut into groups within that span by halving
   # across the longer side. The driver keeps the first group and a copy of it, fed from the same net, drives
   # each other one, so the depth of the tree stays the same. Cut only in two halves by count, one leaf kept
   # sinks 113 um apart, and its far flop ended at 109 ps of clock slew at TT.
   set ::clock_net_span_um 40.0
+  # The sink slew that cuts a net is 50 ps at SS by the placement estimate. With 60 ps, the stage's own report
+  # read at most 58.1 ps on any clock pin, but one leaf of the fill input's gated clock (14 flops, its driver
+  # 45 um from them) came out at 62.3 ps at SS once extracted and at 59.998 ps at TT at sign-off, against the
+  # 60 ps limit; 50 ps leaves room for the 7% that the route added there.
+  set ::clock_sink_slew_ps 50.0
 
   proc sink_slew {net} {
     set worst 0.0
@@ -235,7 +240,7 @@ if {$design eq "stlb"} {
     if {$leaf} {
       set groups [span_groups $sinks [expr {round($::clock_net_span_um * $dbu)}]]
     }
-    if {[llength $groups] == 1 && [sink_slew $net] <= 60.0} {
+    if {[llength $groups] == 1 && [sink_slew $net] <= $::clock_sink_slew_ps} {
       continue
     }
     if {[llength $groups] == 1} {
