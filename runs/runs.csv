@@ -67,3 +67,9 @@ ci_dry_v5,ab3472d,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an em
 budget_flat_v4,efaf8e4,stlb,analysis,4.3,,,,,,"per bank port group on flat_timing_v4's inputs (func SS): top side and bank side of each group, worst over the four banks, against the 600 / 476 ps budget set; worst group the walk request outputs at +4.3 ps (top side 890 ps)"
 stlb_release_v1,d8b4395,stlb,signoff,1.5,0.0,3.7,0,0,4754.4,"signoff run --release on the top's third layout (75007b5), -j 12, 51 min: SIGNOFF PASS, 30 checks (record compared)"
 ci_dry_v6,c3e4457,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 549 s"
+ci_dry_v7,405fe09,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 481 s"
+make_signoff_v1,84e4c9d,stlb_bank,signoff,8.7,0.0,5.7,0,0,3607.6,"make signoff from an empty build/, NUM_THREADS=8: bank rebuilt (route 2098 s, figures as stlb_bank_route_v2), signoff run SIGNOFF PASS, 29 checks, 19 min at 5 jobs"
+make_signoff_v1,84e4c9d,stlb,signoff,-9.9,-9.9,-3.2,0,0,4735.3,"same run: top rebuilt (route 2300 s, 33,773 cells), signoff run SIGNOFF FAIL on slack alone: output setup -9.9 ps func SS u_bank0/scan_out[3] to scan_out[3], hold -3.2 ps FF walk_fill_id[1] into the fill input; the flow read -1.0 / +1.1 ps because it chose the SDC's reference register before parasitics; clock slew 59.998 ps at TT; own checks all pass (flat +8.7 / +5.3 ps, skew 97.0 ps SS); wall 9631 s, the last hour shared with make_signoff_v2; record runs/make_signoff_v1.rst"
+stlb_bank_release_v2,84e4c9d,stlb_bank,signoff,8.7,0.0,5.7,0,0,3607.6,"signoff run --release on the bank of make_signoff_v1, -j 4, 22 min: SIGNOFF PASS, 29 checks; mutants 93.3% and control 90.0% by the design's own bench alone; DRC on 38 of 187 windows"
+stlb_eco_reference,a0afc71,stlb,eco,-9.4,,-3.0,,,,"flow/eco.tcl with the SDC read again after extraction, on make_signoff_v1's routed top in a scratch folder: before -44.9 ps SS, hold -3.0 ps FF; after 4 setup, 1 slew and 1 hold swaps -9.4 ps (sign-off -9.9) and +0.3 ps; the same path as sign-off's"
+budget_v1,84e4c9d,stlb,analysis,10.3,,12.6,,,,"make port-budget (scripts/port_budget.tcl) on make_signoff_v1's sign-off outputs: every group reported in func and shift at SS and FF; worst func setup lookup result +10.3 ps (u_bank3/lres_valid), worst hold +12.6 ps (scan_in at FF); 76 pins without timing named (req_fill_data[127:110], walk_entry[3]); with a missing input it prints FAIL and exits 1"
