@@ -40,10 +40,37 @@ report_worst_slack -min -digits 1
 # at sign-off on such a path (u_bank0/scan_out[3] to scan_out[3]) after repair to 30 ps here, with every cell on
 # it already SLVT. So the top repairs to 50 ps, the bank's 30 ps and the worst of that clock error.
 set slew_margin [expr {$design eq "stlb" ? 35 : 20}]
-set hold_margin [expr {$design eq "stlb" ? 15 : 10}]
+# Hold at the top, again: on the layout of run make_signoff_v2 three paths from a flop through one inverter
+# into a 2 MB SRAM's data pins kept -0.9 ps at FF after the ECO, which had no cell on them to swap (the
+# inverter is RVT, the flop's output has no setup room); the repair here had worked to 15 ps. The top now
+# repairs to 22 ps, the worst loss from global route to extraction measured on the second layout (21.9 ps).
+set hold_margin [expr {$design eq "stlb" ? 22 : 10}]
 set setup_margin [expr {$design eq "stlb" ? 50 : 30}]
+# The resizer skips nets held by case analysis, and the top holds scan_en and scan_mode at 0 in func, so
+# repair_design here never saw the scan-enable tree: on the layout of run make_signoff_v2 five of its trunk's
+# loads came out at 326 to 329 ps of slew at SS once extracted, against 320 ps, with every driver already SLVT
+# after the ECO's swaps. They are released while the nets are repaired, as in the placement stage.
+set held_ports {}
+if {$design eq "stlb"} {
+  set held_ports [get_ports {scan_en scan_mode}]
+}
+if {[llength $held_ports] > 0} {
+  unset_case_analysis $held_ports
+}
 repair_design -slew_margin $slew_margin -cap_margin 10
+if {[llength $held_ports] > 0} {
+  set_case_analysis 0 $held_ports
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# At the top the slew repair runs again on what the setup repair left, with the held ports released again: on
+# the layout of run make_signoff_v2 a bank input (u_bank3/req_fill_data[50], 128 um from its BUFx3 driver)
+# came out at 338.5 ps at SS once extracted, and the setup repair had sized and buffered 1,300 endpoints'
+# paths after the first slew repair. The bank's steps are unchanged.
+if {$design eq "stlb"} {
+  unset_case_analysis $held_ports
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  set_case_analysis 0 $held_ports
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
