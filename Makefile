@@ -149,7 +149,8 @@ handoff: $(BANK)/6_final.odb $(BANK)/6_final.lef $(TOP)/6_final.odb $(TOP)/6_fin
 pin-order:
 	$(PYTHON_EXE) scripts/pin_order.py $(TOP)/6_final.lef doc/pin_order.rst
 
-signoff-bank: $(BANK)/1_synth.v $(BANK)/6_final.odb $(BANK)/6_final.gds
+# One target of the final stage's rule, which writes the GDS with it (see Stamps)
+signoff-bank: $(BANK)/1_synth.v $(BANK)/6_final.odb
 	$(SIGNOFF) run signoff/stlb_bank.toml -j $(BANK_SIGNOFF_JOBS) || echo stlb_bank >> $(SIGNOFF_FAILED)
 
 signoff-top: signoff-bank handoff
