@@ -73,3 +73,6 @@ make_signoff_v1,84e4c9d,stlb,signoff,-9.9,-9.9,-3.2,0,0,4735.3,"same run: top re
 stlb_bank_release_v2,84e4c9d,stlb_bank,signoff,8.7,0.0,5.7,0,0,3607.6,"signoff run --release on the bank of make_signoff_v1, -j 4, 22 min: SIGNOFF PASS, 29 checks; mutants 93.3% and control 90.0% by the design's own bench alone; DRC on 38 of 187 windows"
 stlb_eco_reference,a0afc71,stlb,eco,-9.4,,-3.0,,,,"flow/eco.tcl with the SDC read again after extraction, on make_signoff_v1's routed top in a scratch folder: before -44.9 ps SS, hold -3.0 ps FF; after 4 setup, 1 slew and 1 hold swaps -9.4 ps (sign-off -9.9) and +0.3 ps; the same path as sign-off's"
 budget_v1,84e4c9d,stlb,analysis,10.3,,12.6,,,,"make port-budget (scripts/port_budget.tcl) on make_signoff_v1's sign-off outputs: every group reported in func and shift at SS and FF; worst func setup lookup result +10.3 ps (u_bank3/lres_valid), worst hold +12.6 ps (scan_in at FF); 76 pins without timing named (req_fill_data[127:110], walk_entry[3]); with a missing input it prints FAIL and exits 1"
+make_signoff_v2,421e815,stlb_bank,signoff,7.5,0.0,6.1,0,0,3607.9,"make signoff from an empty build/ (started at a0afc71, moved to 421e815 before the top's floorplan): bank routed with the SDC read again at global route (+16.6 ps after repair), ECO -9.7 to +7.5 ps with 17 swaps; signoff run SIGNOFF PASS, 29 checks; IR 0.246%, 31.49 mW, clock slew 21.0 ps TT"
+stlb_bank_release_v3,421e815,stlb_bank,signoff,7.5,0.0,6.1,0,0,3607.9,"signoff run --release on make_signoff_v2's bank, -j 4, 1254 s: SIGNOFF PASS, 29 checks"
+make_signoff_v2,421e815,stlb,signoff,19.8,0.0,-0.9,0,0,4746.6,"same run: top route +18.5 / +9.6 ps at global route after repair (1,300 setup endpoints, 384 hold buffers), 0 markers; ECO -16.5 ps, -4.2 ps FF, 17 slew pins before, +19.8 ps, -0.9 ps, 6 slew pins after 56 swaps; signoff stopped after slack (hold -0.9 ps FF, 3 flop-inverter-SRAM paths) and electrical (6 slew pins: u_bank3/req_fill_data[50] 338.5 ps, scan-enable trunk 326-329 ps) failed; setup passes; record runs/make_signoff_v2.rst"
