@@ -11,12 +11,16 @@ formats, registers and ordering outcomes are specified in *Interface of
 Jekabpils-STLB*. These notes add what the owners of the neighboring units and
 chip integration need on top of that.
 
-Both levels pass their sign-off runs and the project's own checks. The
-figures below come from the runs named with them. The top's figures come from its third layout (commit 75007b5, runs
-``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``) except where a
-second-layout run (commit 0db6806) is named, and the bank's from its layout of
-commit 68df516. The pins and the outline are the same on both top layouts. Figures that rest on the SRAMs' typical-only model or
-on a bank's abstract are marked as estimates.
+The bank passes its sign-off run and its release run; the top does not yet
+pass its sign-off run (see *Jekabpils-STLB release 1.0*). Unless a run is
+named with them, the figures below are from the top's third layout (runs
+``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``, layout commit
+75007b5) and the bank's layout of commit 68df516. Those commits belong to a
+working history that was not kept. The layouts that the current flow builds,
+runs ``make_signoff_v1`` (commit 84e4c9d) and ``make_signoff_v2`` (commit
+421e815), have the same outline and pins, and where their figures differ
+this document gives theirs with the run. Figures that rest on the SRAMs'
+typical-only model or on a bank's abstract are marked as estimates.
 
 Outline
 -------
@@ -207,7 +211,7 @@ to every flop and SRAM clock pin of both levels the insertion is at most
 their budgets on that 600 ps, so the chip's tree should deliver ``core_clk``
 to this pin with the same timing as to their clock pins. Flat timing of the
 top with its four banks, from the final netlists and extracted parasitics of
-both levels (run ``flat_timing_v4``, third top layout), measured:
+both levels, measured:
 
 .. list-table::
    :header-rows: 1
@@ -216,16 +220,32 @@ both levels (run ``flat_timing_v4``, third top layout), measured:
      - insertion, pin to every flop and SRAM clock pin
      - skew by late arrivals
      - skew with the 5% derates, for information
+     - run
+   * - SS
+     - 435.2 to 532.1 ps
+     - 97.0 ps
+     - 157.3 ps
+     - ``make_signoff_v1``
+   * - FF
+     - 258.3 to 337.7 ps
+     - 79.4 ps
+     - 114.1 ps
+     - ``make_signoff_v1``
    * - SS
      - 446.2 to 520.0 ps
      - 73.8 ps
      - 134.7 ps
+     - ``flat_timing_v4``, third layout
    * - FF
      - 263.3 to 329.7 ps
      - 66.4 ps
      - 101.2 ps
+     - ``flat_timing_v4``, third layout
 
-Insertion stays inside the 600 ps and skew inside the 100 ps at both corners.
+Insertion stays inside the 600 ps and skew inside the 100 ps at both corners,
+with 3.0 ps to spare at SS on the layout of ``make_signoff_v1``, where the
+earliest pin is a port register of the top (``walk_req_ptr[1]_reg``) and the
+latest a flop of ``u_bank0``.
 Skew is judged on the late arrivals, with one derate for every pin, because
 the setup and hold checks apply the on-chip variation between two pins.
 
@@ -417,7 +437,10 @@ analysis feeds it at its M6 supply pins.
      -
 
 The analysis takes the 0.70 V supply of the typical corner. Every figure rests
-on the SRAM model's power and is an estimate. The third layout's whole run
+on the SRAM model's power and is an estimate. The first layout that the
+current flow builds (run ``make_signoff_v1``, commit 84e4c9d) gives 2.02%
+(14.2 mV) at the top for 165.0 mW, and the bank of run ``make_signoff_v2`` 0.246%
+(1.72 mV) for 31.49 mW. The third layout's whole run
 (``stlb_signoff_v3``) gives the same drop, 2.02% on VDD at ``u_bank3`` and
 1.89% on VSS at ``u_bank1``, for 165.3 mW. The second layout's whole run
 (``stlb_signoff_v2``) gave only 0.897% and 0.950% at the top, because it

@@ -3,10 +3,11 @@ Jekabpils-STLB release 1.0
 
 Release 1.0 is the first hand-off of Jekabpils-STLB: the top level ``stlb``
 with its four ``stlb_bank`` partitions and 21 SRAM macros, in ASAP7 at
-900 MHz. The RTL is the one frozen at commit b47e739. The bank's layout is
-that of commit 68df516, and the top's is its third layout, of commit 75007b5.
-The documents and records of the release are those of the commit that carries
-this note.
+900 MHz. The RTL is the one frozen at commit b47e739.
+
+Release 1.0 is not signed off. The bank passes its release run; the top does
+not yet pass its whole run, and ``signoff/pending`` lists what it misses. This
+note says what was run on which layout and what stays open.
 
 Sign-off
 --------
@@ -16,23 +17,39 @@ Sign-off
 
    * - level
      - run
+     - layout
      - result
    * - ``stlb_bank``
-     - ``stlb_bank_release_v1``, ``signoff run --release``
+     - ``make_signoff_v2``, whole run from ``make signoff``
+     - commit 421e815
+     - SIGNOFF PASS, 29 checks
+   * - ``stlb_bank``
+     - ``stlb_bank_release_v3``, ``signoff run --release``
+     - commit 421e815
      - SIGNOFF PASS, 29 checks
    * - ``stlb``
-     - ``stlb_signoff_v3``, whole run
-     - SIGNOFF PASS, 29 checks
+     - ``make_signoff_v1``, whole run from ``make signoff``
+     - commit 84e4c9d
+     - SIGNOFF FAIL on ``slack``: setup -9.9 ps at SS (``scan_out[3]``),
+       hold -3.2 ps at FF (``walk_fill_id[1]``); every other check passed
    * - ``stlb``
-     - ``stlb_release_v1``, ``signoff run --release``
-     - SIGNOFF PASS, 30 checks
+     - ``make_signoff_v2``, stopped after ``slack`` and ``electrical``
+     - commit 421e815
+     - SIGNOFF FAIL on ``slack`` (hold -0.9 ps at FF, three paths into the
+       2 MB SRAMs) and ``electrical`` (six pins over 320 ps of slew); setup
+       met
 
-The project's own checks pass on the same layouts: flat timing of the top
-with its banks in both modes at SS and FF (``flat_timing_v4``: setup +4.3 ps,
-hold +4.9 ps, insertion 520.0 ps, skew 73.8 ps), scan shift through all 20
-chains, the four-state reset simulation, the SLVT share (bank 3.0%, top 4.3%)
-and the floorplan and scan rules. The README's table gives every figure with
-its run.
+Commit 41e7b86 changes the route stage for each of the second layout's
+misses (``runs/make_signoff_v2.rst``). No run of it had reached sign-off when
+this note was written, and no top release run (``--release``) was made on a
+layout of this revision.
+
+The project's own checks passed on the first layout (``make_signoff_v1``):
+flat timing of the top with its banks in both modes at SS and FF (setup
++8.7 ps, hold +5.3 ps, insertion 532.1 ps, skew 97.0 ps), scan shift through
+all 20 chains, the four-state reset simulation, the SLVT share (bank 3.0%,
+top 4.1%) and the floorplan and scan rules. They were not run on the second.
+The README's table gives every figure with its run.
 
 Hand-off set
 ------------
@@ -41,23 +58,21 @@ Hand-off set
 top's GDS with the banks' layout streamed in, its LEF, Liberty at SS, TT and
 FF, netlist, SPEF at SS and FF, and SDC for ``func`` and ``shift``, and the
 bank's GDS, LEF and Liberty views as the top read them. ``manifest.tsv``
-gives each file's size, SHA-256, the commit and whether the tree was clean
-(run ``stlb_handoff_v1`` for this layout). The pins are listed in *Pin order
+gives each file's size, SHA-256, the commit and whether the tree was clean.
+``make signoff`` builds it before its sign-off runs; the set of either layout
+of this revision carries the misses above. The pins are listed in *Pin order
 of Jekabpils-STLB*, and *Integrating Jekabpils-STLB* gives the outline, clock
 insertion, resets, scan chains, power and static drop.
 
 Known open
 ----------
 
-* The release was not rebuilt by one ``make signoff`` from an empty
-  ``build/``. The bank's layout predates this release's flow edits, which are
-  confined to the top's branches or leave the bank's ECO empty.
-* The top's DRC judges a draw of 245 of its 1,225 windows; no further draws
-  were run.
+* The top's hold at FF and data slew, as above, until a run of the current
+  flow passes.
+* No whole ``make signoff`` from an empty ``build/`` at the current commit has
+  passed.
+* The top's DRC judges a draw of 245 of its 1,225 windows; the two further
+  ``--seed`` draws were not run on a layout of this revision.
 * The power and static drop rest on the SRAMs' typical-only model and are
   estimates.
-* The top's own Liberty views include the delay of the SDC's clock-port
-  driver in their arcs.
-* The worst setup path (+1.5 ps at SS) runs through a cone of long coupled
-  wires from ``u_bank3/walk_valid`` that the route stage's estimate reads
-  optimistic.
+* The flat skew of the first layout is 97.0 ps at SS, against 100 ps.

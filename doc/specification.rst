@@ -995,7 +995,10 @@ own skew figure, the latest late arrival less the earliest early one, holds
 both derates and is reported for information only. ``apb_clk`` is measured in
 the same way. In run ``flat_timing_v4`` (third top layout), ``core_clk``
 reaches its 20,093 pins at 446.2 to 520.0 ps at SS (73.8 ps of skew) and at
-263.3 to 329.7 ps at FF (66.4 ps).
+263.3 to 329.7 ps at FF (66.4 ps). On the first layout that ``make signoff``
+builds from an empty folder (run ``make_signoff_v1``, commit 84e4c9d) it
+reaches them at 435.2 to 532.1 ps at SS (97.0 ps) and 258.3 to 337.7 ps at FF
+(79.4 ps).
 
 The top's tree runs from the pin at the middle of the west edge east to the
 channel and then north and south to the clock pin in the middle of each
@@ -1268,106 +1271,110 @@ covers both sides there, and only the flat run proves these paths. Every
 change to the bank's port logic or to the top's logic at the banks must be
 followed by a flat run.
 
-.. list-table:: Budget set and the final flat run, worst over the four banks
+.. list-table:: Budget set and the flat run of make_signoff_v1, worst over the four banks
    :header-rows: 1
 
    * - bank ports
      - outside, inside (ps)
-     - flat top side (ps)
-     - flat bank side (ps)
-     - flat slack (ps)
+     - top side at SS (ps)
+     - bank side at SS (ps)
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
    * - request and fill, ``req_*``, ``large_hit`` (in)
      - 600, 476
-     - 711
-     - 433
-     - +149.9 setup
+     - 769
+     - 443
+     - +92.9
+     - +13.5
    * - lookup result, ``lres_*`` (out)
      - 600, 476
-     - 727
-     - 308
-     - +73.6 setup
+     - 783
+     - 307
+     - +10.3
+     - +31.8
    * - walk request, ``walk_*`` (out)
      - 600, 476
-     - 890
-     - 234
-     - +4.3 setup
+     - 876
+     - 231
+     - +15.6
+     - +25.2
    * - walk request, ``walk_take`` (in)
      - 600, 476
-     - 244
-     - 206
-     - +625.9 setup
+     - 253
+     - 210
+     - +613.0
+     - +50.6
    * - answer, ``ans_*`` (out)
      - 600, 476
-     - 577
-     - 244
-     - +291.6 setup
+     - 582
+     - 237
+     - +286.2
+     - +29.4
    * - answer, ``ans_credit`` (in)
      - 600, 476
-     - 225
-     - 196
-     - +661.6 setup
+     - 245
+     - 198
+     - +639.0
+     - +24.5
    * - status and control, ``rst_n``, ``ctrl_*`` (in)
      - 600, 476
-     - 477
-     - 230
-     - +417.4 setup
+     - 479
+     - 214
+     - +409.9
+     - +57.2
    * - status and control, ``retry_room``, ``parked``, ``busy``,
        ``ready``, ``event_*`` (out)
      - 600, 476
-     - 749
-     - 314
-     - +110.7 setup
-   * - scan in
+     - 741
+     - 311
+     - +111.4
+     - +44.9
+   * - scan in (``shift``)
      - 2,000, 7,965
-     - 362
-     - 172
-     - +7,367.6 setup, +0.5 hold
-   * - scan out
+     - 2,296 (296 after the 2,000 at the top's pin)
+     - 217
+     - +7,457.1
+     - +12.6
+   * - scan out (``shift``)
      - 2,000, 7,965
-     - 358
-     - 174
-     - +7,394.5 setup, at least +5.6 hold
+     - 2,348 (348 before the 2,000 after the top's pin)
+     - 261
+     - +7,399.5
+     - +84.0
 
-The functional rows are from run ``budget_flat_v4``, one OpenSTA session in
-``func`` at SS on the inputs of run ``flat_timing_v4`` at commit d8b4395.
-These are the top's third layout (run ``stlb_signoff_v3``, layout commit
-75007b5) and the bank of run ``stlb_bank_signoff_v3`` (layout commit
-68df516), loaded as the flat run loads them. Both sides are counted from the
-mean clock arrival at the registers of the bank concerned, midway between
-early and late, which is 449.5 ps (bank 1) to 471.6 ps (bank 3) at SS. A bank
-pin has no timing node of its own, so each figure is taken at the cells next
-to it and the wire across the boundary counts to the top. For an input the
-top side is the latest arrival at the first cell in the bank. For an output
-the bank side is the latest arrival at the bank's last cell. The other side is
-what remains of the 1,076 ps after that arrival and the slack at the first
-cell past the boundary, so the two sides and the slack of one pin add up to
-1,076 ps. Each column is the worst over the group's pins in all four banks,
-so the figures of one row can come from different pins. The slack is that of
-the worst setup path through the group's bank pins
-(``report_checks -through`` with ``-path_delay max``). Hold was not taken by
-group. Run ``flat_timing_v4`` keeps every hold path at FF at least 4.9 ps.
+The figures are from run ``budget_v1``: ``make port-budget``
+(``scripts/port_budget.tcl``) at commit 84e4c9d on the netlists and SPEF of
+run ``make_signoff_v1`` (top layout of commit 84e4c9d with its own bank),
+loaded as the flat run loads them, in ``func`` for the functional groups and
+in ``shift`` for scan. Both sides are counted from the mean clock arrival at
+the registers of the bank concerned, midway between early and late, which is
+447.9 ps (bank 1) to 483.3 ps (bank 0) at SS. A bank pin has no timing node of
+its own, so an input is read at its loads inside the bank and an output at its
+driver inside the bank, and the wire across the boundary counts to the top.
+For an input the top side is the latest arrival at those loads; for an output
+the bank side is the latest arrival at the driver. The other side is what
+remains of the cycle (the period less the 35 ps setup uncertainty: 1,076 ps
+in ``func``, 9,965 ps in ``shift``) after that arrival and the setup slack at
+the same pins, so the two sides and the slack of one pin add up to the
+cycle. Each column is the worst over the group's pins in all four banks, so
+the figures of one row can come from different pins. The hold slack is the
+worst at the same pins at FF. In ``shift`` the top side of a scan pin holds the
+2,000 ps that the budget gives the tester at the top's port.
 
 Bits 110 to 127 of ``req_fill_data`` have no load in the bank and
-``walk_entry[3]`` is tied low, so these pins carry no timing and are left out
-of the figures. Note that OpenSTA keeps a slack of 127.6 ps at the top's first
-cell behind ``parked`` of bank 3, while the worst path through that pin, into
-the slot unit's ready register, has 110.7 ps. The status outputs' top side is
-therefore taken from that path, as the time from the pin to the register with
-its setup and clock offset. The pin's own slack would give 732 ps. In every
-other group the two slacks agree to 0.1 ps.
+``walk_entry[3]`` is tied low, so these 76 pins carry no timing; the script
+names them and leaves them out of the figures.
 
-On the third layout the walk request group holds the flat run's worst setup
-path, 4.3 ps from ``walk_valid`` of bank 3 into the walk unit, where the top
-takes 890 ps. The top side passes 600 ps in the request, lookup result, walk
-request and status groups. Every group stays inside its 476 ps in the bank,
-at most 433 ps from ``req_kind[2]``.
-
-The scan rows were not taken again on the third layout. They are from run
-``flat_timing_v2`` in ``shift``, from ``scan_in[3]`` into bank 0 and from a
-bank-0 chain to ``scan_out[0]`` at SS, and ``scan_in[12]`` into bank 3 at FF.
-The top times its scan inputs in ``func`` too, where ``scan_in[3]`` misses by
-22.2 ps at SS and ``scan_in[12]`` by 0.9 ps at FF against the top's own input
-delay.
+On this layout the lookup result group holds the worst setup, 10.3 ps from
+``lres_valid`` of bank 3, and the walk request group 15.6 ps from
+``walk_valid`` of bank 3, where the top takes 876 ps. The top side passes
+600 ps in the request, lookup result, walk request and status groups. Every
+group stays inside its 476 ps in the bank, at most 443 ps in the request
+group. The worst hold at a bank pin is 12.6 ps, at a scan input at FF.
+On the third top layout (run ``budget_flat_v4``) the top sides were up to
+58 ps shorter, the bank sides within 10 ps, and the setup slacks up to 63 ps
+larger in the lookup result and request groups and 11 ps smaller in the walk
+request group.
 
 Size
 ----
@@ -1411,7 +1418,9 @@ out buffers and ties. A placed count is of the standard cells in the final
 database without tap and fill cells, so it also holds the clock tree, the
 scan-enable tree and the buffers of timing and hold repair. Both placed counts
 were checked with a query of the final databases (the bank's of commit
-68df516, the top's third layout of commit 75007b5).
+68df516, the top's third layout of commit 75007b5, a commit of a working history that was not kept). The layouts that the
+current flow builds place 25,454 cells in a bank (run ``make_signoff_v2``) and
+33,773 in the top (run ``make_signoff_v1``).
 
 .. list-table:: Cells by level
    :header-rows: 1

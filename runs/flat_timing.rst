@@ -397,3 +397,33 @@ carry the derates' bound; flat, every hold path at FF keeps at least 4.9 ps.
 Insertion reaches 520.0 ps at SS, 80 ps inside the 600 ps, against 501.3 ps
 on the second layout: the spines and the root delay now put the banks' flops
 and the top's registers at the same middle.
+
+First layout built by make signoff
+----------------------------------
+
+Run ``make_signoff_v1`` ran ``make flat-timing`` as part of ``make signoff``
+at commit 84e4c9d, on the sign-off netlists and SPEF of that run's top (a new
+layout, 33,773 cells) and of its bank. Every view passes; the top's own
+sign-off run of the same layout failed its slack check (setup -9.9 ps at
+``scan_out[3]``, hold -3.2 ps at ``walk_fill_id[1]``), whose required times
+count from a reference register chosen among the top's registers alone,
+while the flat run chooses it among the registers of both levels.
+
+::
+
+   FLAT func SS setup 8.7 ps, hold 15.4 ps, core_clk insertion 532.1 ps, skew 97.0 ps (435.2 to 532.1 ps), derated skew 157.3 ps
+   FLAT func FF setup 185.6 ps, hold 5.3 ps, core_clk insertion 337.7 ps, skew 79.4 ps (258.3 to 337.7 ps), derated skew 114.1 ps
+   FLAT shift SS setup 500.6 ps, hold 15.4 ps, core_clk insertion 532.1 ps, skew 97.0 ps (435.2 to 532.1 ps), derated skew 157.3 ps
+   FLAT shift FF setup 793.2 ps, hold 5.3 ps, core_clk insertion 337.7 ps, skew 79.4 ps (258.3 to 337.7 ps), derated skew 114.1 ps
+
+The worst setup path at SS is inside each of banks 0, 2 and 3,
+``fill_data_q[5]_reg`` to ``u_lookup.valid_q[218]_reg`` (+8.7 ps; the bank's
+own run reads +8.7 ps on its worst path too). The worst hold path at FF is
+the top's ``walk_req_gva[32]_reg`` to ``u_walk.u_issue.ready_q_reg``
+(+5.3 ps), then ``l3_pcid[9]_reg`` to ``l3_page[47]_reg`` inside banks 0 and
+1 (+5.7 ps). The earliest clock pin is the top's port register
+``walk_req_ptr[1]_reg`` and the latest ``u_bank0/l4_page[47]_reg`` at both
+corners. Skew at SS, 97.0 ps, is 23.2 ps more than on the third layout and
+3.0 ps inside the limit: the top's registers now start 11 ps earlier and
+bank 0's flops end 12 ps later. The second layout (``make_signoff_v2``) was
+not timed flat, since its sign-off run was stopped.
