@@ -40,9 +40,10 @@ Sign-off
        met
 
 Commit 41e7b86 changes the route stage for each of the second layout's
-misses (``runs/make_signoff_v2.rst``). No run of it had reached sign-off when
-this note was written, and no top release run (``--release``) was made on a
-layout of this revision.
+misses (``runs/make_signoff_v2.rst``). Its run (``make_signoff_v3``) reached
+the ECO stage and no further: by the flow's extraction it meets setup and
+hold and leaves two slew pins (``runs/make_signoff_v3.rst``). No top release
+run (``--release``) was made on a layout of this revision.
 
 The project's own checks passed on the first layout (``make_signoff_v1``):
 flat timing of the top with its banks in both modes at SS and FF (setup
@@ -71,8 +72,9 @@ Known open
   flow passes.
 * No whole ``make signoff`` from an empty ``build/`` at the current commit has
   passed.
-* The top's DRC judges a draw of 245 of its 1,225 windows; the two further
-  ``--seed`` draws were not run on a layout of this revision.
+* The top's DRC judges a draw of 245 of its 1,225 windows. One further draw
+  (``--seed 2``, run ``stlb_drc_seed2``) on the first layout found no judged
+  marker; the two draws cover 339 windows. The third draw was not run.
 * The power and static drop rest on the SRAMs' typical-only model and are
   estimates.
 * The flat skew of the first layout is 97.0 ps at SS, against 100 ps.

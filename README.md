@@ -16,7 +16,7 @@ slack alone (setup -9.9 ps, hold -3.2 ps) and the second (`make_signoff_v2`,
 with the fixes of that run) failed it on hold by 0.9 ps at three SRAM inputs
 and on slew at six pins. The fixes of the second run (commit 41e7b86) are in
 the flow, and their run had not reached sign-off when this revision was
-written. `signoff/pending` lists the open items, so release 1.0 is not signed
+written. `signoff/pending` lists the open items, and release 1.0 is not signed
 off (see Status).
 
 The picture is the top's final database of run `make_signoff_v2` (commit
@@ -142,7 +142,7 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-and the early sign-off of both (`ci_dry_v7`, 481 s, on a clean clone with an
+and the early sign-off of both (`ci_dry_v8`, 530 s at bb56010, on a clean clone with an
 empty HOME).
 
 Builds from an empty `build/` (`make signoff`, 8 threads, records
@@ -163,23 +163,28 @@ Builds from an empty `build/` (`make signoff`, 8 threads, records
   because scan_en was held by case analysis, and one bank input.
 - Commit 41e7b86 releases scan_en while the route stage repairs slew, repairs
   slew again after setup repair, and repairs hold at the top to 22 ps. Its run
-  (`make signoff` on the second build, the top from its route stage) was in
-  the route stage's hold repair when this revision was written; it has no
-  result here.
+  (`make_signoff_v3`, on the second build, the top from its route stage,
+  `runs/make_signoff_v3.rst`) reached the ECO stage and no further: by the
+  flow's extraction setup +26.3 ps and hold +2.9 ps at FF, and two slew pins
+  left (`u_bank3/req_fill_data[50]` at 353.7 ps), with 4,187 hold buffers
+  against 384 and about 80 minutes of route stage against 40.
 
 Open (`signoff/pending` lists the checks that miss):
 
 - The top's hold at FF (-0.9 ps) and data slew (6 pins) on the layout of
-  `make_signoff_v2`, fixed in the flow at 41e7b86 and not yet run to
-  sign-off.
+  `make_signoff_v2`. At 41e7b86 the flow's ECO reads hold met and two slew
+  pins left, one of them the same bank input, whose estimate at global route
+  stays short; not run to sign-off.
 - No whole `make signoff` at the current commit from an empty `build/` has
   passed. Commits named in older run records (before `make_signoff_v1`)
   belong to a working history that was not kept; the third top layout's
   whole run (`stlb_signoff_v3`, SIGNOFF PASS) and release run
   (`stlb_release_v1`) were made there and are not reproduced by this
   revision's flow.
-- The release runs of the top and the two further DRC `--seed` draws of the
-  top were not run on any layout of this revision.
+- No release run of the top was made on a layout of this revision. One
+  further DRC draw (`--seed 2`, run `stlb_drc_seed2`) on the first layout
+  passed with 0 judged markers; with the default draw it covered 339 of the
+  1,225 windows. The third draw was not run.
 - The flat skew of the first layout is 97.0 ps at SS against 100 ps.
 - The route stage's estimate stays short on coupled long wires
   (`runs/stlb_gr_correlation.rst`).
