@@ -79,3 +79,4 @@ make_signoff_v2,421e815,stlb,signoff,19.8,0.0,-0.9,0,0,4746.6,"same run: top rou
 ci_dry_v8,bb56010,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 530 s"
 make_signoff_v3,41e7b86,stlb,eco,26.3,0.0,2.9,0,0,5025.7,"make signoff on make_signoff_v2's build, top from its route stage: hold repair at 22 ps inserted 4,187 hold buffers (384 at 15 ps), route stage about 80 min; detailed route 0 markers; ECO before -32.3 ps, -0.3 ps FF, 2 slew pins, after +26.3 ps, +2.9 ps FF, 2 slew pins (u_bank3/req_fill_data[50] 353.7 ps, _37207_/A1 352.0 ps); 37,578 cells; not run to sign-off before the hand-in; record runs/make_signoff_v3.rst"
 stlb_drc_seed2,84e4c9d,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 on make_signoff_v1's top GDS, -j 12, 2358 s: drc PASS, 0 judged markers on 245 of 1225 windows (144,036 stock markers in 20 rules not judged); with the default draw 339 distinct windows, 151 in both (windows told apart by their clips' contents)"
+ci_dry_v9,69bf447,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 498 s"
