@@ -42,9 +42,13 @@ report_worst_slack -min -digits 1
 set slew_margin [expr {$design eq "stlb" ? 35 : 20}]
 # Hold at the top, again: on the layout of run make_signoff_v2 three paths from a flop through one inverter
 # into a 2 MB SRAM's data pins kept -0.9 ps at FF after the ECO, which had no cell on them to swap (the
-# inverter is RVT, the flop's output has no setup room); the repair here had worked to 15 ps. The top now
-# repairs to 22 ps, the worst loss from global route to extraction measured on the second layout (21.9 ps).
-set hold_margin [expr {$design eq "stlb" ? 22 : 10}]
+# inverter is RVT, the flop's output has no setup room); the repair here had worked to 15 ps. Repairing every
+# path to 22 ps (run make_signoff_v3) put 4,187 hold buffers in place of 384 and doubled the stage's time, and
+# its worst hold at FF after the ECO (+2.9 ps) was again on SRAM data pins: those paths lose 16 to 19 ps from
+# global route to extraction, more than the rest. So the top keeps 15 ps and the SRAMs' inputs alone get a
+# further 15 ps (see sram_hold_extra below).
+set hold_margin [expr {$design eq "stlb" ? 15 : 10}]
+set sram_hold_extra [expr {$design eq "stlb" ? 15 : 0}]
 set setup_margin [expr {$design eq "stlb" ? 50 : 30}]
 # The resizer skips nets held by case analysis, and the top holds scan_en and scan_mode at 0 in func, so
 # repair_design here never saw the scan-enable tree: on the layout of run make_signoff_v2 five of its trunk's
@@ -54,10 +58,16 @@ set held_ports {}
 if {$design eq "stlb"} {
   set held_ports [get_ports {scan_en scan_mode}]
 }
+# Long wires at the top: on the layouts of runs make_signoff_v2 and _v3 two nets of 121 and 128 um, each one run
+# on M3 from a BUFx2 or BUFx3, read 222 ps of slew on the global-route estimate and 333 to 354 ps once extracted
+# (u_bank3/req_fill_data[50], _37207_/A1), because their coupling is well above the estimate's. Over a length
+# the wire's share of slew grows with its square, so the top buffers every wire over 100 um, where the same
+# drivers' wire share stays near 60% of that figure. The bank's nets are short and its steps are unchanged.
+set wire_options [expr {$design eq "stlb" ? {-max_wire_length 100} : {}}]
 if {[llength $held_ports] > 0} {
   unset_case_analysis $held_ports
 }
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_options
 if {[llength $held_ports] > 0} {
   set_case_analysis 0 $held_ports
 }
@@ -68,10 +78,35 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # paths after the first slew repair. The bank's steps are unchanged.
 if {$design eq "stlb"} {
   unset_case_analysis $held_ports
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_options
   set_case_analysis 0 $held_ports
 }
+# The SRAMs' further hold margin is a clock uncertainty on their clock pins for the repair alone. A pin's
+# uncertainty takes the place of its clock's, so it is the SDC's hold uncertainty plus the extra.
+set sram_clock_pins {}
+if {$sram_hold_extra > 0} {
+  set file [open constraints/$design.func.sdc]
+  set sdc [read $file]
+  close $file
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc -> hold_uncertainty]} {
+    error "route: no hold uncertainty for all clocks in constraints/$design.func.sdc"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+      lappend sram_clock_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  if {[llength $sram_clock_pins] == 0} {
+    error "route: no SRAM clock pins found"
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
+  puts "route: [llength $sram_clock_pins] SRAM clock pins get [expr {$hold_uncertainty + $sram_hold_extra}] ps of hold uncertainty for the repair"
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $sram_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $sram_clock_pins
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+}
 detailed_placement
 check_placement -verbose
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
