@@ -63,6 +63,10 @@ if {$design eq "stlb"} {
 # (u_bank3/req_fill_data[50], _37207_/A1), because their coupling is well above the estimate's. Over a length
 # the wire's share of slew grows with its square, so the top buffers every wire over 100 um, where the same
 # drivers' wire share stays near 60% of that figure. The bank's nets are short and its steps are unchanged.
+# Only the first slew repair buffers long wires: in the first run with the limit in both (top from the route
+# stage of make_signoff_v2's build at 5cce49a), the setup repair had taken 93 such buffers off critical paths,
+# the second slew repair put them back with no setup repair after it, and setup after repair read -81.3 ps at
+# global route against +9.3 ps without the limit (make_signoff_v3).
 set wire_options [expr {$design eq "stlb" ? {-max_wire_length 100} : {}}]
 if {[llength $held_ports] > 0} {
   unset_case_analysis $held_ports
@@ -72,14 +76,16 @@ if {[llength $held_ports] > 0} {
   set_case_analysis 0 $held_ports
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+report_worst_slack -max -digits 1
 # At the top the slew repair runs again on what the setup repair left, with the held ports released again: on
 # the layout of run make_signoff_v2 a bank input (u_bank3/req_fill_data[50], 128 um from its BUFx3 driver)
 # came out at 338.5 ps at SS once extracted, and the setup repair had sized and buffered 1,300 endpoints'
 # paths after the first slew repair. The bank's steps are unchanged.
 if {$design eq "stlb"} {
   unset_case_analysis $held_ports
-  repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_options
+  repair_design -slew_margin $slew_margin -cap_margin 10
   set_case_analysis 0 $held_ports
+  report_worst_slack -max -digits 1
 }
 # The SRAMs' further hold margin is a clock uncertainty on their clock pins for the repair alone. A pin's
 # uncertainty takes the place of its clock's, so it is the SDC's hold uncertainty plus the extra.

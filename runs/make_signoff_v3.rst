@@ -14,8 +14,9 @@ not shown identical. The bank's finish stage also ran again, from a make
 quirk mended in d6c2a39, and rewrote the same layout. The top ran from its
 route stage.
 
-The run had not reached sign-off when the session's work was handed in; the
-figures below are the flow's own, from its global route and from the ECO
+The run had not reached sign-off when the session's work was handed in: its
+finish and stream stages had ended, and it was stopped while writing the top's
+views. The figures below are the flow's own, from its global route and from the ECO
 stage's extraction, which on the second layout read the same slack and slew as
 sign-off on the same pins.
 
@@ -63,4 +64,30 @@ at 353.7 ps (338.5 ps on the second build) and ``_37207_/A1`` at 352.0 ps,
 against 320 ps. The scan-enable tree's trunk no longer appears. The second
 slew repair after the setup repair did not reach the bank input, so its
 estimate at global route must be well under the extraction on that 128 um net;
-that net's estimate was not examined.
+that net's estimate was not examined when this run was stopped.
+
+Both nets, examined afterwards on this run's final database (``6_final.odb``
+and the flow's SS extraction, ``6_final_slow.spef``, read in an OpenROAD
+session of our own; the global-route estimate from a new ``global_route`` on
+the same netlist with the kit's layer values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver, loads, route
+     - wire C, estimate / extracted
+     - slew at the load, estimate / extracted
+   * - ``net14882``
+     - BUFx3 (SLVT) at (76, 198) um; ``u_bank2`` and ``u_bank3/req_fill_data[50]`` at (79, 188) and (79, 70); 122 um of M3, 31 of M4, 5 of M5
+     - 25.7 / 32.2 fF
+     - 223.2 / 340.9 ps
+   * - ``net15611``
+     - BUFx2 (SLVT) at (76, 88) um; ``_37207_/A1`` at (76, 209)
+     - 23.7 / 30.9 fF
+     - 222.3 / 333.1 ps
+
+Both are one long M3 run from a small driver, where the wire's RC and its
+coupling, 25% to 30% above the estimate on these two nets, set most of the
+slew. The route stage's slew repair works to 35% of slew in hand and saw both
+near 210 ps. Commit 5cce49a buffers every wire over 100 um at the top.
