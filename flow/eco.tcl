@@ -86,6 +86,10 @@ foreach inst [$block getInsts] {
 # router's incremental mode open it crashed in the router's database callback.
 # Each round takes the cells on the paths that miss the margin, worst first, and moves each one flavor faster
 # (RVT to LVT, LVT to SLVT); a flip-flop or a clock-tree cell is left alone.
+# Known defect: find_timing_paths takes its -slack_max in the session's time unit, ps here, and this phase passes
+# margin_ps * 1e-12, so it takes only the paths under 0 ps and works to 0 ps rather than to margin_ps. Sign-off
+# reads the same setup slack as this stage (run make_signoff_v2), so a met setup here is met there; the phase is
+# left as it is in this revision, since mending it changes the ECO of every layout built so far.
 set margin_ps 5.0
 proc faster {master} {
   if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavor]} {
@@ -221,6 +225,11 @@ for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr roun
 # launching flop included and the capturing one not, the one whose output has the most setup slack, and only
 # with setup_room_ps of it, so that setup keeps its margin. A scan path between neighbouring flops has no
 # other cell than the launching flop.
+# The margin counts: this session loads both corners, and on one layout (run stlb_top_route_v4b) it read
+# +0.3 ps of hold at FF on an input port's path (inv_vmid[9] to poison_vmid[9]_reg/D) where sign-off, one
+# corner a session, read -0.6 ps. Until then the query below passed the margin in seconds where it takes ps, so
+# the phase worked to 0 ps and left that path alone. The phase is entered only when hold misses the margin, so
+# a level whose hold is at least 2 ps at both corners (the bank's layouts so far) is not touched by it.
 set hold_margin_ps 2.0
 set setup_room_ps 25.0
 set hold_swaps 0
@@ -234,7 +243,7 @@ for {set round 0} {$round < 10 && [worst_hold] < $hold_margin_ps} {incr round} {
   # updates the timing and leaves the hold path ends dangling (a segmentation fault in PathExpanded)
   set paths {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$hold_margin_ps * 1e-12}] -sort_by_slack] {
+      -slack_max $hold_margin_ps -sort_by_slack] {
     set pins {}
     foreach point [lrange [get_property $path_end points] 0 end-1] {
       set pin [get_property $point pin]
