@@ -80,3 +80,5 @@ ci_dry_v8,bb56010,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an em
 make_signoff_v3,41e7b86,stlb,eco,26.3,0.0,2.9,0,0,5025.7,"make signoff on make_signoff_v2's build, top from its route stage: hold repair at 22 ps inserted 4,187 hold buffers (384 at 15 ps), route stage about 80 min; detailed route 0 markers; ECO before -32.3 ps, -0.3 ps FF, 2 slew pins, after +26.3 ps, +2.9 ps FF, 2 slew pins (u_bank3/req_fill_data[50] 353.7 ps, _37207_/A1 352.0 ps); 37,578 cells; not run to sign-off before the hand-in; record runs/make_signoff_v3.rst"
 stlb_drc_seed2,84e4c9d,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 on make_signoff_v1's top GDS, -j 12, 2358 s: drc PASS, 0 judged markers on 245 of 1225 windows (144,036 stock markers in 20 rules not judged); with the default draw 339 distinct windows, 151 in both (windows told apart by their clips' contents)"
 ci_dry_v9,69bf447,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 498 s"
+stlb_top_route_v4a,5cce49a,stlb,route,-81.3,,13.0,,,,"top alone from its route stage on make_signoff_v2's build: wires over 100 um buffered in both slew repairs (1,393 then 93 buffers), hold to 15 ps with 15 ps more at the SRAMs' inputs (342 hold buffers); global route after repair -81.3 / +13.0 ps, stopped there; record runs/stlb_top_route_v4.rst"
+stlb_top_route_v4b,4222856,stlb,signoff,2.0,,-0.6,0,,5024.3,"top alone from its route stage on make_signoff_v2's build: long wires buffered in the first slew repair only (1,393 buffers), setup repair to +31.3 ps, 878 hold buffers, global route after repair -19.8 / +12.3 ps, 0 markers, route stage 3,753 s; ECO +2.0 ps, hold FF +0.3 ps, 0 slew pins, no swap; signoff run --only slack,electrical: setup +1.985 ps, hold -0.61 ps FF at inv_vmid[9] to poison_vmid[9]_reg/D, no slew pin over; the ECO at ce9722a on the same routed database: one swap, hold FF +2.9 ps; record runs/stlb_top_route_v4.rst"
