@@ -39,22 +39,26 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
+# The route stage alone sets ::route_output_margin, to repair the core clock's output paths with more setup in
+# hand (see flow/route.tcl); everywhere else, sign-off included, it is 0 and the budgets stand as written.
+set output_margin [expr {[info exists ::route_output_margin] ? $::route_output_margin : 0}]
+
 # Lookup and response, west edge
 set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" lkp_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" lkp_*]
-set_output_delay {*}$core -max 500 [get_ports {lkp_ready rsp_*}]
+set_output_delay {*}$core -max [expr {500 + $output_margin}] [get_ports {lkp_ready rsp_*}]
 set_output_delay {*}$core -min 0 [get_ports {lkp_ready rsp_*}]
 
 # Walker, north edge
 set_input_delay {*}$core -max 555 [get_ports -filter "direction == input" walk_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" walk_*]
-set_output_delay {*}$core -max 610 [get_ports -filter "direction == output" walk_*]
+set_output_delay {*}$core -max [expr {610 + $output_margin}] [get_ports -filter "direction == output" walk_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" walk_*]
 
 # Invalidation, north edge
 set_input_delay {*}$core -max 445 [get_ports -filter "direction == input" inv_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" inv_*]
-set_output_delay {*}$core -max 610 [get_ports -filter "direction == output" inv_*]
+set_output_delay {*}$core -max [expr {610 + $output_margin}] [get_ports -filter "direction == output" inv_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" inv_*]
 
 # APB, south edge
@@ -70,7 +74,7 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$apb -max 500 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
 set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[19]}]]
-set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -max [expr {500 + $output_margin}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$apb -max 500 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]

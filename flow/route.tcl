@@ -16,6 +16,15 @@ set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Output paths at the top: an output port's budget counts from the clock at the register nearest the mean
+# arrival, and the estimate puts that clock late. On the layout of run make_signoff_v4 it read 495.0 ps at SS on
+# global-route parasitics and 454.2 ps once extracted, and the path from u_bank0/scan_out[3] to scan_out[3] went
+# from +64.9 ps to -2.3 ps, its long wires taking the rest. A register-to-register path has the error at both
+# ends, an output path only at its capture, so the top's repair gives its core-clock outputs 40 ps more of
+# setup (::route_output_margin in the SDC) up to the hold repair, and reads the SDC without it afterwards.
+if {$design eq "stlb"} {
+  set ::route_output_margin 40
+}
 # The SDC again on the estimated arrivals, so that its port budgets count from the register nearest the mean
 # arrival with wires, as at sign-off, which reads the parasitics first (see flow/eco.tcl); the parasitics are
 # estimated again with the SDC's loads
@@ -67,7 +76,10 @@ if {$design eq "stlb"} {
 # stage of make_signoff_v2's build at 5cce49a), the setup repair had taken 93 such buffers off critical paths,
 # the second slew repair put them back with no setup repair after it, and setup after repair read -81.3 ps at
 # global route against +9.3 ps without the limit (make_signoff_v3).
-set wire_options [expr {$design eq "stlb" ? {-max_wire_length 100} : {}}]
+# The limit was 100 um at first (run make_signoff_v4): there it put two more buffers on the path from
+# u_bank0/scan_out[3] to the top's scan_out[3], whose slack sign-off's extraction read at -2.3 ps, and OpenROAD
+# puts the best repeater spacing for these buffers at 151 um. 120 um still splits both long nets.
+set wire_options [expr {$design eq "stlb" ? {-max_wire_length 120} : {}}]
 if {[llength $held_ports] > 0} {
   unset_case_analysis $held_ports
 }
@@ -118,6 +130,7 @@ check_placement -verbose
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/5_1_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
+unset -nocomplain ::route_output_margin
 read_sdc constraints/$design.func.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
