@@ -82,3 +82,6 @@ stlb_drc_seed2,84e4c9d,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 on m
 ci_dry_v9,69bf447,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 498 s"
 stlb_top_route_v4a,5cce49a,stlb,route,-81.3,,13.0,,,,"top alone from its route stage on make_signoff_v2's build: wires over 100 um buffered in both slew repairs (1,393 then 93 buffers), hold to 15 ps with 15 ps more at the SRAMs' inputs (342 hold buffers); global route after repair -81.3 / +13.0 ps, stopped there; record runs/stlb_top_route_v4.rst"
 stlb_top_route_v4b,4222856,stlb,signoff,2.0,,-0.6,0,,5024.3,"top alone from its route stage on make_signoff_v2's build: long wires buffered in the first slew repair only (1,393 buffers), setup repair to +31.3 ps, 878 hold buffers, global route after repair -19.8 / +12.3 ps, 0 markers, route stage 3,753 s; ECO +2.0 ps, hold FF +0.3 ps, 0 slew pins, no swap; signoff run --only slack,electrical: setup +1.985 ps, hold -0.61 ps FF at inv_vmid[9] to poison_vmid[9]_reg/D, no slew pin over; the ECO at ce9722a on the same routed database: one swap, hold FF +2.9 ps; record runs/stlb_top_route_v4.rst"
+make_signoff_v4,ce9722a,stlb_bank,signoff,1.5,0.0,6.1,0,0,3607.9,"make signoff from an empty build/ (started at 4222856, top's ECO and sign-off at ce9722a/4e179c1), NUM_THREADS=8 SIGNOFF_JOBS=12 BANK_SIGNOFF_JOBS=5, 8,869 s: bank SIGNOFF PASS, 29 checks; detailed route differs from make_signoff_v2's bank (ECO before +1.5 ps against -9.7 ps); record runs/make_signoff_v4.rst"
+stlb_bank_release_v4,ce9722a,stlb_bank,signoff,1.5,0.0,6.1,0,0,3607.9,"signoff run --release on make_signoff_v4's bank, -j 5, 1,334 s: SIGNOFF PASS, 29 checks"
+make_signoff_v4,ce9722a,stlb,signoff,-2.3,-2.3,1.3,0,0,5041.9,"same run: route stage 1,403 long-wire buffers (100 um), setup repair +50.1 ps, 820 hold buffers, global route after repair -13.4 / +9.3 ps, 0 markers; ECO -17.2 to -2.2 ps (2 swaps), hold FF +1.3 ps, 0 slew pins; SIGNOFF FAIL on slack (output_setup func SS -2.251 ps, u_bank0/scan_out[3] to scan_out[3], every cell SLVT) and record (cell area 5,041.9 against 4,754.4); 28 checks pass; own checks all pass: flat func SS +1.5 ps, FF hold +1.3 ps, skew 91.2 / 76.0 ps, SLVT 4.5%; record runs/make_signoff_v4.rst"
