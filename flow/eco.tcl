@@ -129,6 +129,14 @@ proc same_footprint {old new} {
   return 1
 }
 
+# The database instance of a timer cell. The timer's full name unescapes the brackets that the database's
+# names keep (walk_req_pcid\[2\]_reg), so a lookup by that name missed every such cell, the flops among them:
+# on the top of run stlb_top_route_v4c the hold phase found no cell to swap on two scan paths whose launching
+# flop had 345 ps of setup slack.
+proc db_inst {cell} {
+  return [sta::sta_to_db_inst $cell]
+}
+
 proc swap_to {inst target} {
   if {$target eq ""} {
     return 0
@@ -154,7 +162,7 @@ for {set round 0} {$round < 20 && $setup < $margin_ps} {incr round} {
       if {$cell eq ""} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [db_inst $cell]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(clkbuf|clock_)} [$inst getName]]
           || [regexp {^(SDFH|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
         continue
@@ -202,7 +210,7 @@ for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr roun
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set inst [db_inst [get_cells -of_objects $driver]]
       if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![is_clock_cell $inst]} {
         dict set drivers [$inst getName] $inst
       }
@@ -265,7 +273,7 @@ for {set round 0} {$round < 10 && [worst_hold] < $hold_margin_ps} {incr round} {
       if {$cell eq ""} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [db_inst $cell]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_clock_cell $inst]
           || [string match ICG* [[$inst getMaster] getName]] || [slower [[$inst getMaster] getName]] eq ""} {
         continue
