@@ -4,7 +4,7 @@ stlb,bench_lookups_per_cycle,0.9234
 stlb,bench_lookups_per_cycle_2m,0.9226
 stlb,bench_stride_lookups_per_cycle,0.1672
 stlb,bench_vmid_flush_cycles,266
-stlb,cell_area_um2,4754.44
+stlb,cell_area_um2,4948.5
 stlb,core_area_um2,114710
 stlb,die_area_um2,116268
 stlb,excepted_endpoints,1476
