@@ -427,3 +427,60 @@ corners. Skew at SS, 97.0 ps, is 23.2 ps more than on the third layout and
 3.0 ps inside the limit: the top's registers now start 11 ps earlier and
 bank 0's flops end 12 ps later. The second layout (``make_signoff_v2``) was
 not timed flat, since its sign-off run was stopped.
+
+Layouts of make_signoff_v4 and release 1.0
+------------------------------------------
+
+Run ``make_signoff_v4`` ran ``make flat-timing`` within ``make signoff`` (flow
+of commit ce9722a), and run ``own_checks_v4c`` ran ``make own-checks`` on the
+release's layout (top of run ``stlb_top_v4c``, flow of commit afeba92, with
+the banks of ``make_signoff_v4``), reading the netlists and SPEF of the
+top's release run (``stlb_release_v4c``) and of the bank's run. The two tops
+share their placement and clock tree and differ from the route stage on.
+
+::
+
+   make_signoff_v4
+   FLAT func SS setup 1.5 ps, hold 21.9 ps, core_clk insertion 515.4 ps, skew 91.2 ps (424.2 to 515.4 ps), derated skew 150.3 ps
+   FLAT func FF setup 218.8 ps, hold 1.3 ps, core_clk insertion 326.0 ps, skew 76.0 ps (250.0 to 326.0 ps), derated skew 109.8 ps
+   FLAT shift SS setup 528.1 ps, hold 21.9 ps, core_clk insertion 515.4 ps, skew 91.2 ps (424.2 to 515.4 ps), derated skew 150.3 ps
+   FLAT shift FF setup 806.9 ps, hold 1.3 ps, core_clk insertion 326.0 ps, skew 76.0 ps (250.0 to 326.0 ps), derated skew 109.8 ps
+   every view PASS
+
+   own_checks_v4c (release 1.0)
+   FLAT func SS setup 1.5 ps, hold 19.0 ps, core_clk insertion 529.7 ps, skew 101.5 ps (428.3 to 529.7 ps), derated skew 161.1 ps   FAIL: core_clk skew out of bounds
+   FLAT func FF setup 218.6 ps, hold 2.6 ps, core_clk insertion 337.0 ps, skew 84.1 ps (252.9 to 337.0 ps), derated skew 118.2 ps    PASS
+   FLAT shift SS setup 523.8 ps, hold 19.0 ps, core_clk insertion 529.7 ps, skew 101.5 ps (428.3 to 529.7 ps), derated skew 161.1 ps  FAIL: core_clk skew out of bounds
+   FLAT shift FF setup 810.3 ps, hold 2.6 ps, core_clk insertion 337.0 ps, skew 84.1 ps (252.9 to 337.0 ps), derated skew 118.2 ps   PASS
+
+Worst paths on the release's layout, from the run's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst setup
+     - worst hold
+   * - func SS
+     - +1.5 ps, ``u_bank1/fill_data_q[5]_reg`` to ``u_bank1/u_lookup.plru_q[307]_reg``, inside a bank
+     - +19.0 ps, ``u_large.plru_q[162]_reg`` to ``u_large.plru_q[152]_reg`` (scan input)
+   * - func FF
+     - +218.6 ps, ``u_bank0/walk_vmid[10]_reg`` to ``scan_out[3]``
+     - +2.6 ps, the same scan path
+   * - shift SS
+     - +523.8 ps, ``csr_addr[6]_reg`` to ``csr_rdata[1]_reg``
+     - +19.0 ps, the same scan path
+   * - shift FF
+     - +810.3 ps, ``csr_addr[6]_reg`` to ``u_csr.counter[114]_reg``
+     - +2.6 ps, the same scan path
+
+Setup and hold pass in every view; the top's own run through the banks'
+views reads its worst setup on ``u_bank0/scan_out[3]`` to ``scan_out[3]``
+(+2.1 ps), which flat timing at SS does not list among its worst, so the
+banks' views stay the more pessimistic on that port. Skew misses at SS by
+1.5 ps on the release's layout: the latest pin is ``u_bank0/l4_page[47]_reg``
+at 529.7 ps, 14.3 ps later than on ``make_signoff_v4``'s layout with the same
+clock tree, while the earliest, a register of ``u_csr``, moved by 4.1 ps. The
+banks' clock arrives through the top's spines, which the detailed router
+lays out again in each run; whether the 14.3 ps arose on the spine to
+bank 0 was not measured.

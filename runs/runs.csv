@@ -85,3 +85,9 @@ stlb_top_route_v4b,4222856,stlb,signoff,2.0,,-0.6,0,,5024.3,"top alone from its 
 make_signoff_v4,ce9722a,stlb_bank,signoff,1.5,0.0,6.1,0,0,3607.9,"make signoff from an empty build/ (started at 4222856, top's ECO and sign-off at ce9722a/4e179c1), NUM_THREADS=8 SIGNOFF_JOBS=12 BANK_SIGNOFF_JOBS=5, 8,869 s: bank SIGNOFF PASS, 29 checks; detailed route differs from make_signoff_v2's bank (ECO before +1.5 ps against -9.7 ps); record runs/make_signoff_v4.rst"
 stlb_bank_release_v4,ce9722a,stlb_bank,signoff,1.5,0.0,6.1,0,0,3607.9,"signoff run --release on make_signoff_v4's bank, -j 5, 1,334 s: SIGNOFF PASS, 29 checks"
 make_signoff_v4,ce9722a,stlb,signoff,-2.3,-2.3,1.3,0,0,5041.9,"same run: route stage 1,403 long-wire buffers (100 um), setup repair +50.1 ps, 820 hold buffers, global route after repair -13.4 / +9.3 ps, 0 markers; ECO -17.2 to -2.2 ps (2 swaps), hold FF +1.3 ps, 0 slew pins; SIGNOFF FAIL on slack (output_setup func SS -2.251 ps, u_bank0/scan_out[3] to scan_out[3], every cell SLVT) and record (cell area 5,041.9 against 4,754.4); 28 checks pass; own checks all pass: flat func SS +1.5 ps, FF hold +1.3 ps, skew 91.2 / 76.0 ps, SLVT 4.5%; record runs/make_signoff_v4.rst"
+stlb_top_v4c,ab52451,stlb,signoff,2.1,,-1.0,0,,4948.5,"top from its route stage on make_signoff_v4's build: outputs repaired with 40 ps more setup, wires buffered at 120 um (668 long wires, 829 buffers), setup repair +50.0 ps, 818 hold buffers, global route after repair -1.9 / +10.9 ps, 0 markers, route stage 2,040 s; ECO +2.5 ps, hold FF -1.0 ps, 2 scan paths without a cell to swap; signoff run --only slack,electrical: setup +2.147 ps, hold -0.996 ps FF (walk_req_pcid[2]_reg to u_walk.u_issue.ready_q_reg/SI), no slew pin over; record runs/stlb_top_v4c.rst"
+stlb_release_v4c,afeba92,stlb,signoff,2.1,0.0,2.6,0,0,4948.5,"the same route stage, ECO again at afeba92 (3 swaps: two flops and one input buffer LVT to RVT), finish and views; runs/signoff.csv renewed first by --only placement --record (cell area); signoff run --release -j 12, 2,042 s: SIGNOFF PASS, 30 checks; setup +2.147 ps func SS (u_bank0/scan_out[3] to scan_out[3]), hold +2.589 ps func FF, IR 2.02%, 165.7 mW, clock slew 28.6 ps TT, skew 70.0 ps, DRC 0 on 245 of 1225 windows; record runs/stlb_top_v4c.rst"
+own_checks_v4c,afeba92,both,own checks,1.5,,2.6,,,,"make own-checks on the release's layout (sign-off netlists and SPEF of stlb_release_v4c and make_signoff_v4's bank): scan shift 4 of 4 and 20 of 20; reset 8 passed 0 failed; flat func SS setup +1.5 ps, FF hold +2.6 ps, shift SS +523.8 ps, FF hold +2.6 ps, insertion 428.3 to 529.7 ps at SS and 252.9 to 337.0 ps at FF; skew 101.5 ps at SS FAIL (both modes; u_bank0's spine 14.2 ps later than on make_signoff_v4), 84.1 ps at FF PASS; SLVT 3.0% and 4.4%; floorplan and scan rules PASS at both levels"
+budget_v2,afeba92,stlb,budget,22.1,,11.7,,,,"make port-budget on the release's layout: worst functional setup at a bank pin +22.1 ps (lookup result, u_bank0/lres_valid), walk request +24.4 ps, worst hold +11.7 ps at FF (request); table in the specification's partition budgets"
+stlb_drc_seed2_v4c,afeba92,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 -j 4 on the release's top GDS, 2,349 s: drc PASS, 0 judged markers on 245 of 1225 windows"
+stlb_drc_seed3_v4c,afeba92,stlb,signoff,,,,,0,,"signoff run --only drc --seed 3 -j 8 on the release's top GDS, 1,600 s: drc PASS, 0 judged markers on 245 of 1225 windows; with the default draw and seed 2, 417 distinct windows (147 to 154 shared between any two)"
