@@ -11,16 +11,16 @@ formats, registers and ordering outcomes are specified in *Interface of
 Jekabpils-STLB*. These notes add what the owners of the neighboring units and
 chip integration need on top of that.
 
-The bank passes its sign-off run and its release run; the top does not yet
-pass its sign-off run (see *Jekabpils-STLB release 1.0*). Unless a run is
-named with them, the figures below are from the top's third layout (runs
+Both levels pass their release runs on the layouts of release 1.0 (see
+*Jekabpils-STLB release 1.0*): the bank of run ``make_signoff_v4`` and the top
+of run ``stlb_top_v4c``. Figures named with a run are from that run. The
+outline and pin figures without a run are from the top's third layout (runs
 ``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``, layout commit
-75007b5) and the bank's layout of commit 68df516. Those commits belong to a
-working history that was not kept. The layouts that the current flow builds,
-runs ``make_signoff_v1`` (commit 84e4c9d) and ``make_signoff_v2`` (commit
-421e815), have the same outline and pins, and where their figures differ
-this document gives theirs with the run. Figures that rest on the SRAMs'
-typical-only model or on a bank's abstract are marked as estimates.
+75007b5) and the bank's layout of commit 68df516, commits of a working history
+that was not kept; the layouts that the current flow builds have the same
+outline and pins, since floorplan, pin placement and the banks' places are
+unchanged. Figures that rest on the SRAMs' typical-only model or on a bank's
+abstract are marked as estimates.
 
 Outline
 -------
@@ -222,6 +222,26 @@ both levels, measured:
      - skew with the 5% derates, for information
      - run
    * - SS
+     - 428.3 to 529.7 ps
+     - 101.5 ps (over the 100 ps)
+     - 161.1 ps
+     - ``own_checks_v4c``, release 1.0
+   * - FF
+     - 252.9 to 337.0 ps
+     - 84.1 ps
+     - 118.2 ps
+     - ``own_checks_v4c``, release 1.0
+   * - SS
+     - 424.2 to 515.4 ps
+     - 91.2 ps
+     - 150.3 ps
+     - ``make_signoff_v4``
+   * - FF
+     - 250.0 to 326.0 ps
+     - 76.0 ps
+     - 109.8 ps
+     - ``make_signoff_v4``
+   * - SS
      - 435.2 to 532.1 ps
      - 97.0 ps
      - 157.3 ps
@@ -242,10 +262,12 @@ both levels, measured:
      - 101.2 ps
      - ``flat_timing_v4``, third layout
 
-Insertion stays inside the 600 ps and skew inside the 100 ps at both corners,
-with 3.0 ps to spare at SS on the layout of ``make_signoff_v1``, where the
-earliest pin is a port register of the top (``walk_req_ptr[1]_reg``) and the
-latest a flop of ``u_bank0``.
+Insertion stays inside the 600 ps at both corners. Skew stays inside the
+100 ps at FF, but on the layout of release 1.0 it is 101.5 ps at SS, from a
+register of ``u_csr`` at 428.3 ps to a flop of ``u_bank0`` at 529.7 ps; the
+layout of ``make_signoff_v4``, with the same clock tree, read 91.2 ps. The
+latest pin is a flop of ``u_bank0`` on every layout. An integrator should
+plan on the measured range above, not on 100 ps, until a layout meets it.
 Skew is judged on the late arrivals, with one derate for every pin, because
 the setup and hold checks apply the on-chip variation between two pins.
 
@@ -437,10 +459,11 @@ analysis feeds it at its M6 supply pins.
      -
 
 The analysis takes the 0.70 V supply of the typical corner. Every figure rests
-on the SRAM model's power and is an estimate. The first layout that the
-current flow builds (run ``make_signoff_v1``, commit 84e4c9d) gives 2.02%
-(14.2 mV) at the top for 165.0 mW, and the bank of run ``make_signoff_v2`` 0.246%
-(1.72 mV) for 31.49 mW. The third layout's whole run
+on the SRAM model's power and is an estimate. The layouts of release 1.0
+give 2.02% (14.2 mV) at the top for 165.7 mW (run ``stlb_release_v4c``) and
+0.246% (1.72 mV) in the bank for 31.49 mW (run ``stlb_bank_release_v4``); the
+first layout that the current flow built (run ``make_signoff_v1``, commit
+84e4c9d) gave 2.02% for 165.0 mW. The third layout's whole run
 (``stlb_signoff_v3``) gives the same drop, 2.02% on VDD at ``u_bank3`` and
 1.89% on VSS at ``u_bank1``, for 165.3 mW. The second layout's whole run
 (``stlb_signoff_v2``) gave only 0.897% and 0.950% at the top, because it

@@ -5,9 +5,9 @@ Release 1.0 is the first hand-off of Jekabpils-STLB: the top level ``stlb``
 with its four ``stlb_bank`` partitions and 21 SRAM macros, in ASAP7 at
 900 MHz. The RTL is the one frozen at commit b47e739.
 
-Release 1.0 is not signed off. The bank passes its release run; the top does
-not yet pass its whole run, and ``signoff/pending`` lists what it misses. This
-note says what was run on which layout and what stays open.
+Both levels pass ``signoff run --release`` on the layouts of this release,
+and ``signoff/pending`` lists nothing. This note says what was run on which
+layout and what stays open.
 
 Sign-off
 --------
@@ -20,37 +20,42 @@ Sign-off
      - layout
      - result
    * - ``stlb_bank``
-     - ``make_signoff_v2``, whole run from ``make signoff``
-     - commit 421e815
+     - ``make_signoff_v4``, whole run from ``make signoff`` on an empty ``build/``
+     - flow of commit ce9722a
      - SIGNOFF PASS, 29 checks
    * - ``stlb_bank``
-     - ``stlb_bank_release_v3``, ``signoff run --release``
-     - commit 421e815
-     - SIGNOFF PASS, 29 checks
+     - ``stlb_bank_release_v4``, ``signoff run --release``
+     - the same
+     - SIGNOFF PASS, 29 checks; setup +1.5 ps, hold +6.1 ps
    * - ``stlb``
-     - ``make_signoff_v1``, whole run from ``make signoff``
-     - commit 84e4c9d
-     - SIGNOFF FAIL on ``slack``: setup -9.9 ps at SS (``scan_out[3]``),
-       hold -3.2 ps at FF (``walk_fill_id[1]``); every other check passed
+     - ``make_signoff_v4``, whole run from ``make signoff``
+     - flow of commit ce9722a
+     - SIGNOFF FAIL on ``slack`` (setup -2.25 ps, ``u_bank0/scan_out[3]`` to
+       ``scan_out[3]``) and ``record`` (cell area); 28 checks pass
    * - ``stlb``
-     - ``make_signoff_v2``, stopped after ``slack`` and ``electrical``
-     - commit 421e815
-     - SIGNOFF FAIL on ``slack`` (hold -0.9 ps at FF, three paths into the
-       2 MB SRAMs) and ``electrical`` (six pins over 320 ps of slew); setup
-       met
+     - ``stlb_release_v4c``, ``signoff run --release``
+     - ``stlb_top_v4c``: the top of ``make_signoff_v4``'s build from its route
+       stage, flow of commit afeba92
+     - SIGNOFF PASS, 30 checks; setup +2.1 ps, hold +2.6 ps
 
-Commit 41e7b86 changes the route stage for each of the second layout's
-misses (``runs/make_signoff_v2.rst``). Its run (``make_signoff_v3``) reached
-the ECO stage and no further: by the flow's extraction it meets setup and
-hold and leaves two slew pins (``runs/make_signoff_v3.rst``). No top release
-run (``--release``) was made on a layout of this revision.
+The layout of the release is the bank of ``make_signoff_v4`` and the top of
+``stlb_top_v4c`` with those banks streamed in. The top was built by make from
+its route stage onwards on the build folder of ``make_signoff_v4``, after two
+changes to the route stage (commit ab52451) and one to the ECO (afeba92) that
+``make_signoff_v4``'s miss called for (``runs/make_signoff_v4.rst``,
+``runs/stlb_top_v4c.rst``). It is therefore not the product of one ``make
+signoff`` from an empty ``build/``; such a run at the release's flow had not
+ended when this note was written.
 
-The project's own checks passed on the first layout (``make_signoff_v1``):
-flat timing of the top with its banks in both modes at SS and FF (setup
-+8.7 ps, hold +5.3 ps, insertion 532.1 ps, skew 97.0 ps), scan shift through
-all 20 chains, the four-state reset simulation, the SLVT share (bank 3.0%,
-top 4.1%) and the floorplan and scan rules. They were not run on the second.
-The README's table gives every figure with its run.
+The project's own checks on the release's layout (``make own-checks``, run
+``own_checks_v4c``): scan shift through all 4 bank chains and all 20 top
+chains, the four-state reset simulation (8 passed, 0 failed), flat timing of
+the top with its banks (setup +1.5 ps at SS, hold +2.6 ps at FF, insertion at
+most 529.7 ps), the SLVT share (bank 3.0%, top 4.4%) and the floorplan and
+scan rules pass. The flat clock skew at SS does not: 101.5 ps against 100 ps
+(84.1 ps at FF). On the layout of ``make_signoff_v4``, with the same clock
+tree, it was 91.2 ps. The README's table gives every figure with
+its run.
 
 Hand-off set
 ------------
@@ -59,22 +64,30 @@ Hand-off set
 top's GDS with the banks' layout streamed in, its LEF, Liberty at SS, TT and
 FF, netlist, SPEF at SS and FF, and SDC for ``func`` and ``shift``, and the
 bank's GDS, LEF and Liberty views as the top read them. ``manifest.tsv``
-gives each file's size, SHA-256, the commit and whether the tree was clean.
-``make signoff`` builds it before its sign-off runs; the set of either layout
-of this revision carries the misses above. The pins are listed in *Pin order
-of Jekabpils-STLB*, and *Integrating Jekabpils-STLB* gives the outline, clock
-insertion, resets, scan chains, power and static drop.
+gives each file's size, SHA-256, the commit and whether the tree was clean;
+the set of the release was built at commit afeba92 with a clean tree. The
+pins are listed in *Pin order of Jekabpils-STLB*, and *Integrating
+Jekabpils-STLB* gives the outline, clock insertion, resets, scan chains,
+power and static drop.
 
 Known open
 ----------
 
-* The top's hold at FF and data slew, as above, until a run of the current
-  flow passes.
-* No whole ``make signoff`` from an empty ``build/`` at the current commit has
-  passed.
-* The top's DRC judges a draw of 245 of its 1,225 windows. One further draw
-  (``--seed 2``, run ``stlb_drc_seed2``) on the first layout found no judged
-  marker; the two draws cover 339 windows. The third draw was not run.
+* The flat clock skew at SS, 101.5 ps against 100 ps, as above.
+* One ``make signoff`` from an empty ``build/`` at the release's flow has not
+  yet passed. The detailed router did not repeat itself from one run to the
+  next (the bank's route differed between two runs with identical inputs to
+  the stage), so a clean build makes another layout, and the top's margins
+  are thin: +2.1 ps of setup and +2.6 ps of hold.
+* The top's worst setup path ends at ``scan_out[3]`` under the functional
+  catch-all port budget, while the architecture budgets scan in ``shift``
+  only.
+* The ECO's setup phase works to 0 ps rather than its stated 5 ps (noted in
+  ``flow/eco.tcl``).
+* The top's DRC judges draws of 245 of its 1,225 windows. On the release's
+  layout the default draw and two further ones (``--seed 2`` and ``--seed 3``,
+  runs ``stlb_drc_seed2_v4c`` and ``stlb_drc_seed3_v4c``) found no judged
+  marker; together they cover 417 windows (by the windows' contents, 147 to
+  154 shared between any two draws), and the other 808 were not judged.
 * The power and static drop rest on the SRAMs' typical-only model and are
   estimates.
-* The flat skew of the first layout is 97.0 ps at SS, against 100 ps.

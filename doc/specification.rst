@@ -1271,7 +1271,7 @@ covers both sides there, and only the flat run proves these paths. Every
 change to the bank's port logic or to the top's logic at the banks must be
 followed by a flat run.
 
-.. list-table:: Budget set and the flat run of make_signoff_v1, worst over the four banks
+.. list-table:: Budget set and the flat run of release 1.0's layout, worst over the four banks
    :header-rows: 1
 
    * - bank ports
@@ -1282,73 +1282,74 @@ followed by a flat run.
      - hold slack at FF (ps)
    * - request and fill, ``req_*``, ``large_hit`` (in)
      - 600, 476
-     - 769
-     - 443
-     - +92.9
-     - +13.5
+     - 732
+     - 440
+     - +133.0
+     - +11.7
    * - lookup result, ``lres_*`` (out)
      - 600, 476
-     - 783
-     - 307
-     - +10.3
-     - +31.8
+     - 769
+     - 300
+     - +22.1
+     - +50.9
    * - walk request, ``walk_*`` (out)
      - 600, 476
-     - 876
-     - 231
-     - +15.6
-     - +25.2
+     - 868
+     - 233
+     - +24.4
+     - +34.8
    * - walk request, ``walk_take`` (in)
      - 600, 476
-     - 253
-     - 210
-     - +613.0
-     - +50.6
+     - 217
+     - 207
+     - +652.3
+     - +21.2
    * - answer, ``ans_*`` (out)
      - 600, 476
-     - 582
-     - 237
-     - +286.2
-     - +29.4
+     - 639
+     - 233
+     - +229.0
+     - +32.5
    * - answer, ``ans_credit`` (in)
      - 600, 476
-     - 245
-     - 198
-     - +639.0
-     - +24.5
+     - 204
+     - 195
+     - +682.5
+     - +29.4
    * - status and control, ``rst_n``, ``ctrl_*`` (in)
      - 600, 476
-     - 479
-     - 214
-     - +409.9
-     - +57.2
+     - 508
+     - 216
+     - +383.9
+     - +67.2
    * - status and control, ``retry_room``, ``parked``, ``busy``,
        ``ready``, ``event_*`` (out)
      - 600, 476
-     - 741
-     - 311
-     - +111.4
-     - +44.9
+     - 777
+     - 318
+     - +78.7
+     - +50.0
    * - scan in (``shift``)
      - 2,000, 7,965
-     - 2,296 (296 after the 2,000 at the top's pin)
-     - 217
-     - +7,457.1
-     - +12.6
+     - 2,318 (318 after the 2,000 at the top's pin)
+     - 215
+     - +7,455.1
+     - +29.1
    * - scan out (``shift``)
      - 2,000, 7,965
-     - 2,348 (348 before the 2,000 after the top's pin)
-     - 261
-     - +7,399.5
-     - +84.0
+     - 2,312 (312 before the 2,000 after the top's pin)
+     - 258
+     - +7,417.2
+     - +83.6
 
-The figures are from run ``budget_v1``: ``make port-budget``
-(``scripts/port_budget.tcl``) at commit 84e4c9d on the netlists and SPEF of
-run ``make_signoff_v1`` (top layout of commit 84e4c9d with its own bank),
-loaded as the flat run loads them, in ``func`` for the functional groups and
-in ``shift`` for scan. Both sides are counted from the mean clock arrival at
-the registers of the bank concerned, midway between early and late, which is
-447.9 ps (bank 1) to 483.3 ps (bank 0) at SS. A bank pin has no timing node of
+The figures are from run ``budget_v2``: ``make port-budget``
+(``scripts/port_budget.tcl``) on the netlists and SPEF of release 1.0's layout
+(the top's release run ``stlb_release_v4c``, flow of commit afeba92, and the
+bank of run ``make_signoff_v4``), loaded as the flat run loads them, in
+``func`` for the functional groups and in ``shift`` for scan. Both sides are
+counted from the mean clock arrival at the registers of the bank concerned,
+midway between early and late, which is 444.4 ps (bank 2) to 480.2 ps
+(bank 0) at SS. A bank pin has no timing node of
 its own, so an input is read at its loads inside the bank and an output at its
 driver inside the bank, and the wire across the boundary counts to the top.
 For an input the top side is the latest arrival at those loads; for an output
@@ -1365,16 +1366,15 @@ Bits 110 to 127 of ``req_fill_data`` have no load in the bank and
 ``walk_entry[3]`` is tied low, so these 76 pins carry no timing; the script
 names them and leaves them out of the figures.
 
-On this layout the lookup result group holds the worst setup, 10.3 ps from
-``lres_valid`` of bank 3, and the walk request group 15.6 ps from
-``walk_valid`` of bank 3, where the top takes 876 ps. The top side passes
-600 ps in the request, lookup result, walk request and status groups. Every
-group stays inside its 476 ps in the bank, at most 443 ps in the request
-group. The worst hold at a bank pin is 12.6 ps, at a scan input at FF.
-On the third top layout (run ``budget_flat_v4``) the top sides were up to
-58 ps shorter, the bank sides within 10 ps, and the setup slacks up to 63 ps
-larger in the lookup result and request groups and 11 ps smaller in the walk
-request group.
+On this layout the lookup result group holds the worst setup, 22.1 ps from
+``lres_valid`` of bank 0, and the walk request group 24.4 ps from
+``walk_valid`` of bank 3, where the top takes 868 ps. The top side passes
+600 ps in the request, lookup result, walk request, answer and status groups.
+Every group stays inside its 476 ps in the bank, at most 440 ps in the request
+group. The worst hold at a bank pin is 11.7 ps, at a request input at FF. On
+the first layout that the current flow built (run ``budget_v1``, commit
+84e4c9d) the setup slacks were 10.3 ps (lookup result) and 15.6 ps (walk
+request), and the worst hold 12.6 ps at a scan input.
 
 Size
 ----
@@ -1419,8 +1419,10 @@ database without tap and fill cells, so it also holds the clock tree, the
 scan-enable tree and the buffers of timing and hold repair. Both placed counts
 were checked with a query of the final databases (the bank's of commit
 68df516, the top's third layout of commit 75007b5, a commit of a working history that was not kept). The layouts that the
-current flow builds place 25,454 cells in a bank (run ``make_signoff_v2``) and
-33,773 in the top (run ``make_signoff_v1``).
+current flow builds place 25,454 cells in a bank (runs ``make_signoff_v2`` and
+``make_signoff_v4``) and 35,023 in the top (run ``stlb_top_v4c``), where the
+route stage's long-wire and hold buffers add about 1,250 cells against the
+33,773 of run ``make_signoff_v1``. The whole block then places 136,839 cells.
 
 .. list-table:: Cells by level
    :header-rows: 1

@@ -9,63 +9,61 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 ![Routed top level with its four banks: banks orange, SRAMs blue, standard cells grey, the clock tree's connections red](runs/stlb_layout.png)
 
-The bank passes its whole `signoff run` and its release run; the top does not
-yet. Of the two builds of both levels from an empty `build/` by `make signoff`
-in this revision's history, the first (`make_signoff_v1`) failed the top on
-slack alone (setup -9.9 ps, hold -3.2 ps) and the second (`make_signoff_v2`,
-with the fixes of that run) failed it on hold by 0.9 ps at three SRAM inputs
-and on slew at six pins. The fixes of the second run (commit 41e7b86) are in
-the flow, and their run had not reached sign-off when this revision was
-written. `signoff/pending` lists the open items, and release 1.0 is not signed
-off (see Status).
+Both levels pass `signoff run --release` on the layouts of record: the bank
+of run `make_signoff_v4` (commit ce9722a, run `stlb_bank_release_v4`) and the
+top of run `stlb_top_v4c` (flow of commit afeba92, run `stlb_release_v4c`), with
+SIGNOFF PASS and nothing pending. Of the project's own checks on that layout,
+every one passes but the flat clock skew at SS, 101.5 ps against 100 ps. The
+top of record was built by make from its route stage on the build of
+`make_signoff_v4`, not by one `make signoff` from an empty `build/`: that run (`make_signoff_v4`) passed the bank and every own
+check and missed the top by 2.3 ps of setup on one output port's path, which
+the next two commits act on (see Status).
 
-The picture is the top's final database of run `make_signoff_v2` (commit
-421e815), drawn by `scripts/placement_boxes.tcl` and
-`scripts/placement_picture.py`; the bank's picture of the same run is
-`runs/stlb_bank_layout.png`.
+The picture is the top's final database of run `stlb_top_v4c`, drawn by
+`scripts/placement_boxes.tcl` and `scripts/placement_picture.py`; the bank's
+picture of run `make_signoff_v4` is `runs/stlb_bank_layout.png`.
 
 ## Targets and measured figures
 
 Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
-figures come from `signoff run` on the final database; "flow" figures from the
-flow's own extraction. The bank's layout is that of run `make_signoff_v2`
-(commit 421e815; the later route edits are confined to the top). The top's
-figures come from two layouts, named in each row: `make_signoff_v1` (commit
-84e4c9d), which ran every check, and `make_signoff_v2` (commit 421e815),
-whose sign-off was stopped once slack and electrical had reported.
+figures come from `signoff run` on the final database; "own checks" from
+`make own-checks` on sign-off's netlists and SPEF. The bank's layout is that
+of run `make_signoff_v4` (commit ce9722a); the top's is that of run
+`stlb_top_v4c` (commit afeba92), whose banks are those of `make_signoff_v4`.
+The function figures (bench, coverage, mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | 421e815 | `make_signoff_v2` (bank bench) |
-| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | 421e815 | `make_signoff_v2` (bank bench) |
-| hit latency | at most 7 cycles | 5 | 421e815 | `make_signoff_v2` (bank bench) |
-| VMID flush | at most 300 cycles | 266 | 421e815 | `make_signoff_v2` (bank bench) |
-| coverage, lines and branches | 90% | bank 100% / 100%; top 98.9% / 98.4% | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0% with its own bench, 93.3% / 90.0% by the design's bench alone at a release (survivors 3, 6 and 100 reasoned in `doc/verification.rst`); top 100% / 100% | 421e815, 84e4c9d | `make_signoff_v2`, `stlb_bank_release_v3`, `make_signoff_v1` |
-| bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also as a release (`--release`) | 421e815 | `make_signoff_v2`, `stlb_bank_release_v3` |
-| top | SIGNOFF PASS | not met: SIGNOFF FAIL, on slack (hold -0.9 ps at FF, 3 endpoints) and electrical (6 slew pins); every other check that ran passed | 421e815 | `make_signoff_v2` |
-| bank setup / hold, signoff | met at every corner, both modes | +7.5 ps func SS / +6.1 ps func FF | 421e815 | `make_signoff_v2` |
-| top setup / hold, signoff (banks by their views) | met at every corner, both modes | setup met (+19.8 ps by the flow's extraction, which now reads the same slack as sign-off); hold -0.9 ps func FF (`u_large.buffer_row_q[7]_reg` through one inverter to `u_large.u_large_ram0.u_ram/wd_in[7]`); on the first layout setup -9.9 ps and hold -3.2 ps | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| flat setup / hold, top with its banks, extracted | met in both modes at SS and FF | func +8.7 ps at SS / +5.3 ps at FF; shift +500.6 ps at SS / +5.3 ps at FF | 84e4c9d | `make_signoff_v1` (own checks) |
-| clock insertion, core_clk pin to every flop and SRAM clock pin, flat | at most 600 ps | 435.2 to 532.1 ps at SS, 258.3 to 337.7 ps at FF | 84e4c9d | `make_signoff_v1` (own checks) |
-| clock skew, flat, by late arrivals | at most 100 ps | 97.0 ps at SS, 79.4 ps at FF (OpenSTA's figure with both derates, 157.3 and 114.1 ps, for information) | 84e4c9d | `make_signoff_v1` (own checks) |
-| bank clock skew / latency, own tree | 100 ps / 300 ps share | 41.2 ps / 229.6 ps mean (signoff) | 421e815 | `make_signoff_v2` |
-| top clock skew / port skew, own registers | 100 ps / 55.6 ps at the port registers | 61.7 ps / 34.4 ps at SS (signoff) | 84e4c9d | `make_signoff_v1` |
-| clock slew | 60 ps at TT | bank 21.0 ps; top 59.998 ps (`u_walk.u_fill_input.beat[435]_reg/CLK`) on the first layout, 54.4 ps at SS by the flow on the second | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| data slew | 320 ps (Liberty) | bank met; top 6 pins over on the second layout (338.5 ps at `u_bank3/req_fill_data[50]`, 326 to 329 ps on the scan-enable tree's trunk), met on the first | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| static IR drop, bank / top | 0.5% / 2.5% | bank 0.246% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| power, bench workload | no limit | bank 31.49 mW; top 165.0 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on 245 sampled windows of 1,225 / clean | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| router markers | none | bank 0; top 0 | 421e815 | `make_signoff_v2` |
-| SLVT share | at most 28% of cells | bank 3.0%, top 4.1% | 84e4c9d | `make_signoff_v1` (own checks) |
-| utilization | bank 54% at the start | bank 55.5% final; top 71.4% with banks and SRAMs | 421e815, 84e4c9d | `make_signoff_v2`, `make_signoff_v1` |
-| scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | 84e4c9d | `make_signoff_v1` (own checks) |
-| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | 84e4c9d | `make_signoff_v1` (own checks) |
-| bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | 421e815 | `make_signoff_v2` |
-| top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 33,773 placed, 4,785 flops | 84e4c9d | `make_signoff_v1` |
-| whole block, placed | about 94,000 (requirements' estimate) | about 135,600 (top 33,773 and four banks of 25,454) | 84e4c9d, 421e815 | `make_signoff_v1`, `make_signoff_v2` |
-| outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | 421e815, 84e4c9d | `make_signoff_v2` (bank goals), `make_signoff_v1` (top goals) |
+| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | afeba92 | `stlb_release_v4c` (bench) |
+| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | afeba92 | `stlb_release_v4c` (bench) |
+| hit latency | at most 7 cycles | 5 | afeba92 | `stlb_release_v4c` (bench) |
+| VMID flush | at most 300 cycles | 266 | afeba92 | `stlb_release_v4c` (bench) |
+| coverage, lines and branches | 90% | bank 100% / 100%; top 98.9% / 98.4% | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| mutants caught, all / control | 85% / 70% | bank 93.3% / 90.0% by the design's bench alone at a release (survivors 3, 6 and 100 reasoned in `doc/verification.rst`); top 100% / 100% | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also as a release (`--release`) | ce9722a | `make_signoff_v4`, `stlb_bank_release_v4` |
+| top | SIGNOFF PASS | SIGNOFF PASS as a release (`--release`), 30 checks, nothing pending | afeba92 | `stlb_release_v4c` |
+| bank setup / hold, signoff | met at every corner, both modes | +1.5 ps func SS / +6.1 ps func FF | ce9722a | `stlb_bank_release_v4` |
+| top setup / hold, signoff (banks by their views) | met at every corner, both modes | +2.1 ps func SS (`u_bank0/scan_out[3]` to `scan_out[3]`) / +2.6 ps func FF (`u_large.plru_q[162]_reg` to `u_large.plru_q[152]_reg/SI`, a scan path) | afeba92 | `stlb_release_v4c` |
+| flat setup / hold, top with its banks, extracted | met in both modes at SS and FF | func +1.5 ps at SS / +2.6 ps at FF; shift +523.8 ps at SS / +2.6 ps at FF | afeba92 | `own_checks_v4c` |
+| clock insertion, core_clk pin to every flop and SRAM clock pin, flat | at most 600 ps | 428.3 to 529.7 ps at SS, 252.9 to 337.0 ps at FF | afeba92 | `own_checks_v4c` |
+| clock skew, flat, by late arrivals | at most 100 ps | not met at SS: 101.5 ps at SS (from `u_csr.counter[102]_reg` to `u_bank0/l4_page[47]_reg`), 84.1 ps at FF; 91.2 ps at SS on the layout of `make_signoff_v4`, whose clock tree is the same (OpenSTA's figure with both derates, 161.1 and 118.2 ps, for information) | afeba92, ce9722a | `own_checks_v4c`, `make_signoff_v4` |
+| bank clock skew / latency, own tree | 100 ps / 300 ps share | 40.7 ps / 229.5 ps mean (signoff) | ce9722a | `stlb_bank_release_v4` |
+| top clock skew / port skew, own registers | 100 ps / 55.6 ps at the port registers | 70.0 ps / 31.4 ps at SS (signoff) | afeba92 | `stlb_release_v4c` |
+| clock slew | 60 ps at TT | bank 21.1 ps; top 28.6 ps | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| data slew | 320 ps (Liberty) | met at both levels | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| static IR drop, bank / top | 0.5% / 2.5% | bank 0.246% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| power, bench workload | no limit | bank 31.49 mW; top 165.7 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on 245 sampled windows of 1,225 / clean; two further draws (`--seed 2`, `--seed 3`) 0 judged markers each, the three draws covering 417 of the 1,225 windows | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c`, `stlb_drc_seed2_v4c`, `stlb_drc_seed3_v4c` |
+| router markers | none | bank 0; top 0 | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| SLVT share | at most 28% of cells | bank 3.0%, top 4.4% | ce9722a, afeba92 | `make_signoff_v4`, `own_checks_v4c` |
+| utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | afeba92 | `own_checks_v4c` |
+| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | afeba92 | `own_checks_v4c` |
+| bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | ce9722a | `stlb_bank_release_v4` |
+| top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,023 placed, 4,785 flops | afeba92 | `stlb_release_v4c` |
+| whole block, placed | about 94,000 (requirements' estimate) | about 136,800 (top 35,023 and four banks of 25,454) | afeba92, ce9722a | `stlb_release_v4c`, `stlb_bank_release_v4` |
+| outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` (goals) |
 
 ## Tools
 
@@ -132,9 +130,13 @@ The documents are reStructuredText in `doc/`.
 
 ## Status
 
-Release 1.0 is not signed off: the top does not yet pass its `signoff run`,
-and `signoff/pending` lists its open items. The bank passes its whole run and
-its release run (`make_signoff_v2`, `stlb_bank_release_v3`).
+Release 1.0: both levels pass `signoff run --release` (figures of commits
+ce9722a for the bank and afeba92 for the top, runs `stlb_bank_release_v4` and
+`stlb_release_v4c`), and `signoff/pending` lists nothing. Release 1.0 still misses one of the
+project's own checks: the flat clock skew at SS is 101.5 ps against 100 ps on
+the release's layout. The top's layout of record was made by make from the route stage on, on the build of
+`make_signoff_v4`; one `make signoff` from an empty `build/` at the current
+flow has not yet given SIGNOFF PASS at the top (see Open).
 
 Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size (frozen at b47e739), the testbench
@@ -142,54 +144,59 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-and the early sign-off of both (`ci_dry_v9`, 498 s at 69bf447, on a clean clone with an
-empty HOME).
+and the early sign-off of both (`ci_dry_v9`, 498 s at 69bf447, on a clean
+clone with an empty HOME; the CI command is unchanged since).
 
-Builds from an empty `build/` (`make signoff`, 8 threads, records
-`runs/make_signoff_v1.rst` and `runs/make_signoff_v2.rst`):
+Runs of this revision's flow (records in `runs/`):
 
-- `make_signoff_v1` (84e4c9d, 9,631 s): bank SIGNOFF PASS, 29 checks; top
-  SIGNOFF FAIL on slack alone, -9.9 ps of setup at `scan_out[3]` and -3.2 ps
-  of hold at `walk_fill_id[1]`; every own check passed. The flow's stages read
-  the SDC before any parasitics, so its port budgets counted from another
-  reference register than sign-off's (9.1 ps later at SS), and its ECO saw
-  -1.0 ps and +1.1 ps.
-- `make_signoff_v2` (421e815): the flow reads the SDC again once parasitics
-  are in and the top repairs setup to 50 ps at global route. Bank SIGNOFF
-  PASS, 29 checks. Top: setup met; sign-off, stopped after these two checks,
-  failed hold by 0.9 ps at three flop-inverter paths into the 2 MB SRAMs
-  (no cell on them for the ECO to swap) and slew at six pins: five loads of
-  the scan-enable tree's trunk, which the route stage's slew repair skipped
-  because scan_en was held by case analysis, and one bank input.
-- Commit 41e7b86 releases scan_en while the route stage repairs slew, repairs
-  slew again after setup repair, and repairs hold at the top to 22 ps. Its run
-  (`make_signoff_v3`, on the second build, the top from its route stage,
-  `runs/make_signoff_v3.rst`) reached the ECO stage and no further: by the
-  flow's extraction setup +26.3 ps and hold +2.9 ps at FF, and two slew pins
-  left (`u_bank3/req_fill_data[50]` at 353.7 ps), with 4,187 hold buffers
-  against 384 and about 80 minutes of route stage against 40.
+- `make_signoff_v1` (84e4c9d) and `make_signoff_v2` (421e815), each from an
+  empty `build/`: bank SIGNOFF PASS; the top failed on slack (v1: setup
+  -9.9 ps at `scan_out[3]`, hold -3.2 ps), then on hold (-0.9 ps at three
+  SRAM data pins) and slew at six pins (v2).
+- `make_signoff_v3` (41e7b86, the top from its route stage): hold repaired
+  to 22 ps everywhere met hold at the cost of 4,187 hold buffers, and two long
+  M3 nets still missed slew; not run to sign-off.
+- `stlb_top_route_v4a` and `_v4b` (5cce49a, 4222856): a hold margin on the
+  SRAMs' inputs alone, and long wires buffered at global route, took the
+  hold buffers to 878 and met slew at every pin.
+- `make_signoff_v4` (from an empty `build/`, 8,869 s, flow of 4222856 with the
+  ECO of ce9722a): bank SIGNOFF PASS and release PASS; top SIGNOFF FAIL on
+  one output path (setup -2.25 ps, `u_bank0/scan_out[3]` to `scan_out[3]`,
+  every cell SLVT) and on the recorded cell area; every own check passed.
+- `stlb_top_v4c` (route of ab52451, ECO of afeba92, on `make_signoff_v4`'s
+  build): the route stage gives the core clock's output ports 40 ps more of
+  setup, since its estimate clocks their reference register 40.8 ps late,
+  and buffers wires at 120 um; the ECO finds flops by the timer's object.
+  `signoff run --release` (run `stlb_release_v4c`, -j 12, 2,042 s): SIGNOFF
+  PASS, 30 checks, setup +2.1 ps and hold +2.6 ps.
 
-Open (`signoff/pending` lists the checks that miss):
+Open:
 
-- The top's hold at FF (-0.9 ps) and data slew (6 pins) on the layout of
-  `make_signoff_v2`. At 41e7b86 the flow's ECO reads hold met and two slew
-  pins left, one of them the same bank input, whose estimate at global route
-  stays short; not run to sign-off.
-- No whole `make signoff` at the current commit from an empty `build/` has
-  passed. Commits named in older run records (before `make_signoff_v1`)
-  belong to a working history that was not kept; the third top layout's
-  whole run (`stlb_signoff_v3`, SIGNOFF PASS) and release run
-  (`stlb_release_v1`) were made there and are not reproduced by this
-  revision's flow.
-- No release run of the top was made on a layout of this revision. One
-  further DRC draw (`--seed 2`, run `stlb_drc_seed2`) on the first layout
-  passed with 0 judged markers; with the default draw it covered 339 of the
-  1,225 windows. The third draw was not run.
-- The flat skew of the first layout is 97.0 ps at SS against 100 ps.
-- The route stage's estimate stays short on coupled long wires
-  (`runs/stlb_gr_correlation.rst`).
+- The flat clock skew at SS (own check, `scripts/flat_timing.tcl`) is
+  101.5 ps on the release's layout, against 100 ps, from a top register of
+  `u_csr` at 428.3 ps to a flop of `u_bank0` at 529.7 ps; the layout of
+  `make_signoff_v4`, with the same clock tree, read 91.2 ps (424.2 to
+  515.4 ps). The 14.3 ps later arrival in `u_bank0` comes with the new route
+  stage; its cause in the clock's routing was not examined. No fix was tried.
+- One `make signoff` from an empty `build/` at the current commit has not
+  passed: the run at the current flow
+  (`make_signoff_v5`) had not ended when this revision was written. The
+  detailed router is not repeatable from one run to the next here (the
+  bank's route differed between `make_signoff_v2` and `_v4` on identical
+  inputs to the stage), so a clean build need not reproduce the layouts of
+  record, and its margins (top setup +2.1 ps, hold +2.6 ps) are thin.
+- The ECO's setup phase passes its 5 ps margin in seconds where the query
+  takes ps, so it works to 0 ps (noted in `flow/eco.tcl`); mending it changes
+  the ECO of every layout.
 - The lock's catch-all functional port budget also times the scan ports in
-  `func`, where the architecture gives them a budget in `shift` only; the top
-  meets it (the first layout's setup miss was on such a port).
+  `func`, where the architecture gives them a budget in `shift` only; the
+  top's worst setup path is such a port (`scan_out[3]`, +2.1 ps).
+- The top's DRC judges draws of 245 of its 1,225 windows; the three draws run
+  on the release's layout cover 417 windows, and the other 808 were not
+  judged.
+- The route stage's estimate stays short on coupled long wires and on the
+  clock at the top's register leaves (`runs/stlb_gr_correlation.rst`,
+  `runs/make_signoff_v4.rst`); the margins of the route stage stand in for a
+  better estimate.
 - The bench's known weaknesses and the bank's three reasoned mutant survivors
   are listed in `doc/verification.rst`.
