@@ -91,3 +91,4 @@ own_checks_v4c,afeba92,both,own checks,1.5,,2.6,,,,"make own-checks on the relea
 budget_v2,afeba92,stlb,budget,22.1,,11.7,,,,"make port-budget on the release's layout: worst functional setup at a bank pin +22.1 ps (lookup result, u_bank0/lres_valid), walk request +24.4 ps, worst hold +11.7 ps at FF (request); table in the specification's partition budgets"
 stlb_drc_seed2_v4c,afeba92,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 -j 4 on the release's top GDS, 2,349 s: drc PASS, 0 judged markers on 245 of 1225 windows"
 stlb_drc_seed3_v4c,afeba92,stlb,signoff,,,,,0,,"signoff run --only drc --seed 3 -j 8 on the release's top GDS, 1,600 s: drc PASS, 0 judged markers on 245 of 1225 windows; with the default draw and seed 2, 417 distinct windows (147 to 154 shared between any two)"
+ci_dry_v10,0624969,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 505 s"
