@@ -480,7 +480,8 @@ views reads its worst setup on ``u_bank0/scan_out[3]`` to ``scan_out[3]``
 banks' views stay the more pessimistic on that port. Skew misses at SS by
 1.5 ps on the release's layout: the latest pin is ``u_bank0/l4_page[47]_reg``
 at 529.7 ps, 14.3 ps later than on ``make_signoff_v4``'s layout with the same
-clock tree, while the earliest, a register of ``u_csr``, moved by 4.1 ps. The
-banks' clock arrives through the top's spines, which the detailed router
-lays out again in each run; whether the 14.3 ps arose on the spine to
-bank 0 was not measured.
+clock tree, while the earliest, a register of ``u_csr``, moved by 4.1 ps. In
+sign-off's setup reports of the two layouts the spine delivers the clock to
+``u_bank0``'s pin at 303.2 ps against 289.0 ps at SS, each of its six BUFx12
+stages 0.3 to 5.1 ps slower, on 1 to 3 fF more wire capacitance at four of
+them: the detailed router lays the spine out again in each run.

@@ -176,8 +176,11 @@ Open:
   101.5 ps on the release's layout, against 100 ps, from a top register of
   `u_csr` at 428.3 ps to a flop of `u_bank0` at 529.7 ps; the layout of
   `make_signoff_v4`, with the same clock tree, read 91.2 ps (424.2 to
-  515.4 ps). The 14.3 ps later arrival in `u_bank0` comes with the new route
-  stage; its cause in the clock's routing was not examined. No fix was tried.
+  515.4 ps). The top's spine reaches `u_bank0`'s clock pin 14.2 ps later
+  than on that layout (303.2 against 289.0 ps at SS in sign-off's reports),
+  each of its six BUFx12 stages 0.3 to 5.1 ps slower on more wire
+  capacitance: the router lays the spine out again in each run. No fix was
+  tried.
 - One `make signoff` from an empty `build/` at the current commit has not
   passed: the run at the current flow
   (`make_signoff_v5`) had not ended when this revision was written. The
