@@ -483,5 +483,5 @@ at 529.7 ps, 14.3 ps later than on ``make_signoff_v4``'s layout with the same
 clock tree, while the earliest, a register of ``u_csr``, moved by 4.1 ps. In
 sign-off's setup reports of the two layouts the spine delivers the clock to
 ``u_bank0``'s pin at 303.2 ps against 289.0 ps at SS, each of its six BUFx12
-stages 0.3 to 5.1 ps slower, on 1 to 3 fF more wire capacitance at four of
+stages 0.3 to 5.1 ps slower, on 0.5 to 2.7 fF more load at four of
 them: the detailed router lays the spine out again in each run.

@@ -178,8 +178,8 @@ Open:
   `make_signoff_v4`, with the same clock tree, read 91.2 ps (424.2 to
   515.4 ps). The top's spine reaches `u_bank0`'s clock pin 14.2 ps later
   than on that layout (303.2 against 289.0 ps at SS in sign-off's reports),
-  each of its six BUFx12 stages 0.3 to 5.1 ps slower on more wire
-  capacitance: the router lays the spine out again in each run. No fix was
+  each of its six BUFx12 stages 0.3 to 5.1 ps slower, four of them on
+  0.5 to 2.7 fF more load: the router lays the spine out again in each run. No fix was
   tried.
 - One `make signoff` from an empty `build/` at the current commit has not
   passed: the run at the current flow
