@@ -44,8 +44,8 @@ its route stage onwards on the build folder of ``make_signoff_v4``, after two
 changes to the route stage (commit ab52451) and one to the ECO (afeba92) that
 ``make_signoff_v4``'s miss called for (``runs/make_signoff_v4.rst``,
 ``runs/stlb_top_v4c.rst``). It is therefore not the product of one ``make
-signoff`` from an empty ``build/``; such a run at the release's flow had not
-ended when this note was written.
+signoff`` from an empty ``build/``; the one such run at the release's flow
+(``make_signoff_v5``) failed the top, as listed below.
 
 The project's own checks on the release's layout (``make own-checks``, run
 ``own_checks_v4c``): scan shift through all 4 bank chains and all 20 top
@@ -75,7 +75,11 @@ Known open
 
 * The flat clock skew at SS, 101.5 ps against 100 ps, as above.
 * One ``make signoff`` from an empty ``build/`` at the release's flow has not
-  yet passed. The detailed router did not repeat itself from one run to the
+  yet passed. In the one run made (``make_signoff_v5``) the clock stage moved
+  three leaves of a gated clock onto the ungated tree, and sign-off's
+  equivalence check and gate-level bench failed the top; ``flow/cts.tcl``
+  now leaves gated leaves in place. The release's layout passed both checks,
+  so it is not affected. The detailed router did not repeat itself from one run to the
   next (the bank's route differed between two runs with identical inputs to
   the stage), so a clean build makes another layout, and the top's margins
   are thin: +2.1 ps of setup and +2.6 ps of hold.

@@ -332,6 +332,13 @@ if {$design eq "stlb"} {
     }
     set input [$driver findITerm A]
     set old [$input getNet]
+    # The tap points are nets of the ungated tree, so a leaf behind a clock gate stays where it is: moved, it
+    # would take its registers past their gate. On the top of run make_signoff_v5 three leaves of the fill
+    # input's gated clocks were moved onto an ungated leaf net, and sign-off's equivalence check found four
+    # registers whose next state no longer matched the synthesized netlist (its gate-level bench failed too).
+    if {![from_port $old]} {
+      continue
+    }
     set own_net [[$driver findITerm Y] getNet]
     set own [expr {$late - [get_property [get_pins $name/A] arrival_max_rise]}]
     set slew_before [expr {max([sink_slew $own_net], 55.0)}]

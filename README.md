@@ -169,6 +169,10 @@ Runs of this revision's flow (records in `runs/`):
   and buffers wires at 120 um; the ECO finds flops by the timer's object.
   `signoff run --release` (run `stlb_release_v4c`, -j 12, 2,042 s): SIGNOFF
   PASS, 30 checks, setup +2.1 ps and hold +2.6 ps.
+- `make_signoff_v5` (from an empty `build/`, the release's flow): bank
+  SIGNOFF PASS; the top failed sign-off's equivalence check and gate-level
+  bench on a clock stage defect that its layout exposed, fixed since in
+  `flow/cts.tcl` (see Open).
 
 Open:
 
@@ -181,13 +185,20 @@ Open:
   each of its six BUFx12 stages 0.3 to 5.1 ps slower, four of them on
   0.5 to 2.7 fF more load: the router lays the spine out again in each run. No fix was
   tried.
-- One `make signoff` from an empty `build/` at the current commit has not
-  passed: the run at the current flow
-  (`make_signoff_v5`) had not ended when this revision was written. The
+- One `make signoff` from an empty `build/` at the current flow has not
+  passed. The run at the release's flow (`make_signoff_v5`,
+  `runs/make_signoff_v5.rst`) passed the bank, and its top failed sign-off's
+  equivalence check and gate-level bench: the clock stage's leaf balance had
+  moved three leaves of a gated clock onto the ungated tree, taking their
+  registers past their clock gate. `flow/cts.tcl` now leaves gated leaves in
+  place; the release's layout is not affected (its equivalence check and
+  gate-level bench pass, run `stlb_release_v4c`). That top also left one
+  97-pin net up to 3.2 ps over the slew limit by the flow's extraction. The
   detailed router is not repeatable from one run to the next here (the
-  bank's route differed between `make_signoff_v2` and `_v4` on identical
-  inputs to the stage), so a clean build need not reproduce the layouts of
-  record, and its margins (top setup +2.1 ps, hold +2.6 ps) are thin.
+  bank's route differed between `make_signoff_v2`, `_v4` and `_v5` on
+  identical inputs to the stage), so a clean build need not reproduce the
+  layouts of record, and their margins (top setup +2.1 ps, hold +2.6 ps) are
+  thin.
 - The ECO's setup phase passes its 5 ps margin in seconds where the query
   takes ps, so it works to 0 ps (noted in `flow/eco.tcl`); mending it changes
   the ECO of every layout.
