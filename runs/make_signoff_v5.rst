@@ -55,7 +55,7 @@ registers lost their clock gates. The balance step took any leaf reached from
 the port through clock gates, and tried only nets of the ungated tree. On the
 layouts of ``make_signoff_v4`` and of the release its moves happened to be
 between ungated leaves, and sign-off's equivalence check passed on both.
-The fix (commit after afeba92, ``flow/cts.tcl``) leaves a gated leaf where it
+The fix (commit b167a00, ``flow/cts.tcl``) leaves a gated leaf where it
 is.
 
 The fix was tried on this run's scanned top (``3_scan.odb``) in a scratch
