@@ -108,3 +108,37 @@ now at +2.1 ps; the worst hold path, +2.6 ps at FF, is the scan path from
 ``u_large.plru_q[162]_reg`` to ``u_large.plru_q[152]_reg/SI``. The worst
 register-to-register setup is +18.2 ps (``u_bank0/lres_valid`` to
 ``bank_ans_credit[3]_reg/D``).
+
+Excerpts of the release run
+---------------------------
+
+Worst setup, func at SS (``timing/func/SS/setup.rpt``, ns), data side:
+
+.. code-block:: text
+
+   u_bank0/core_clk (spine)                                   0.3032
+   u_bank0/scan_out[3] (stlb_bank)        0.4234 in the bank's view   0.7266
+   scan_out[3] (out), through the top's buffers                        1.0324 arrival
+   reference register's clock + period - uncertainty - 0.500 output delay   1.0346 required
+   slack (MET)                                                         0.0021
+
+Worst hold, func at FF (``timing/func/FF/hold.rpt``, ns), a scan path between
+two leaves of the register tree:
+
+.. code-block:: text
+
+   u_large.plru_q[162]_reg/CLK   (clkbuf_leaf_97_core_clk_regs)   0.2364
+   u_large.plru_q[162]_reg/QN    SDFHx1 LVT                       0.2672
+   hold17301/Y                   BUFx2 RVT                        0.2828
+   u_large.plru_q[152]_reg/SI                                     0.2829 arrival
+   u_large.plru_q[152]_reg/CLK   (clock_leaf_pad_55, clkbuf_leaf_96_core_clk_regs)  0.2803
+   + uncertainty 0.0080, - reconvergence pessimism 0.0133, + hold 0.0052   0.2803 required
+   slack (MET)                                                    0.0026
+
+Congestion after the route stage's last global route (``5_route.log``):
+usage 14.3% on M2, 22.7% on M3, 7.9% on M4, 17.4% on M5, 6.8% on M6, 9.4% on
+M7, 14.1% in all, no overflow on any layer; the detailed router ended with 0
+markers.
+
+Static drop (``ir/VDD.log``, ``ir/VSS.log``): VDD worst 14.2 mV (2.02%),
+average 0.88 mV; VSS worst 13.2 mV; total power 0.166 W.
