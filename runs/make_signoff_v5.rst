@@ -41,9 +41,11 @@ limit at SS in an OpenSTA session of our own on the flow's extraction. The
 route stage's slew repair works to 35% of slew in hand on its estimate.
 
 Sign-off of the top (partial, as far as it had reached when this record was
-written): ``equiv`` and ``gatesim`` fail. The equivalence check found four
+written): ``equiv``, ``rtl`` and ``gatesim`` fail, and ``electrical`` on the
+slew above; ``slack`` passes. The equivalence check found four
 registers, ``u_walk.u_fill_input.beat[113]``, ``[114]``, ``[117]`` and
-``[233]``, whose next state differs from the synthesized netlist, and the
+``[233]``, whose next state differs from the synthesized netlist (the RTL
+check found the same four against the RTL), and the
 gate-level bench failed every test on the final netlist. Their data cones are
 the same buffers from ``walk_fill_id`` as in synthesis. Their clocks are not:
 the clock stage's leaf balance had moved three leaf buffers of the fill

@@ -144,7 +144,7 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-and the early sign-off of both (`ci_dry_v10`, 505 s at 0624969, on a clean
+and the early sign-off of both (`ci_dry_v11`, 503 s at 2ad370b, on a clean
 clone with an empty HOME).
 
 Runs of this revision's flow (records in `runs/`):
