@@ -14,7 +14,7 @@ not shown identical. The bank's finish stage also ran again, from a make
 quirk mended in d6c2a39, and rewrote the same layout. The top ran from its
 route stage.
 
-The run had not reached sign-off when the session's work was handed in: its
+The run was stopped before sign-off, when this record was first written: its
 finish and stream stages had ended, and it was stopped while writing the top's
 views. The figures below are the flow's own, from its global route and from the ECO
 stage's extraction, which on the second layout read the same slack and slew as

@@ -77,7 +77,7 @@ make_signoff_v2,421e815,stlb_bank,signoff,7.5,0.0,6.1,0,0,3607.9,"make signoff f
 stlb_bank_release_v3,421e815,stlb_bank,signoff,7.5,0.0,6.1,0,0,3607.9,"signoff run --release on make_signoff_v2's bank, -j 4, 1254 s: SIGNOFF PASS, 29 checks"
 make_signoff_v2,421e815,stlb,signoff,19.8,0.0,-0.9,0,0,4746.6,"same run: top route +18.5 / +9.6 ps at global route after repair (1,300 setup endpoints, 384 hold buffers), 0 markers; ECO -16.5 ps, -4.2 ps FF, 17 slew pins before, +19.8 ps, -0.9 ps, 6 slew pins after 56 swaps; signoff stopped after slack (hold -0.9 ps FF, 3 flop-inverter-SRAM paths) and electrical (6 slew pins: u_bank3/req_fill_data[50] 338.5 ps, scan-enable trunk 326-329 ps) failed; setup passes; record runs/make_signoff_v2.rst"
 ci_dry_v8,bb56010,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 530 s"
-make_signoff_v3,41e7b86,stlb,eco,26.3,0.0,2.9,0,0,5025.7,"make signoff on make_signoff_v2's build, top from its route stage: hold repair at 22 ps inserted 4,187 hold buffers (384 at 15 ps), route stage about 80 min; detailed route 0 markers; ECO before -32.3 ps, -0.3 ps FF, 2 slew pins, after +26.3 ps, +2.9 ps FF, 2 slew pins (u_bank3/req_fill_data[50] 353.7 ps, _37207_/A1 352.0 ps); 37,578 cells; not run to sign-off before the hand-in; record runs/make_signoff_v3.rst"
+make_signoff_v3,41e7b86,stlb,eco,26.3,0.0,2.9,0,0,5025.7,"make signoff on make_signoff_v2's build, top from its route stage: hold repair at 22 ps inserted 4,187 hold buffers (384 at 15 ps), route stage about 80 min; detailed route 0 markers; ECO before -32.3 ps, -0.3 ps FF, 2 slew pins, after +26.3 ps, +2.9 ps FF, 2 slew pins (u_bank3/req_fill_data[50] 353.7 ps, _37207_/A1 352.0 ps); 37,578 cells; stopped before sign-off; record runs/make_signoff_v3.rst"
 stlb_drc_seed2,84e4c9d,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 on make_signoff_v1's top GDS, -j 12, 2358 s: drc PASS, 0 judged markers on 245 of 1225 windows (144,036 stock markers in 20 rules not judged); with the default draw 339 distinct windows, 151 in both (windows told apart by their clips' contents)"
 ci_dry_v9,69bf447,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 498 s"
 stlb_top_route_v4a,5cce49a,stlb,route,-81.3,,13.0,,,,"top alone from its route stage on make_signoff_v2's build: wires over 100 um buffered in both slew repairs (1,393 then 93 buffers), hold to 15 ps with 15 ps more at the SRAMs' inputs (342 hold buffers); global route after repair -81.3 / +13.0 ps, stopped there; record runs/stlb_top_route_v4.rst"
