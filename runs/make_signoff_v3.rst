@@ -14,9 +14,8 @@ not shown identical. The bank's finish stage also ran again, from a make
 quirk mended in d6c2a39, and rewrote the same layout. The top ran from its
 route stage.
 
-The run was stopped before sign-off, when this record was first written: its
-finish and stream stages had ended, and it was stopped while writing the top's
-views. The figures below are the flow's own, from its global route and from the ECO
+The run was stopped before sign-off, while it wrote the top's views; its
+finish and stream stages had ended. The figures below are the flow's own, from its global route and from the ECO
 stage's extraction, which on the second layout read the same slack and slew as
 sign-off on the same pins.
 
