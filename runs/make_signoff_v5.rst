@@ -40,9 +40,12 @@ The 35 slew pins are the loads of one net of 97 pins (``net13654``, driven by
 limit at SS in an OpenSTA session of our own on the flow's extraction. The
 route stage's slew repair works to 35% of slew in hand on its estimate.
 
-Sign-off of the top (partial, as far as it had reached when this record was
-written): ``equiv``, ``rtl`` and ``gatesim`` fail, and ``electrical`` on the
-slew above; ``slack`` passes. The equivalence check found four
+Sign-off of the top: SIGNOFF FAIL, 23 checks passed; failed ``gatesim``,
+``equiv``, ``rtl``, ``power``, ``ir``, ``electrical`` and ``record``.
+``slack`` and ``drc`` pass. ``power`` and ``ir`` stopped because the bench's
+workload fails on the final netlist, and ``record`` then lacked the power
+figure; ``electrical`` fails on the slew above. The run's own checks had not
+ended when this record was written and are not recorded. The equivalence check found four
 registers, ``u_walk.u_fill_input.beat[113]``, ``[114]``, ``[117]`` and
 ``[233]``, whose next state differs from the synthesized netlist (the RTL
 check found the same four against the RTL), and the

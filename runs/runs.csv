@@ -93,6 +93,6 @@ stlb_drc_seed2_v4c,afeba92,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 
 stlb_drc_seed3_v4c,afeba92,stlb,signoff,,,,,0,,"signoff run --only drc --seed 3 -j 8 on the release's top GDS, 1,600 s: drc PASS, 0 judged markers on 245 of 1225 windows; with the default draw and seed 2, 417 distinct windows (147 to 154 shared between any two)"
 ci_dry_v10,0624969,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 505 s"
 make_signoff_v5,afeba92,stlb_bank,signoff,0.4,0.0,6.0,0,0,3607.9,"make signoff from an empty build/ under nice, started at ab52451 and at afeba92 from the bank's route on; bank SIGNOFF PASS, 29 checks; record runs/make_signoff_v5.rst"
-make_signoff_v5,afeba92,stlb,signoff,1.4,0.0,4.2,0,,4942.6,"same run: clock stage moved 3 gated leaves onto the ungated tree; route 671 long wires, 828 buffers, setup repair +35.3 ps, 850 hold buffers, global route -13.7 / +12.9 ps; ECO +1.4 ps, hold FF +4.2 ps, 35 slew pins on one 97-pin net (up to 3.2 ps over); sign-off of the top, partial when recorded: equiv and rtl FAIL (4 registers of u_walk.u_fill_input past their clock gate), gatesim FAIL on every test, electrical FAIL (slew), slack PASS; record runs/make_signoff_v5.rst"
+make_signoff_v5,afeba92,stlb,signoff,1.4,0.0,4.2,0,,4942.6,"same run: clock stage moved 3 gated leaves onto the ungated tree; route 671 long wires, 828 buffers, setup repair +35.3 ps, 850 hold buffers, global route -13.7 / +12.9 ps; ECO +1.4 ps, hold FF +4.2 ps, 35 slew pins on one 97-pin net (up to 3.2 ps over); SIGNOFF FAIL, 23 passed: equiv and rtl FAIL (4 registers of u_walk.u_fill_input past their clock gate), gatesim FAIL on every test, power, ir and record FAIL as the workload fails on the final netlist, electrical FAIL (slew), slack and drc PASS; own checks not recorded; record runs/make_signoff_v5.rst"
 cts_gated_leaves,b167a00,stlb,cts,,,,,,,"flow/cts.tcl with gated leaves left in place, on make_signoff_v5's 3_scan.odb in a scratch folder, stopped after the leaf balance: 0 leaves moved (was 3), registers 395.9 to 453.1 ps (was 395.3 to 453.1 ps)"
 ci_dry_v11,2ad370b,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 503 s"

@@ -172,7 +172,8 @@ Runs of this revision's flow (records in `runs/`):
 - `make_signoff_v5` (from an empty `build/`, the release's flow): bank
   SIGNOFF PASS; the top failed sign-off's equivalence check and gate-level
   bench on a clock stage defect that its layout exposed, fixed since in
-  `flow/cts.tcl` (see Open).
+  `flow/cts.tcl` (SIGNOFF FAIL: equivalence, RTL, gate-level bench, and
+  power, static drop and record, which need the bench's workload; see Open).
 
 Open:
 
