@@ -86,10 +86,9 @@ foreach inst [$block getInsts] {
 # router's incremental mode open it crashed in the router's database callback.
 # Each round takes the cells on the paths that miss the margin, worst first, and moves each one flavor faster
 # (RVT to LVT, LVT to SLVT); a flip-flop or a clock-tree cell is left alone.
-# Known defect: find_timing_paths takes its -slack_max in the session's time unit, ps here, and this phase passes
-# margin_ps * 1e-12, so it takes only the paths under 0 ps and works to 0 ps rather than to margin_ps. Sign-off
-# reads the same setup slack as this stage (run make_signoff_v2), so a met setup here is met there; the phase is
-# left as it is in this revision, since mending it changes the ECO of every layout built so far.
+# find_timing_paths takes its -slack_max in the session's time unit, ps here. Until this revision the phase
+# passed margin_ps * 1e-12, took only the paths under 0 ps and worked to 0 ps: the top of run make_signoff_v4
+# then missed by 2.3 ps at sign-off on a path that this stage had left at about 0 ps.
 set margin_ps 5.0
 proc faster {master} {
   if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavor]} {
@@ -151,11 +150,95 @@ proc swap_to {inst target} {
 proc is_clock_cell {inst} {
   return [regexp {^(clkbuf|clkload|clock_)} [$inst getName]]
 }
+
+# Bank spines (top only)
+# Each bank's core_clk pin is fed by a spine of BUFx12 from the core_clk port (flow/cts.tcl), balanced there to
+# within 15 ps on placement estimates. Routed, the spines differ more: on the layout of run stlb_top_v4c u_bank0's
+# spine ran its M5 legs 10 to 15 um west of its buffers, each stage took 3 to 5 ps more than on u_bank3's spine of
+# the same length, and u_bank0's flops came 26 to 38 ps after the other banks' flops at SS. The banks' flops are
+# the late end of the flat clock skew (every flop and SRAM clock pin of both levels), which read 101.5 ps there
+# against 100 ps, and the other three banks' latest flop was within 5 ps of the top's latest register.
+# So a bank whose core_clk pin is reached more than spine_tolerance_ps after the earliest bank's has its spine
+# buffers moved to SLVT, one at a time from the bank's end, until it comes within the tolerance or its spine is
+# all SLVT. No spine is slowed, since the banks are the late end; moving a bank's clock earlier costs setup into
+# the bank and hold out of it, which the setup and hold phases below see.
+set spine_tolerance_ps 10.0
+set spine_swaps 0
+set bank_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "stlb_bank"} {
+    dict set bank_pins [$inst getName] [$inst findITerm core_clk]
+  }
+}
+proc spine_of {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clock_spine_(buffer|pad)_} [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+proc bank_arrivals {bank_pins} {
+  set arrivals [dict create]
+  dict for {name iterm} $bank_pins {
+    dict set arrivals $name [get_property [get_pins $name/core_clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+if {[dict size $bank_pins] > 0} {
+  dict for {name iterm} $bank_pins {
+    if {[llength [spine_of $iterm]] == 0} {
+      error "ECO: $name core_clk is not fed by a clock spine"
+    }
+  }
+  dict for {name arrival} [bank_arrivals $bank_pins] {
+    puts [format "ECO spine: %s core_clk at %.1f ps at SS before" $name $arrival]
+  }
+  for {set round 0} {$round < 32} {incr round} {
+    set arrivals [bank_arrivals $bank_pins]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set late ""
+    dict for {name arrival} $arrivals {
+      if {$arrival > $earliest + $spine_tolerance_ps && ($late eq "" || $arrival > [dict get $arrivals $late])} {
+        set late $name
+      }
+    }
+    if {$late eq ""} {
+      break
+    }
+    set done 0
+    foreach inst [spine_of [dict get $bank_pins $late]] {
+      if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+        set done [swap_to $inst [faster [[$inst getMaster] getName]]]
+        if {$done} {
+          break
+        }
+      }
+    }
+    if {!$done} {
+      puts [format "ECO spine: %s at %.1f ps, %.1f ps after the earliest bank, has no spine buffer left to move" \
+        $late [dict get $arrivals $late] [expr {[dict get $arrivals $late] - $earliest}]]
+      break
+    }
+    incr spine_swaps
+  }
+  dict for {name arrival} [bank_arrivals $bank_pins] {
+    puts [format "ECO spine: %s core_clk at %.1f ps at SS" $name $arrival]
+  }
+  puts "ECO spine: $spine_swaps spine buffers moved to SLVT"
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+}
+
 set swapped 0
 for {set round 0} {$round < 20 && $setup < $margin_ps} {incr round} {
   set candidates [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max [expr {$margin_ps * 1e-12}] -sort_by_slack] {
+      -slack_max $margin_ps -sort_by_slack] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]
@@ -301,7 +384,7 @@ for {set round 0} {$round < 10 && [worst_hold] < $hold_margin_ps} {incr round} {
     break
   }
 }
-puts "ECO: $swapped swaps for setup, $slew_swaps for slew, $hold_swaps for hold"
+puts "ECO: $spine_swaps for the bank spines, $swapped swaps for setup, $slew_swaps for slew, $hold_swaps for hold"
 
 # Every change must be a swap to a master of the same outline and pins, and no cell may come or go
 set swaps 0

@@ -80,6 +80,15 @@ if {$design eq "stlb"} {
 # u_bank0/scan_out[3] to the top's scan_out[3], whose slack sign-off's extraction read at -2.3 ps, and OpenROAD
 # puts the best repeater spacing for these buffers at 151 um. 120 um still splits both long nets.
 set wire_options [expr {$design eq "stlb" ? {-max_wire_length 120} : {}}]
+# Fanout at the top: on the layout of run make_signoff_v5 a BUFx10 (SLVT) that the placement stage's repair had
+# put on a decode net of 97 loads came out at up to 323 ps of slew at SS once extracted, 3.2 ps over the limit,
+# after repair here at 35% of slew in hand: the estimate of a net that large is short by more than that margin,
+# and the ECO stage had no faster flavor to swap to. The top's slew repairs here split nets of more than 64 loads
+# (of that layout's nets, 115 had more than 40 pins and 14 more than 64). The limit is set in this session only: the SDC
+# sets none, so sign-off judges no fanout.
+if {$design eq "stlb"} {
+  set_max_fanout 64 [current_design]
+}
 if {[llength $held_ports] > 0} {
   unset_case_analysis $held_ports
 }
