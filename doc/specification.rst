@@ -1046,6 +1046,19 @@ of leaf along the four chains, against 951, 1,024, 1,095 and 19 before, and
 the registers arrive at 477.5 to 539.5 ps by estimate at SS, the banks' pins
 at 273.4 to 284.7 ps.
 
+Routed, the spines differ by more than the estimate shows, since the router
+lays each one out again in every run. On the layout of run ``stlb_top_v4c``
+the M5 legs of ``u_bank0``'s spine ran 10 to 15 um west of its buffers, its
+pin was reached at 303.2 ps at SS on the ECO stage's extraction against 264.6
+to 276.2 ps for the other three banks, and the flat skew read 101.5 ps. The
+ECO stage therefore reads each bank's ``core_clk`` arrival on its own
+extraction first, and moves the buffers of a spine that is more than 10 ps
+later than the earliest bank's to SLVT, one at a time from the bank's end,
+until it is within 10 ps or its spine is all SLVT. No spine is slowed: the
+banks' flops are the late end of the flat skew. On that layout five of
+``u_bank0``'s six buffers and one of ``u_bank3``'s moved, and the pins came
+to 264.6 to 273.2 ps (run ``stlb_top_v4d``).
+
 Timing budgets
 --------------
 

@@ -96,3 +96,7 @@ make_signoff_v5,afeba92,stlb_bank,signoff,0.4,0.0,6.0,0,0,3607.9,"make signoff f
 make_signoff_v5,afeba92,stlb,signoff,1.4,0.0,4.2,0,,4942.6,"same run: clock stage moved 3 gated leaves onto the ungated tree; route 671 long wires, 828 buffers, setup repair +35.3 ps, 850 hold buffers, global route -13.7 / +12.9 ps; ECO +1.4 ps, hold FF +4.2 ps, 35 slew pins on one 97-pin net (up to 3.2 ps over); SIGNOFF FAIL, 23 passed: equiv and rtl FAIL (4 registers of u_walk.u_fill_input past their clock gate), gatesim FAIL on every test, power, ir and record FAIL as the workload fails on the final netlist, electrical FAIL (slew), slack and drc PASS; own checks not recorded; record runs/make_signoff_v5.rst"
 cts_gated_leaves,b167a00,stlb,cts,,,,,,,"flow/cts.tcl with gated leaves left in place, on make_signoff_v5's 3_scan.odb in a scratch folder, stopped after the leaf balance: 0 leaves moved (was 3), registers 395.9 to 453.1 ps (was 395.3 to 453.1 ps)"
 ci_dry_v11,2ad370b,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 503 s"
+flat_arrivals_v4c,afeba92,both,analysis,,,,,,,"OpenSTA session of our own on stlb_release_v4c's netlists and SPEF with make_signoff_v4's bank, late arrivals at SS grouped by level and bank: top registers 428.3 to 498.9 ps, u_bank0 486.0 to 529.7 ps, the other banks 448.0 to 503.4 ps; u_bank0's spine stages 3 to 5 ps slower than u_bank3's of the same length; record runs/stlb_top_v4d.rst"
+stlb_top_v4d,a690a20,stlb,eco,19.1,,2.6,,,4948.5,"top ECO, finish and views at a690a20 on a copy of stlb_top_v4c's build (route of stlb_top_v4c): 6 spine buffers to SLVT (u_bank0 core_clk 303.2 to 273.2 ps at SS, all four pins 264.6 to 273.2 ps), 3 hold swaps; ECO setup +2.5 to +19.1 ps, hold FF -1.0 to +2.6 ps, 0 slew pins; record runs/stlb_top_v4d.rst"
+own_checks_v4d,a690a20,both,own checks,1.5,,2.6,,,,"make -k own-checks on stlb_release_v4d's netlists and SPEF and make_signoff_v4's bank: every check passes; flat skew 71.7 ps at SS (428.3 to 499.9 ps) and 73.8 ps at FF, flat func setup +1.5 ps SS, hold +2.6 ps FF, shift +523.8 / +2.6 ps; scan shift 4 of 4 and 20 of 20; reset 8 passed; SLVT 3.0% and 4.5%; floorplan and scan rules pass"
+stlb_release_v4d,a690a20,stlb,signoff,19.5,0.0,2.6,0,0,4948.5,"signoff run --release -j 4 on stlb_top_v4d, 3,552 s: SIGNOFF PASS, 30 checks; setup +19.5 ps func SS (scan_in[0] to u_bank0/scan_in[0]), output setup +32.1 ps (u_bank0/scan_out[3]), hold +2.589 ps func FF (u_large.plru_q[162]_reg to plru_q[152]_reg/SI), IR 2.02%, 165.7 mW, clock slew 28.6 ps TT, port skew 31.4 ps, DRC 0 judged on 245 of 1225 windows; record runs/stlb_top_v4d.rst"
