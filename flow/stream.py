@@ -14,7 +14,11 @@ import klayout.db as kdb
 # then ends at the last point without the extension that the segment before it has in the database, so the
 # GDS lacked up to 9 nm of two M2 wires (signoff lvs, gds/wires). The stub lies inside that extension, so the
 # last point is dropped and the path keeps its normal end.
-STUB = re.compile(r"\( (\S+) (\S+) \) \( (\S+) (\S+) 0 \)")
+# Only a stub that follows another point of its path is dropped. A wire that is nothing but such a stub
+# ("NEW M2 ( 13110 262017 ) ( 13113 * 0 )", on the top of run make_signoff_v6) reads right as it is, and with
+# its last point dropped it kept one point, which KLayout draws as nothing: the GDS lacked the 3 nm of M2
+# that the database has there (signoff lvs, gds/wires).
+STUB = re.compile(r"(?<=\) )\( (\S+) (\S+) \) \( (\S+) (\S+) 0 \)")
 STUB_NM = 9
 
 
