@@ -100,3 +100,7 @@ flat_arrivals_v4c,afeba92,both,analysis,,,,,,,"OpenSTA session of our own on stl
 stlb_top_v4d,a690a20,stlb,eco,19.1,,2.6,,,4948.5,"top ECO, finish and views at a690a20 on a copy of stlb_top_v4c's build (route of stlb_top_v4c): 6 spine buffers to SLVT (u_bank0 core_clk 303.2 to 273.2 ps at SS, all four pins 264.6 to 273.2 ps), 3 hold swaps; ECO setup +2.5 to +19.1 ps, hold FF -1.0 to +2.6 ps, 0 slew pins; record runs/stlb_top_v4d.rst"
 own_checks_v4d,a690a20,both,own checks,1.5,,2.6,,,,"make -k own-checks on stlb_release_v4d's netlists and SPEF and make_signoff_v4's bank: every check passes; flat skew 71.7 ps at SS (428.3 to 499.9 ps) and 73.8 ps at FF, flat func setup +1.5 ps SS, hold +2.6 ps FF, shift +523.8 / +2.6 ps; scan shift 4 of 4 and 20 of 20; reset 8 passed; SLVT 3.0% and 4.5%; floorplan and scan rules pass"
 stlb_release_v4d,a690a20,stlb,signoff,19.5,0.0,2.6,0,0,4948.5,"signoff run --release -j 4 on stlb_top_v4d, 3,552 s: SIGNOFF PASS, 30 checks; setup +19.5 ps func SS (scan_in[0] to u_bank0/scan_in[0]), output setup +32.1 ps (u_bank0/scan_out[3]), hold +2.589 ps func FF (u_large.plru_q[162]_reg to plru_q[152]_reg/SI), IR 2.02%, 165.7 mW, clock slew 28.6 ps TT, port skew 31.4 ps, DRC 0 judged on 245 of 1225 windows; record runs/stlb_top_v4d.rst"
+make_signoff_v6,a690a20,stlb_bank,signoff,11.7,0.0,6.2,0,0,3607.9,"make signoff from an empty build/ at a690a20, 8,385 s: bank route 1,708 s, ECO -4.7 to +11.7 ps (17 swaps), hold FF +6.2 ps; SIGNOFF PASS, 29 checks; record runs/make_signoff_v6.rst"
+make_signoff_v6,a690a20,stlb,signoff,15.9,0.0,4.3,0,,5000.3,"same run: clock stage 34 copies, 5 leaves moved; route 2,278 s, 685 long wires, 965 hold buffers, global route after repair +4.1 / +11.0 ps, 0 markers; ECO 4 spine swaps, setup +15.9 ps, hold FF +4.3 ps, 0 slew pins; SIGNOFF FAIL on lvs and drc, one item each (3 nm of M2 missing from the GDS, the stream's stub handling); 28 checks pass; own checks: flat skew 110.3 ps at SS FAIL (slot_fill_data[0]_reg at 559.1 ps behind 145 um of unbuffered clock wire), 83.9 ps at FF, flat setup +11.7 ps, hold +4.3 ps, scan shift, reset, SLVT 5.1%, floorplan pass; record runs/make_signoff_v6.rst"
+stream_v6,79e20e3,stlb,signoff,,,,,,,"make top-final at 79e20e3 on make_signoff_v6's build (stream with stubs dropped only after another point; the bank's final stage ran again with the same views), then signoff run --only lvs,drc -j 6: lvs PASS, 7 of 7 items"
+cts_split_feed,a690a20,stlb,cts,,,,,,,"flow/cts.tcl with span-cut copies more than 50 um from their input net's driver fed from the best tap point, on make_signoff_v6's 3_scan.odb in a scratch folder: 8 copies moved, registers 386.1 to 482.0 ps by estimate against 404.3 to 452.6 ps without; not adopted; record runs/make_signoff_v6.rst"

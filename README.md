@@ -11,17 +11,20 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 Both levels pass `signoff run --release` on the layouts of record: the bank
 of run `make_signoff_v4` (commit ce9722a, run `stlb_bank_release_v4`) and the
-top of run `stlb_top_v4c` (flow of commit afeba92, run `stlb_release_v4c`), with
-SIGNOFF PASS and nothing pending. Of the project's own checks on that layout,
-every one passes but the flat clock skew at SS, 101.5 ps against 100 ps. The
-top of record was built by make from its route stage on the build of
-`make_signoff_v4`, not by one `make signoff` from an empty `build/`: that run (`make_signoff_v4`) passed the bank and every own
-check and missed the top by 2.3 ps of setup on one output port's path, which
-the next two commits act on (see Status).
+top of run `stlb_top_v4d` (flow of commit a690a20, run `stlb_release_v4d`), with
+SIGNOFF PASS and nothing pending, and every one of the project's own checks
+passes on that layout (`own_checks_v4d`). The top of record was not built by
+one `make signoff` from an empty `build/`: it is the route of `stlb_top_v4c`
+(made by make from the route stage on, on the build of `make_signoff_v4`)
+with the ECO, finish and views of a690a20. The runs from an empty `build/`
+have each passed the bank, and their tops have each missed on one cause at a
+time (see Status).
 
-The picture is the top's final database of run `stlb_top_v4c`, drawn by
-`scripts/placement_boxes.tcl` and `scripts/placement_picture.py`; the bank's
-picture of run `make_signoff_v4` is `runs/stlb_bank_layout.png`.
+The picture is the top's final database of run `stlb_top_v4c`, whose
+placement and routing the layout of record keeps (it differs by nine
+threshold-voltage swaps), drawn by `scripts/placement_boxes.tcl` and
+`scripts/placement_picture.py`; the bank's picture of run `make_signoff_v4`
+is `runs/stlb_bank_layout.png`.
 
 ## Targets and measured figures
 
@@ -30,40 +33,40 @@ Each figure names the commit and the run that gave it. The runs are listed in
 figures come from `signoff run` on the final database; "own checks" from
 `make own-checks` on sign-off's netlists and SPEF. The bank's layout is that
 of run `make_signoff_v4` (commit ce9722a); the top's is that of run
-`stlb_top_v4c` (commit afeba92), whose banks are those of `make_signoff_v4`.
+`stlb_top_v4d` (commit a690a20), whose banks are those of `make_signoff_v4`.
 The function figures (bench, coverage, mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | afeba92 | `stlb_release_v4c` (bench) |
-| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | afeba92 | `stlb_release_v4c` (bench) |
-| hit latency | at most 7 cycles | 5 | afeba92 | `stlb_release_v4c` (bench) |
-| VMID flush | at most 300 cycles | 266 | afeba92 | `stlb_release_v4c` (bench) |
-| coverage, lines and branches | 90% | bank 100% / 100%; top 98.9% / 98.4% | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| mutants caught, all / control | 85% / 70% | bank 93.3% / 90.0% by the design's bench alone at a release (survivors 3, 6 and 100 reasoned in `doc/verification.rst`); top 100% / 100% | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
+| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | a690a20 | `stlb_release_v4d` (bench) |
+| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | a690a20 | `stlb_release_v4d` (bench) |
+| hit latency | at most 7 cycles | 5 | a690a20 | `stlb_release_v4d` (bench) |
+| VMID flush | at most 300 cycles | 266 | a690a20 | `stlb_release_v4d` (bench) |
+| coverage, lines and branches | 90% | bank 100% / 100%; top 98.9% / 98.4% | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| mutants caught, all / control | 85% / 70% | bank 93.3% / 90.0% by the design's bench alone at a release (survivors 3, 6 and 100 reasoned in `doc/verification.rst`); top 100% / 100% | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
 | bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also as a release (`--release`) | ce9722a | `make_signoff_v4`, `stlb_bank_release_v4` |
-| top | SIGNOFF PASS | SIGNOFF PASS as a release (`--release`), 30 checks, nothing pending | afeba92 | `stlb_release_v4c` |
+| top | SIGNOFF PASS | SIGNOFF PASS as a release (`--release`), 30 checks, nothing pending | a690a20 | `stlb_release_v4d` |
 | bank setup / hold, signoff | met at every corner, both modes | +1.5 ps func SS / +6.1 ps func FF | ce9722a | `stlb_bank_release_v4` |
-| top setup / hold, signoff (banks by their views) | met at every corner, both modes | +2.1 ps func SS (`u_bank0/scan_out[3]` to `scan_out[3]`) / +2.6 ps func FF (`u_large.plru_q[162]_reg` to `u_large.plru_q[152]_reg/SI`, a scan path) | afeba92 | `stlb_release_v4c` |
-| flat setup / hold, top with its banks, extracted | met in both modes at SS and FF | func +1.5 ps at SS / +2.6 ps at FF; shift +523.8 ps at SS / +2.6 ps at FF | afeba92 | `own_checks_v4c` |
-| clock insertion, core_clk pin to every flop and SRAM clock pin, flat | at most 600 ps | 428.3 to 529.7 ps at SS, 252.9 to 337.0 ps at FF | afeba92 | `own_checks_v4c` |
-| clock skew, flat, by late arrivals | at most 100 ps | not met at SS: 101.5 ps at SS (from `u_csr.counter[102]_reg` to `u_bank0/l4_page[47]_reg`), 84.1 ps at FF; 91.2 ps at SS on the layout of `make_signoff_v4`, whose clock tree is the same (OpenSTA's figure with both derates, 161.1 and 118.2 ps, for information) | afeba92, ce9722a | `own_checks_v4c`, `make_signoff_v4` |
+| top setup / hold, signoff (banks by their views) | met at every corner, both modes | +19.5 ps func SS (`scan_in[0]` to `u_bank0/scan_in[0]`) / +2.6 ps func FF (`u_large.plru_q[162]_reg` to `u_large.plru_q[152]_reg/SI`, a scan path) | a690a20 | `stlb_release_v4d` |
+| flat setup / hold, top with its banks, extracted | met in both modes at SS and FF | func +1.5 ps at SS (inside a bank) / +2.6 ps at FF; shift +523.8 ps at SS / +2.6 ps at FF | a690a20 | `own_checks_v4d` |
+| clock insertion, core_clk pin to every flop and SRAM clock pin, flat | at most 600 ps | 428.3 to 499.9 ps at SS, 252.9 to 326.7 ps at FF | a690a20 | `own_checks_v4d` |
+| clock skew, flat, by late arrivals | at most 100 ps | 71.7 ps at SS (from `u_csr.counter[102]_reg` to `u_bank0/l4_page[47]_reg`), 73.8 ps at FF; 101.5 ps at SS on the same route before the ECO's spine step (`own_checks_v4c`), 110.3 ps on the layout of `make_signoff_v6` (OpenSTA's figure with both derates, 131.3 and 107.9 ps, for information) | a690a20 | `own_checks_v4d` |
 | bank clock skew / latency, own tree | 100 ps / 300 ps share | 40.7 ps / 229.5 ps mean (signoff) | ce9722a | `stlb_bank_release_v4` |
-| top clock skew / port skew, own registers | 100 ps / 55.6 ps at the port registers | 70.0 ps / 31.4 ps at SS (signoff) | afeba92 | `stlb_release_v4c` |
-| clock slew | 60 ps at TT | bank 21.1 ps; top 28.6 ps | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| data slew | 320 ps (Liberty) | met at both levels | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| static IR drop, bank / top | 0.5% / 2.5% | bank 0.246% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| power, bench workload | no limit | bank 31.49 mW; top 165.7 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on 245 sampled windows of 1,225 / clean; two further draws (`--seed 2`, `--seed 3`) 0 judged markers each, the three draws covering 417 of the 1,225 windows | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c`, `stlb_drc_seed2_v4c`, `stlb_drc_seed3_v4c` |
-| router markers | none | bank 0; top 0 | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| SLVT share | at most 28% of cells | bank 3.0%, top 4.4% | ce9722a, afeba92 | `make_signoff_v4`, `own_checks_v4c` |
-| utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` |
-| scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | afeba92 | `own_checks_v4c` |
-| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | afeba92 | `own_checks_v4c` |
+| top clock skew / port skew, own registers | 100 ps / 55.6 ps at the port registers | 70.0 ps / 31.4 ps at SS (signoff) | a690a20 | `stlb_release_v4d` |
+| clock slew | 60 ps at TT | bank 21.1 ps; top 28.6 ps | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| data slew | 320 ps (Liberty) | met at both levels | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| static IR drop, bank / top | 0.5% / 2.5% | bank 0.246% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| power, bench workload | no limit | bank 31.49 mW; top 165.7 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on 245 sampled windows of 1,225 / clean; two further draws (`--seed 2`, `--seed 3`) on the GDS of `stlb_top_v4c` (the same routing; the layout of record differs by nine threshold-voltage swaps) 0 judged markers each, the three draws covering 417 of the 1,225 windows | ce9722a, a690a20, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4d`, `stlb_drc_seed2_v4c`, `stlb_drc_seed3_v4c` |
+| router markers | none | bank 0; top 0 | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| SLVT share | at most 28% of cells | bank 3.0%, top 4.5% | ce9722a, a690a20 | `make_signoff_v4`, `own_checks_v4d` |
+| utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
+| scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | a690a20 | `own_checks_v4d` |
+| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | a690a20 | `own_checks_v4d` |
 | bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | ce9722a | `stlb_bank_release_v4` |
-| top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,023 placed, 4,785 flops | afeba92 | `stlb_release_v4c` |
-| whole block, placed | about 94,000 (requirements' estimate) | about 136,800 (top 35,023 and four banks of 25,454) | afeba92, ce9722a | `stlb_release_v4c`, `stlb_bank_release_v4` |
-| outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | ce9722a, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4c` (goals) |
+| top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,023 placed, 4,785 flops | a690a20 | `stlb_release_v4d` |
+| whole block, placed | about 94,000 (requirements' estimate) | about 136,800 (top 35,023 and four banks of 25,454) | a690a20, ce9722a | `stlb_release_v4d`, `stlb_bank_release_v4` |
+| outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` (goals) |
 
 ## Tools
 
@@ -131,12 +134,13 @@ The documents are reStructuredText in `doc/`.
 ## Status
 
 Release 1.0: both levels pass `signoff run --release` (figures of commits
-ce9722a for the bank and afeba92 for the top, runs `stlb_bank_release_v4` and
-`stlb_release_v4c`), and `signoff/pending` lists nothing. Release 1.0 still misses one of the
-project's own checks: the flat clock skew at SS is 101.5 ps against 100 ps on
-the release's layout. The top's layout of record was made by make from the route stage on, on the build of
-`make_signoff_v4`; one `make signoff` from an empty `build/` at the current
-flow has not yet given SIGNOFF PASS at the top (see Open).
+ce9722a for the bank and a690a20 for the top, runs `stlb_bank_release_v4` and
+`stlb_release_v4d`), `signoff/pending` lists nothing, and every one of the
+project's own checks passes on the release's layout (`own_checks_v4d`). The
+top's layout of record was made by make from the ECO stage on, on a copy of
+the build of `stlb_top_v4c`, whose route stage ran by make on the build of
+`make_signoff_v4`; one `make signoff` from an empty `build/` has not yet
+given SIGNOFF PASS at the top with every own check passing (see Open).
 
 Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size (frozen at b47e739), the testbench
@@ -174,41 +178,45 @@ Runs of this revision's flow (records in `runs/`):
   bench on a clock stage defect that its layout exposed, fixed since in
   `flow/cts.tcl` (SIGNOFF FAIL: equivalence, RTL, gate-level bench, and
   power, static drop and record, which need the bench's workload; see Open).
+- `stlb_top_v4d` (a690a20, the top's ECO, finish and views on a copy of
+  `stlb_top_v4c`'s build): the ECO moves the buffers of a bank's clock spine
+  that routing left more than 10 ps late to SLVT (`u_bank0`'s pin 303.2 to
+  273.2 ps at SS), which took the flat skew from 101.5 to 71.7 ps; the ECO's
+  setup phase works to its 5 ps margin; `signoff run --release`
+  (`stlb_release_v4d`, -j 4, 3,552 s): SIGNOFF PASS, 30 checks, setup
+  +19.5 ps, hold +2.6 ps; every own check passes (`own_checks_v4d`).
+- `make_signoff_v6` (from an empty `build/` at a690a20, 8,385 s): bank
+  SIGNOFF PASS; top SIGNOFF FAIL on one item of `lvs` and `drc`, 3 nm of M2
+  missing from the GDS, which `flow/stream.py` dropped (fixed in 79e20e3; the
+  top streamed again passes `lvs`, run `stream_v6`), every other check
+  passing with setup +15.9 ps and hold +4.3 ps; own checks all pass but the
+  flat skew at SS, 110.3 ps, from one register cut off from its clock leaf
+  and fed through 145 um of unbuffered clock wire (`runs/make_signoff_v6.rst`).
 
 Open:
 
-- The flat clock skew at SS (own check, `scripts/flat_timing.tcl`) is
-  101.5 ps on the release's layout, against 100 ps, from a top register of
-  `u_csr` at 428.3 ps to a flop of `u_bank0` at 529.7 ps; the layout of
-  `make_signoff_v4`, with the same clock tree, read 91.2 ps (424.2 to
-  515.4 ps). The top's spine reaches `u_bank0`'s clock pin 14.2 ps later
-  than on that layout (303.2 against 289.0 ps at SS in sign-off's reports),
-  each of its six BUFx12 stages 0.3 to 5.1 ps slower, four of them on
-  0.5 to 2.7 fF more load: the router lays the spine out again in each run. No fix was
-  tried.
-- One `make signoff` from an empty `build/` at the current flow has not
-  passed. The run at the release's flow (`make_signoff_v5`,
-  `runs/make_signoff_v5.rst`) passed the bank, and its top failed sign-off's
-  equivalence check and gate-level bench: the clock stage's leaf balance had
-  moved three leaves of a gated clock onto the ungated tree, taking their
-  registers past their clock gate. `flow/cts.tcl` now leaves gated leaves in
-  place; the release's layout is not affected (its equivalence check and
-  gate-level bench pass, run `stlb_release_v4c`). That top also left one
-  97-pin net up to 3.2 ps over the slew limit by the flow's extraction. The
+- One `make signoff` from an empty `build/` has not yet passed at the top
+  with every own check. `make_signoff_v5` failed on a clock stage defect
+  (gated leaves moved onto the ungated tree, fixed in b167a00);
+  `make_signoff_v6` failed sign-off on 3 nm of M2 that the stream dropped
+  (fixed in 79e20e3) and the flat skew at SS (110.3 ps). That skew comes from
+  the clock stage's span cut: one register, far from the rest of its leaf,
+  got a copy of the leaf's driver that is fed through 145 um of unbuffered
+  clock wire, which the placement estimate put 106 ps early. One fix, feeding
+  such copies from a nearer tree net, was tried at the clock stage and not
+  adopted (`runs/make_signoff_v6.rst`); the cause is not fixed. The
   detailed router is not repeatable from one run to the next here (the
   bank's route differed between `make_signoff_v2`, `_v4` and `_v5` on
-  identical inputs to the stage), so a clean build need not reproduce the
-  layouts of record, and their margins (top setup +2.1 ps, hold +2.6 ps) are
-  thin.
-- The ECO's setup phase passes its 5 ps margin in seconds where the query
-  takes ps, so it works to 0 ps (noted in `flow/eco.tcl`); mending it changes
-  the ECO of every layout.
+  identical inputs to the stage), so each clean build is a new layout, and
+  the margins of the layout of record are thin at hold (+2.6 ps at FF).
 - The lock's catch-all functional port budget also times the scan ports in
   `func`, where the architecture gives them a budget in `shift` only; the
-  top's worst setup path is such a port (`scan_out[3]`, +2.1 ps).
+  top's worst setup path on the layout of `stlb_top_v4c` was such a port
+  (`scan_out[3]`, +2.1 ps; +32.1 ps on the layout of record), and on the
+  layout of record it is `scan_in[0]` (+19.5 ps).
 - The top's DRC judges draws of 245 of its 1,225 windows; the three draws run
-  on the release's layout cover 417 windows, and the other 808 were not
-  judged.
+  on the GDS of `stlb_top_v4c` cover 417 windows, and the other 808 were not
+  judged. On the layout of record only the default draw was run.
 - The route stage's estimate stays short on coupled long wires and on the
   clock at the top's register leaves (`runs/stlb_gr_correlation.rst`,
   `runs/make_signoff_v4.rst`); the margins of the route stage stand in for a
