@@ -13,7 +13,8 @@ chip integration need on top of that.
 
 Both levels pass their release runs on the layouts of release 1.0 (see
 *Jekabpils-STLB release 1.0*): the bank of run ``make_signoff_v4`` and the top
-of run ``stlb_top_v4c``. Figures named with a run are from that run. The
+of run ``stlb_top_v4d`` (the route of ``stlb_top_v4c`` with a later ECO of
+threshold-voltage swaps). Figures named with a run are from that run. The
 outline and pin figures without a run are from the top's third layout (runs
 ``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``, layout commit
 75007b5) and the bank's layout of commit 68df516, commits of a working history
@@ -222,15 +223,35 @@ both levels, measured:
      - skew with the 5% derates, for information
      - run
    * - SS
+     - 428.3 to 499.9 ps
+     - 71.7 ps
+     - 131.3 ps
+     - ``own_checks_v4d``, release 1.0
+   * - FF
+     - 252.9 to 326.7 ps
+     - 73.8 ps
+     - 107.9 ps
+     - ``own_checks_v4d``, release 1.0
+   * - SS
      - 428.3 to 529.7 ps
      - 101.5 ps (over the 100 ps)
      - 161.1 ps
-     - ``own_checks_v4c``, release 1.0
+     - ``own_checks_v4c``, the same route before the ECO's spine step
    * - FF
      - 252.9 to 337.0 ps
      - 84.1 ps
      - 118.2 ps
-     - ``own_checks_v4c``, release 1.0
+     - ``own_checks_v4c``, the same route before the ECO's spine step
+   * - SS
+     - 448.8 to 559.1 ps
+     - 110.3 ps (over the 100 ps)
+     - 166.1 ps
+     - ``make_signoff_v6``
+   * - FF
+     - 277.4 to 361.3 ps
+     - 83.9 ps
+     - 119.1 ps
+     - ``make_signoff_v6``
    * - SS
      - 424.2 to 515.4 ps
      - 91.2 ps
@@ -262,12 +283,14 @@ both levels, measured:
      - 101.2 ps
      - ``flat_timing_v4``, third layout
 
-Insertion stays inside the 600 ps at both corners. Skew stays inside the
-100 ps at FF, but on the layout of release 1.0 it is 101.5 ps at SS, from a
-register of ``u_csr`` at 428.3 ps to a flop of ``u_bank0`` at 529.7 ps; the
-layout of ``make_signoff_v4``, with the same clock tree, read 91.2 ps. The
-latest pin is a flop of ``u_bank0`` on every layout. An integrator should
-plan on the measured range above, not on 100 ps, until a layout meets it.
+Insertion stays inside the 600 ps at both corners. On the layout of release
+1.0 the skew is 71.7 ps at SS and 73.8 ps at FF. Before the ECO stage moved
+the buffers of ``u_bank0``'s late clock spine to SLVT, the same route read
+101.5 ps at SS, and the layout of ``make_signoff_v6`` read 110.3 ps at SS
+from one top register behind a long unbuffered clock wire (see the release
+note). The layouts that the flow builds still vary by more than the budget's
+margin, so an integrator should plan on the range measured on the layout
+actually delivered.
 Skew is judged on the late arrivals, with one derate for every pin, because
 the setup and hold checks apply the on-chip variation between two pins.
 
@@ -460,7 +483,7 @@ analysis feeds it at its M6 supply pins.
 
 The analysis takes the 0.70 V supply of the typical corner. Every figure rests
 on the SRAM model's power and is an estimate. The layouts of release 1.0
-give 2.02% (14.2 mV) at the top for 165.7 mW (run ``stlb_release_v4c``) and
+give 2.02% (14.2 mV) at the top for 165.7 mW (run ``stlb_release_v4d``) and
 0.246% (1.72 mV) in the bank for 31.49 mW (run ``stlb_bank_release_v4``); the
 first layout that the current flow built (run ``make_signoff_v1``, commit
 84e4c9d) gave 2.02% for 165.0 mW. The third layout's whole run

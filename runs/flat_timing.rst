@@ -485,3 +485,64 @@ sign-off's setup reports of the two layouts the spine delivers the clock to
 ``u_bank0``'s pin at 303.2 ps against 289.0 ps at SS, each of its six BUFx12
 stages 0.3 to 5.1 ps slower, on 0.5 to 2.7 fF more load at four of
 them: the detailed router lays the spine out again in each run.
+
+Layouts of release 1.0 with the ECO's spine step, and of make_signoff_v6
+------------------------------------------------------------------------
+
+Run ``own_checks_v4d`` ran ``make own-checks`` (commit a690a20) on the layout
+of release 1.0: the route of ``stlb_top_v4c`` with the ECO of a690a20, which
+moved five buffers of ``u_bank0``'s clock spine and one of ``u_bank3``'s to
+SLVT (``runs/stlb_top_v4d.rst``), reading the netlists and SPEF of the top's
+release run ``stlb_release_v4d`` and the bank of ``make_signoff_v4``. Run
+``make_signoff_v6`` ran ``make flat-timing`` within ``make signoff`` from an
+empty ``build/`` at the same commit.
+
+::
+
+   own_checks_v4d (release 1.0)
+   FLAT func SS setup 1.5 ps, hold 19.0 ps, core_clk insertion 499.9 ps, skew 71.7 ps (428.3 to 499.9 ps), derated skew 131.3 ps    PASS
+   FLAT func FF setup 227.3 ps, hold 2.6 ps, core_clk insertion 326.7 ps, skew 73.8 ps (252.9 to 326.7 ps), derated skew 107.9 ps    PASS
+   FLAT shift SS setup 523.8 ps, hold 19.0 ps, core_clk insertion 499.9 ps, skew 71.7 ps (428.3 to 499.9 ps), derated skew 131.3 ps   PASS
+   FLAT shift FF setup 810.3 ps, hold 2.6 ps, core_clk insertion 326.7 ps, skew 73.8 ps (252.9 to 326.7 ps), derated skew 107.9 ps   PASS
+
+   make_signoff_v6
+   FLAT func SS setup 11.7 ps, hold 18.2 ps, core_clk insertion 559.1 ps, skew 110.3 ps (448.8 to 559.1 ps), derated skew 166.1 ps   FAIL: core_clk skew out of bounds
+   FLAT func FF setup 240.6 ps, hold 4.3 ps, core_clk insertion 361.3 ps, skew 83.9 ps (277.4 to 361.3 ps), derated skew 119.1 ps    PASS
+   FLAT shift SS setup 460.8 ps, hold 18.2 ps, core_clk insertion 559.1 ps, skew 110.3 ps (448.8 to 559.1 ps), derated skew 166.1 ps  FAIL: core_clk skew out of bounds
+   FLAT shift FF setup 786.2 ps, hold 4.3 ps, core_clk insertion 361.3 ps, skew 83.9 ps (277.4 to 361.3 ps), derated skew 119.1 ps   PASS
+
+Worst paths on the layout of release 1.0 (``own_checks_v4d``), from the run's
+logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst setup
+     - worst hold
+   * - func SS
+     - +1.5 ps, ``u_bank0/fill_data_q[5]_reg`` to ``u_bank0/u_lookup.plru_q[307]_reg``, inside a bank
+     - +19.0 ps, ``u_large.plru_q[162]_reg`` to ``u_large.plru_q[152]_reg`` (scan input)
+   * - func FF
+     - +227.3 ps, ``u_bank0/walk_vmid[10]_reg`` to ``scan_out[3]``
+     - +2.6 ps, the same scan path
+   * - shift SS
+     - +523.8 ps, ``csr_addr[6]_reg`` to ``csr_rdata[1]_reg``
+     - +19.0 ps, the same scan path
+   * - shift FF
+     - +810.3 ps, ``csr_addr[6]_reg`` to ``u_csr.counter[114]_reg``
+     - +2.6 ps, the same scan path
+
+The banks' flops now arrive at 448.0 to 499.9 ps at SS and the top's
+registers at 428.3 to 498.9 ps (``runs/stlb_top_v4d.rst``); the latest pin
+is still ``u_bank0/l4_page[47]_reg``, 1.0 ps after the top's latest register.
+Setup inside the bank (+1.5 ps at SS) is the bank's own path of
+``make_signoff_v4`` and did not change.
+
+On ``make_signoff_v6`` the worst paths are ``u_bank0/fill_data_q[5]_reg`` to
+``u_bank0/u_lookup.valid_q[218]_reg`` (+11.7 ps, func SS), and for hold
+``u_large.valid_q[83]_reg`` to ``u_large.buffer_row_q[109]_reg`` at SS
+(+18.2 ps) and ``u_walk.u_stage2.valid[131]_reg`` to
+``u_walk.u_stage2.valid[146]_reg`` at FF (+4.3 ps), both scan paths. Its skew
+misses at SS on one top register, ``slot_fill_data[0]_reg`` at 559.1 ps,
+30.0 ps after the next (``runs/make_signoff_v6.rst``).
