@@ -1295,73 +1295,73 @@ followed by a flat run.
      - hold slack at FF (ps)
    * - request and fill, ``req_*``, ``large_hit`` (in)
      - 600, 476
-     - 732
+     - 737
      - 440
-     - +133.0
-     - +11.7
+     - +128.4
+     - +22.0
    * - lookup result, ``lres_*`` (out)
      - 600, 476
-     - 769
+     - 741
      - 300
-     - +22.1
+     - +51.9
      - +50.9
    * - walk request, ``walk_*`` (out)
      - 600, 476
-     - 868
+     - 863
      - 233
-     - +24.4
+     - +29.5
      - +34.8
    * - walk request, ``walk_take`` (in)
      - 600, 476
      - 217
      - 207
      - +652.3
-     - +21.2
+     - +22.7
    * - answer, ``ans_*`` (out)
      - 600, 476
-     - 639
+     - 634
      - 233
-     - +229.0
+     - +234.1
      - +32.5
    * - answer, ``ans_credit`` (in)
      - 600, 476
      - 204
      - 195
      - +682.5
-     - +29.4
+     - +39.7
    * - status and control, ``rst_n``, ``ctrl_*`` (in)
      - 600, 476
-     - 508
+     - 536
      - 216
-     - +383.9
-     - +67.2
+     - +357.8
+     - +72.4
    * - status and control, ``retry_room``, ``parked``, ``busy``,
        ``ready``, ``event_*`` (out)
      - 600, 476
-     - 777
-     - 318
-     - +78.7
+     - 772
+     - 317
+     - +101.2
      - +50.0
    * - scan in (``shift``)
      - 2,000, 7,965
-     - 2,318 (318 after the 2,000 at the top's pin)
+     - 2,339 (339 after the 2,000 at the top's pin)
      - 215
-     - +7,455.1
-     - +29.1
+     - +7,435.5
+     - +27.9
    * - scan out (``shift``)
      - 2,000, 7,965
-     - 2,312 (312 before the 2,000 after the top's pin)
-     - 258
-     - +7,417.2
-     - +83.6
+     - 2,291 (291 before the 2,000 after the top's pin)
+     - 256
+     - +7,439.9
+     - +84.9
 
-The figures are from run ``budget_v2``: ``make port-budget``
+The figures are from run ``budget_v3``: ``make port-budget``
 (``scripts/port_budget.tcl``) on the netlists and SPEF of release 1.0's layout
-(the top's release run ``stlb_release_v4c``, flow of commit afeba92, and the
+(the top's release run ``stlb_release_v4d``, flow of commit a690a20, and the
 bank of run ``make_signoff_v4``), loaded as the flat run loads them, in
 ``func`` for the functional groups and in ``shift`` for scan. Both sides are
 counted from the mean clock arrival at the registers of the bank concerned,
-midway between early and late, which is 444.4 ps (bank 2) to 480.2 ps
+midway between early and late, which is 444.4 ps (bank 2) to 451.9 ps
 (bank 0) at SS. A bank pin has no timing node of
 its own, so an input is read at its loads inside the bank and an output at its
 driver inside the bank, and the wire across the boundary counts to the top.
@@ -1379,15 +1379,19 @@ Bits 110 to 127 of ``req_fill_data`` have no load in the bank and
 ``walk_entry[3]`` is tied low, so these 76 pins carry no timing; the script
 names them and leaves them out of the figures.
 
-On this layout the lookup result group holds the worst setup, 22.1 ps from
-``lres_valid`` of bank 0, and the walk request group 24.4 ps from
-``walk_valid`` of bank 3, where the top takes 868 ps. The top side passes
-600 ps in the request, lookup result, walk request, answer and status groups.
-Every group stays inside its 476 ps in the bank, at most 440 ps in the request
-group. The worst hold at a bank pin is 11.7 ps, at a request input at FF. On
-the first layout that the current flow built (run ``budget_v1``, commit
-84e4c9d) the setup slacks were 10.3 ps (lookup result) and 15.6 ps (walk
-request), and the worst hold 12.6 ps at a scan input.
+On this layout the walk request group holds the worst setup, 29.5 ps from
+``walk_valid`` of bank 3, where the top takes 863 ps, and the lookup result
+group 51.9 ps from ``lres_valid`` of bank 0. The top side passes 600 ps in
+the request, lookup result, walk request, answer and status groups. Every
+group stays inside its 476 ps in the bank, at most 440 ps in the request
+group. The worst hold at a bank pin is 22.0 ps, at a request input at FF.
+Before the ECO stage moved ``u_bank0``'s spine to SLVT (run ``budget_v2`` on
+the same route, layout ``stlb_top_v4c``), bank 0's clock came about 28 ps
+later at SS: the lookup result group then held the worst setup, 22.1 ps, and
+the worst hold was 11.7 ps at a request input. On the first layout that the
+current flow built (run ``budget_v1``, commit 84e4c9d) the setup slacks were
+10.3 ps (lookup result) and 15.6 ps (walk request), and the worst hold
+12.6 ps at a scan input.
 
 Size
 ----

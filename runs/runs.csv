@@ -104,3 +104,4 @@ make_signoff_v6,a690a20,stlb_bank,signoff,11.7,0.0,6.2,0,0,3607.9,"make signoff 
 make_signoff_v6,a690a20,stlb,signoff,15.9,0.0,4.3,0,,5000.3,"same run: clock stage 34 copies, 5 leaves moved; route 2,278 s, 685 long wires, 965 hold buffers, global route after repair +4.1 / +11.0 ps, 0 markers; ECO 4 spine swaps, setup +15.9 ps, hold FF +4.3 ps, 0 slew pins; SIGNOFF FAIL on lvs and drc, one item each (3 nm of M2 missing from the GDS, the stream's stub handling); 28 checks pass; own checks: flat skew 110.3 ps at SS FAIL (slot_fill_data[0]_reg at 559.1 ps behind 145 um of unbuffered clock wire), 83.9 ps at FF, flat setup +11.7 ps, hold +4.3 ps, scan shift, reset, SLVT 5.1%, floorplan pass; record runs/make_signoff_v6.rst"
 stream_v6,79e20e3,stlb,signoff,,,,,,,"make top-final at 79e20e3 on make_signoff_v6's build (stream with stubs dropped only after another point; the bank's final stage ran again with the same views), then signoff run --only lvs,drc -j 6: lvs PASS, 7 of 7 items"
 cts_split_feed,a690a20,stlb,cts,,,,,,,"flow/cts.tcl with span-cut copies more than 50 um from their input net's driver fed from the best tap point, on make_signoff_v6's 3_scan.odb in a scratch folder: 8 copies moved, registers 386.1 to 482.0 ps by estimate against 404.3 to 452.6 ps without; not adopted; record runs/make_signoff_v6.rst"
+budget_v3,a690a20,stlb,budget,29.5,,22.0,,,,"make port-budget on the layout of release 1.0 (stlb_release_v4d's netlists and SPEF, make_signoff_v4's bank): worst functional setup at a bank pin +29.5 ps (walk request, u_bank3/walk_valid), lookup result +51.9 ps, worst hold +22.0 ps at FF (request); u_bank0's reference 451.9 ps at SS against 480.2 ps in budget_v2; table in the specification's partition budgets"
