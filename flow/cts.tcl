@@ -218,7 +218,30 @@ if {$design eq "stlb"} {
     return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [span_groups [lrange $sorted $half end] $span]]
   }
 
+  # A driver or copy stands at its group's centre, unless that lies more than clock_split_reach_um from the
+  # driver of its input net: then it stands midway between the two. On the top of run make_signoff_v6 the span
+  # cut left one register (slot_fill_data[0]_reg) alone in a group whose copy stood beside it, 145 um from the
+  # driver of its input net, a net of 12 loads: sign-off's extraction gave the copy's input 188 ps of slew and
+  # the register 559.1 ps at SS, 30 ps after any other register (the clock stage's estimate: 452.6 ps), and the
+  # other loads of that net up to 118 ps of slew. Midway, neither wire is longer than half the distance.
+  set ::clock_split_reach_um 60.0
+  proc split_location {input cx cy} {
+    set parent [$input getFirstOutput]
+    if {$parent eq "NULL"} {
+      return [list $cx $cy]
+    }
+    lassign [pin_centre $parent] sx sy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($sx - $cx) + abs($sy - $cy) <= $::clock_split_reach_um * $dbu} {
+      return [list $cx $cy]
+    }
+    return [list [expr {($sx + $cx) / 2}] [expr {($sy + $cy) / 2}]]
+  }
+
+  # Every net is judged on the one estimate before any is cut, so that no net is judged with a copy on it whose
+  # wire is not yet estimated.
   set split 0
+  set plans {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![from_port $net 1]} {
       continue
@@ -243,35 +266,54 @@ if {$design eq "stlb"} {
     if {[llength $groups] == 1 && [sink_slew $net] <= $::clock_sink_slew_ps} {
       continue
     }
+    # A net with one sink over the slew limit cannot be cut: halved by count it gave an empty group, whose
+    # centre stopped the stage with a Tcl domain error (the top of make_signoff_v7's build, at 79e20e3)
+    if {[llength $groups] == 1 && [llength $sinks] < 2} {
+      continue
+    }
     if {[llength $groups] == 1} {
       set sorted [lsort -integer -index 1 $sinks]
       set half [expr {[llength $sorted] / 2}]
       set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
     }
-    set driver [$output getInst]
+    lappend plans [list $net [$output getInst] $groups]
+  }
+  set midway 0
+  foreach plan $plans {
+    lassign $plan net driver groups
+    set input [[$driver findITerm A] getNet]
     foreach group [lrange $groups 1 end] {
       set iterms [lmap sink $group {lindex $sink 0}]
       set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_buffer_$split"]
       set out [odb::dbNet_create $block "clock_split_net_$split"]
       $out setSigType CLOCK
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm A] connect $input
       [$copy findITerm Y] connect $out
       foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $out
       }
-      $copy setLocation {*}[centre $iterms]
+      set location [split_location $input {*}[centre $iterms]]
+      if {$location ne [centre $iterms]} {
+        incr midway
+      }
+      $copy setLocation {*}$location
       $copy setPlacementStatus PLACED
       incr split
     }
-    $driver setLocation {*}[centre [lmap sink [lindex $groups 0] {lindex $sink 0}]]
+    set iterms [lmap sink [lindex $groups 0] {lindex $sink 0}]
+    set location [split_location $input {*}[centre $iterms]]
+    if {$location ne [centre $iterms]} {
+      incr midway
+    }
+    $driver setLocation {*}$location
     puts [format "Clock: %s cut in %d groups" [$net getName] [llength $groups]]
   }
   if {$split > 0} {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "Clock: $split driver copies for slew and spread"
+  puts "Clock: $split driver copies for slew and spread; $midway drivers and copies stand midway to their input's driver"
 
   # Leaf balance
   # The tree builder spread the registers' arrivals over about 105 ps by estimate, against the clock's whole
