@@ -102,6 +102,8 @@ own_checks_v4d,a690a20,both,own checks,1.5,,2.6,,,,"make -k own-checks on stlb_r
 stlb_release_v4d,a690a20,stlb,signoff,19.5,0.0,2.6,0,0,4948.5,"signoff run --release -j 4 on stlb_top_v4d, 3,552 s: SIGNOFF PASS, 30 checks; setup +19.5 ps func SS (scan_in[0] to u_bank0/scan_in[0]), output setup +32.1 ps (u_bank0/scan_out[3]), hold +2.589 ps func FF (u_large.plru_q[162]_reg to plru_q[152]_reg/SI), IR 2.02%, 165.7 mW, clock slew 28.6 ps TT, port skew 31.4 ps, DRC 0 judged on 245 of 1225 windows; record runs/stlb_top_v4d.rst"
 make_signoff_v6,a690a20,stlb_bank,signoff,11.7,0.0,6.2,0,0,3607.9,"make signoff from an empty build/ at a690a20, 8,385 s: bank route 1,708 s, ECO -4.7 to +11.7 ps (17 swaps), hold FF +6.2 ps; SIGNOFF PASS, 29 checks; record runs/make_signoff_v6.rst"
 make_signoff_v6,a690a20,stlb,signoff,15.9,0.0,4.3,0,,5000.3,"same run: clock stage 34 copies, 5 leaves moved; route 2,278 s, 685 long wires, 965 hold buffers, global route after repair +4.1 / +11.0 ps, 0 markers; ECO 4 spine swaps, setup +15.9 ps, hold FF +4.3 ps, 0 slew pins; SIGNOFF FAIL on lvs and drc, one item each (3 nm of M2 missing from the GDS, the stream's stub handling); 28 checks pass; own checks: flat skew 110.3 ps at SS FAIL (slot_fill_data[0]_reg at 559.1 ps behind 145 um of unbuffered clock wire), 83.9 ps at FF, flat setup +11.7 ps, hold +4.3 ps, scan shift, reset, SLVT 5.1%, floorplan pass; record runs/make_signoff_v6.rst"
-stream_v6,79e20e3,stlb,signoff,,,,,,,"make top-final at 79e20e3 on make_signoff_v6's build (stream with stubs dropped only after another point; the bank's final stage ran again with the same views), then signoff run --only lvs,drc -j 6: lvs PASS, 7 of 7 items"
+stream_v6,79e20e3,stlb,signoff,,,,,,,"make top-final at 79e20e3 on make_signoff_v6's build (stream with stubs dropped only after another point; the bank's final stage ran again with the same views), then signoff run --only lvs,drc -j 6: lvs PASS, 7 of 7 items; drc PASS, 3 of 3 items, 0 judged markers on 245 of 1225 windows, 2,038 s"
 cts_split_feed,a690a20,stlb,cts,,,,,,,"flow/cts.tcl with span-cut copies more than 50 um from their input net's driver fed from the best tap point, on make_signoff_v6's 3_scan.odb in a scratch folder: 8 copies moved, registers 386.1 to 482.0 ps by estimate against 404.3 to 452.6 ps without; not adopted; record runs/make_signoff_v6.rst"
 budget_v3,a690a20,stlb,budget,29.5,,22.0,,,,"make port-budget on the layout of release 1.0 (stlb_release_v4d's netlists and SPEF, make_signoff_v4's bank): worst functional setup at a bank pin +29.5 ps (walk request, u_bank3/walk_valid), lookup result +51.9 ps, worst hold +22.0 ps at FF (request); u_bank0's reference 451.9 ps at SS against 480.2 ps in budget_v2; table in the specification's partition budgets"
+make_signoff_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"make signoff from an empty build/ at 79e20e3: bank route 1,719 s, 0 markers, ECO no swap (setup +5.3 ps, hold FF +6.0 ps); SIGNOFF PASS, 29 checks; its release run stlb_bank_release_v7 (-j 4): SIGNOFF PASS, 29 checks; the top's clock stage stopped on a Tcl domain error (a one-sink clock net over the slew limit halved into an empty group), so the top was not built"
+cts_split_v7,f61d9e5,stlb,cts,,,,,,,"flow/cts.tcl of f61d9e5 (nets judged before any is cut, one-sink nets not cut, drivers and copies midway to their input's driver beyond 60 um) at the clock stage alone in scratch folders, 4 threads: on make_signoff_v7's scanned top 31 copies, 21 midway, registers 397.4 to 435.6 ps after the leaf balance, 148 padding buffers, stage complete; on make_signoff_v6's 33 copies, 18 midway, 396.6 to 444.1 ps, 158 padding buffers (404.3 to 452.6 ps and 267 before); the bank's 4_cts.odb at 8 threads byte-identical to make_signoff_v7's; the same one-sink crash reproduced with 79e20e3's cts.tcl on make_signoff_v7's scanned top"
