@@ -114,3 +114,13 @@ estimate is the one that had put this register 106 ps early, so the stage
 alone cannot judge the change. The code was taken out again. The
 cause stays open: a cut-off group far from its tree is clocked through an
 unbuffered clock wire whose delay the placement estimate misses.
+
+A second fix was adopted in commit f61d9e5: a driver or copy whose group's
+centre lies more than 60 um from the driver of its input net stands midway
+between the two, so that neither wire is longer than half the distance, and
+every net is judged on the estimate before any is cut. On this run's scanned
+top, at the clock stage alone (run ``cts_split_v7``), 18 drivers and copies
+stood midway, the leaves' latest arrivals came to 381.4 to 460.2 ps (494.2 ps
+before), and the registers to 396.6 to 444.1 ps after the leaf balance with
+158 padding buffers (404.3 to 452.6 ps and 267). The same commit keeps a
+one-sink net uncut, which stopped the clock stage of ``make_signoff_v7``.
