@@ -107,3 +107,4 @@ cts_split_feed,a690a20,stlb,cts,,,,,,,"flow/cts.tcl with span-cut copies more th
 budget_v3,a690a20,stlb,budget,29.5,,22.0,,,,"make port-budget on the layout of release 1.0 (stlb_release_v4d's netlists and SPEF, make_signoff_v4's bank): worst functional setup at a bank pin +29.5 ps (walk request, u_bank3/walk_valid), lookup result +51.9 ps, worst hold +22.0 ps at FF (request); u_bank0's reference 451.9 ps at SS against 480.2 ps in budget_v2; table in the specification's partition budgets"
 make_signoff_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"make signoff from an empty build/ at 79e20e3: bank route 1,719 s, 0 markers, ECO no swap (setup +5.3 ps, hold FF +6.0 ps); SIGNOFF PASS, 29 checks; its release run stlb_bank_release_v7 (-j 4): SIGNOFF PASS, 29 checks; the top's clock stage stopped on a Tcl domain error (a one-sink clock net over the slew limit halved into an empty group), so the top was not built"
 cts_split_v7,f61d9e5,stlb,cts,,,,,,,"flow/cts.tcl of f61d9e5 (nets judged before any is cut, one-sink nets not cut, drivers and copies midway to their input's driver beyond 60 um) at the clock stage alone in scratch folders, 4 threads: on make_signoff_v7's scanned top 31 copies, 21 midway, registers 397.4 to 435.6 ps after the leaf balance, 148 padding buffers, stage complete; on make_signoff_v6's 33 copies, 18 midway, 396.6 to 444.1 ps, 158 padding buffers (404.3 to 452.6 ps and 267 before); the bank's 4_cts.odb at 8 threads byte-identical to make_signoff_v7's; the same one-sink crash reproduced with 79e20e3's cts.tcl on make_signoff_v7's scanned top"
+ci_dry_v12,ee84630,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 452 s"
