@@ -199,12 +199,16 @@ Open:
   with every own check. `make_signoff_v5` failed on a clock stage defect
   (gated leaves moved onto the ungated tree, fixed in b167a00);
   `make_signoff_v6` failed sign-off on 3 nm of M2 that the stream dropped
-  (fixed in 79e20e3) and the flat skew at SS (110.3 ps). That skew comes from
+  (fixed in 79e20e3) and the flat skew at SS (110.3 ps); `make_signoff_v7`
+  passed the bank and stopped in the top's clock stage. That skew comes from
   the clock stage's span cut: one register, far from the rest of its leaf,
   got a copy of the leaf's driver that is fed through 145 um of unbuffered
   clock wire, which the placement estimate put 106 ps early. One fix, feeding
   such copies from a nearer tree net, was tried at the clock stage and not
-  adopted (`runs/make_signoff_v6.rst`); the cause is not fixed. The
+  adopted; a second, placing such a copy midway to its input's driver, is in
+  f61d9e5, with a guard for the clock stage's stop in `make_signoff_v7`
+  (a one-sink net halved into an empty group), and was judged at the clock
+  stage only (`runs/make_signoff_v6.rst`, run `cts_split_v7`). The
   detailed router is not repeatable from one run to the next here (the
   bank's route differed between `make_signoff_v2`, `_v4` and `_v5` on
   identical inputs to the stage), so each clean build is a new layout, and
