@@ -1,0 +1,78 @@
+make signoff from an empty build folder, sixth time
+===================================================
+
+Run ``make_signoff_v7``: ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=12
+BANK_SIGNOFF_JOBS=5`` in a checkout of commit 79e20e3 (the stream's fix)
+whose ``build/`` was empty. It ran beside the records and checks of
+``make_signoff_v6`` and ``stlb_top_v4d``.
+
+Bank: route 1,719 s, 0 markers; ECO with no swap (setup +5.3 ps, hold
++6.0 ps at FF); SIGNOFF PASS, 29 checks. Its release run
+``stlb_bank_release_v7`` (``signoff run signoff/stlb_bank.toml --release
+-j 4``): SIGNOFF PASS, 29 checks.
+
+Top: the clock stage stopped, and make stopped the top there. The stage's
+log ends after ``clknet_5_20_0_core_clk_regs cut in 2 groups``; run again on
+the same ``3_scan.odb`` in a scratch folder with its output kept, 79e20e3's
+``flow/cts.tcl`` stopped with::
+
+    Error: cts.tcl, 419 domain error: argument not in valid range
+
+A clock net with one sink whose slew by estimate was over the stage's 50 ps
+was "cut" in two halves by count, which gave an empty group, and the empty
+group's centre divided by zero. Commit f61d9e5 leaves such a net uncut, and
+with it places a driver or copy whose group lies more than 60 um from its
+input net's driver midway between the two (``runs/make_signoff_v6.rst``).
+
+Run ``make_signoff_v7b``: the same checkout moved to f61d9e5 and ``make
+signoff`` with the same arguments again. Make ran the bank's clock stage
+again (its output was byte-identical, so nothing after it ran again), the
+bank's sign-off again, and the top from its clock stage on; the bank and the
+top's synthesis, floorplan, placement and scan are those of 79e20e3 from the
+empty ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - clock stage (351 s)
+     - 31 copies, 21 drivers and copies midway to their input's driver;
+       leaves' latest arrivals 383.1 to 460.3 ps by estimate; 5 leaves moved,
+       148 padding buffers, registers 397.4 to 435.6 ps; 3 root delay buffers
+   * - route stage (2,230 s)
+     - 699 long wires, 873 buffers in 772 nets; 932 hold buffers; global
+       route after repair setup -19.5 ps, hold +12.3 ps; 0 markers, 0
+       congested cells
+   * - ECO
+     - 5 spine buffers to SLVT (``u_bank0`` 292.2 to 280.8 ps, ``u_bank1``
+       297.9 to 280.2 ps at SS); setup -16.8 to +12.9 ps with 19 swaps, hold
+       +5.3 ps at FF, 0 slew pins
+   * - cells, cell area
+     - 35,079, 4,950.8 um2
+
+Sign-off within ``make_signoff_v7b``: the bank SIGNOFF PASS again (29
+checks) and the top SIGNOFF PASS, 30 checks, nothing pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top
+   * - setup, func SS
+     - +12.9 ps (``u_bank3/walk_valid`` to ``u_walk.probe_gva[32]_reg/D``);
+       outputs +41.7 ps (``u_bank0/scan_out[1]``)
+   * - hold, func FF
+     - +5.3 ps (``walk_req_vmid[7]_reg`` to ``u_slot.other_page_q[32]_reg/SI``)
+   * - static drop VDD / VSS
+     - 2.02% / 1.89%
+   * - power, workload at TT
+     - 165.5 mW
+   * - clock slew at TT, skew and port skew at SS
+     - 38.0 ps, 60.2 ps, 29.1 ps
+   * - data slew
+     - no pin over (worst 277.2 ps at SS)
+   * - DRC, judged markers on 245 of 1,225 windows
+     - 0
+   * - cells, cell area, utilization
+     - 35,079, 4,950.8 um2, 71.5%
