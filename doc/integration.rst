@@ -12,9 +12,9 @@ Jekabpils-STLB*. These notes add what the owners of the neighboring units and
 chip integration need on top of that.
 
 Both levels pass their release runs on the layouts of release 1.0 (see
-*Jekabpils-STLB release 1.0*): the bank of run ``make_signoff_v4`` and the top
-of run ``stlb_top_v4d`` (the route of ``stlb_top_v4c`` with a later ECO of
-threshold-voltage swaps). Figures named with a run are from that run. The
+*Jekabpils-STLB release 1.0*): the bank of run ``make_signoff_v7`` and the top
+of run ``make_signoff_v7b``, both from one ``make signoff`` on an empty
+``build/``, resumed once at a later commit (see the release note). Figures named with a run are from that run. The
 outline and pin figures without a run are from the top's third layout (runs
 ``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``, layout commit
 75007b5) and the bank's layout of commit 68df516, commits of a working history
@@ -223,15 +223,25 @@ both levels, measured:
      - skew with the 5% derates, for information
      - run
    * - SS
+     - 448.9 to 509.6 ps
+     - 60.7 ps
+     - 123.6 ps
+     - ``make_signoff_v7b``, release 1.0
+   * - FF
+     - 266.4 to 324.2 ps
+     - 57.9 ps
+     - 93.8 ps
+     - ``make_signoff_v7b``, release 1.0
+   * - SS
      - 428.3 to 499.9 ps
      - 71.7 ps
      - 131.3 ps
-     - ``own_checks_v4d``, release 1.0
+     - ``own_checks_v4d``
    * - FF
      - 252.9 to 326.7 ps
      - 73.8 ps
      - 107.9 ps
-     - ``own_checks_v4d``, release 1.0
+     - ``own_checks_v4d``
    * - SS
      - 428.3 to 529.7 ps
      - 101.5 ps (over the 100 ps)
@@ -284,11 +294,12 @@ both levels, measured:
      - ``flat_timing_v4``, third layout
 
 Insertion stays inside the 600 ps at both corners. On the layout of release
-1.0 the skew is 71.7 ps at SS and 73.8 ps at FF. Before the ECO stage moved
-the buffers of ``u_bank0``'s late clock spine to SLVT, the same route read
-101.5 ps at SS, and the layout of ``make_signoff_v6`` read 110.3 ps at SS
-from one top register behind a long unbuffered clock wire (see the release
-note). The layouts that the flow builds still vary by more than the budget's
+1.0 the skew is 60.7 ps at SS and 57.9 ps at FF. On the route of
+``stlb_top_v4c``, before the ECO stage moved the buffers of ``u_bank0``'s late
+clock spine to SLVT, it read 101.5 ps at SS (71.7 ps after, run
+``own_checks_v4d``), and the layout of ``make_signoff_v6`` read 110.3 ps at
+SS from one top register behind a long unbuffered clock wire, which the
+clock stage of f61d9e5 no longer builds. The layouts that the flow builds still vary by more than the budget's
 margin, so an integrator should plan on the range measured on the layout
 actually delivered.
 Skew is judged on the late arrivals, with one derate for every pin, because
@@ -483,8 +494,8 @@ analysis feeds it at its M6 supply pins.
 
 The analysis takes the 0.70 V supply of the typical corner. Every figure rests
 on the SRAM model's power and is an estimate. The layouts of release 1.0
-give 2.02% (14.2 mV) at the top for 165.7 mW (run ``stlb_release_v4d``) and
-0.246% (1.72 mV) in the bank for 31.49 mW (run ``stlb_bank_release_v4``); the
+give 2.02% (14.2 mV) at the top for 165.5 mW (run ``make_signoff_v7b``) and
+0.245% (1.72 mV) in the bank for 31.49 mW (run ``stlb_bank_release_v7``); the
 first layout that the current flow built (run ``make_signoff_v1``, commit
 84e4c9d) gave 2.02% for 165.0 mW. The third layout's whole run
 (``stlb_signoff_v3``) gives the same drop, 2.02% on VDD at ``u_bank3`` and

@@ -20,50 +20,41 @@ Sign-off
      - layout
      - result
    * - ``stlb_bank``
-     - ``make_signoff_v4``, whole run from ``make signoff`` on an empty ``build/``
-     - flow of commit ce9722a
+     - ``make_signoff_v7``, ``make signoff`` on an empty ``build/``
+     - flow of commit 79e20e3
      - SIGNOFF PASS, 29 checks
    * - ``stlb_bank``
-     - ``stlb_bank_release_v4``, ``signoff run --release``
+     - ``stlb_bank_release_v7``, ``signoff run --release``
      - the same
-     - SIGNOFF PASS, 29 checks; setup +1.5 ps, hold +6.1 ps
+     - SIGNOFF PASS, 29 checks; setup +5.3 ps, hold +6.0 ps
    * - ``stlb``
-     - ``make_signoff_v4``, whole run from ``make signoff``
-     - flow of commit ce9722a
-     - SIGNOFF FAIL on ``slack`` (setup -2.25 ps, ``u_bank0/scan_out[3]`` to
-       ``scan_out[3]``) and ``record`` (cell area); 28 checks pass
+     - ``make_signoff_v7b``, the same ``make signoff`` continued
+     - commit 79e20e3 to the top's scan stage, f61d9e5 from its clock stage on
+     - SIGNOFF PASS, 30 checks; setup +12.9 ps, hold +5.3 ps
    * - ``stlb``
-     - ``stlb_release_v4c``, ``signoff run --release``
-     - ``stlb_top_v4c``: the top of ``make_signoff_v4``'s build from its route
-       stage, flow of commit afeba92
-     - SIGNOFF PASS, 30 checks; setup +2.1 ps, hold +2.6 ps
-   * - ``stlb``
-     - ``stlb_release_v4d``, ``signoff run --release``
-     - ``stlb_top_v4d``: the route of ``stlb_top_v4c`` with the ECO, finish
-       and views of commit a690a20
-     - SIGNOFF PASS, 30 checks; setup +19.5 ps, hold +2.6 ps
+     - ``stlb_release_v7``, ``signoff run --release``
+     - the same
+     - SIGNOFF PASS, 30 checks, setup +12.9 ps, hold +5.3 ps
 
-The layout of the release is the bank of ``make_signoff_v4`` and the top of
-``stlb_top_v4d`` with those banks streamed in. The top's route stage was run
-by make on the build folder of ``make_signoff_v4``, after two changes to the
-route stage (commit ab52451) that ``make_signoff_v4``'s miss called for
-(``runs/make_signoff_v4.rst``, ``runs/stlb_top_v4c.rst``). Its ECO, finish and
-views were then run by make at commit a690a20 on a copy of that build, whose
-stamps for the clock, route and bank stages had been rewritten by hand to the
-new scripts' checksums with their dates kept (``runs/stlb_top_v4d.rst``). The
-ECO of a690a20 moves the buffers of a bank's clock spine that routing left
-late to SLVT, which took the flat clock skew at SS from 101.5 to 71.7 ps. The
-release is therefore not the product of one ``make signoff`` from an empty
-``build/``; the runs of that kind so far (``make_signoff_v5`` and ``_v6``)
-failed the top, as listed below.
+The layout of the release is the bank of ``make_signoff_v7`` and the top of
+``make_signoff_v7b`` with those banks streamed in, both built by ``make
+signoff`` from an empty ``build/``. The run began at commit 79e20e3; its
+top's clock stage stopped on a defect (a one-sink clock net halved into an
+empty group), and the same checkout, moved to commit f61d9e5, ran ``make
+signoff`` again, which ran the top from its clock stage on and both sign-off
+runs (``runs/make_signoff_v7.rst``). No stamp was edited by hand.
 
-The project's own checks on the release's layout (``make own-checks``, run
-``own_checks_v4d``) all pass: scan shift through all 4 bank chains and all 20
-top chains, the four-state reset simulation (8 passed, 0 failed), flat timing
-of the top with its banks in both modes at SS and FF (setup +1.5 ps at SS,
-hold +2.6 ps at FF, insertion 428.3 to 499.9 ps at SS, skew 71.7 ps at SS and
-73.8 ps at FF), the SLVT share (bank 3.0%, top 4.5%) and the floorplan and
-scan rules. The README's table gives every figure with its run.
+The project's own checks on that layout, run by the same ``make signoff``,
+all pass: scan shift through all 4 bank chains and all 20 top chains, the
+four-state reset simulation (8 passed, 0 failed), flat timing of the top with
+its banks in both modes at SS and FF (setup +5.3 ps at SS inside a bank, hold +5.3 ps at FF, insertion 448.9 to 509.6 ps at SS, skew 60.7 ps at SS and 57.9 ps at FF), the SLVT share (bank 3.0%, top 4.8%) and
+the floorplan and scan rules. The README's table gives every figure with its
+run.
+
+The layout of the previous release candidate (the route of ``stlb_top_v4c``
+with the ECO of a690a20, run ``stlb_release_v4d``, with the bank of
+``make_signoff_v4``) also passes ``signoff run --release`` and every own
+check; it was not built by one ``make signoff`` (``runs/stlb_top_v4d.rst``).
 
 Hand-off set
 ------------
@@ -73,9 +64,9 @@ top's GDS with the banks' layout streamed in, its LEF, Liberty at SS, TT and
 FF, netlist, SPEF at SS and FF, and SDC for ``func`` and ``shift``, and the
 bank's GDS, LEF and Liberty views as the top read them. ``manifest.tsv``
 gives each file's size, SHA-256, the commit and whether the tree was clean;
-the set of the release was built at commit a690a20 with a clean tree. Its
-statement that every stage read the commit's sources rests on the stamps,
-which for the clock, route and bank stages were rewritten by hand as above. The
+the set of the release was built at commit f61d9e5 with a clean tree, in the
+build of ``make_signoff_v7b``, whose stages before the top's clock stage ran
+at 79e20e3. The
 pins are listed in *Pin order of Jekabpils-STLB*, and *Integrating
 Jekabpils-STLB* gives the outline, clock insertion, resets, scan chains,
 power and static drop.
@@ -83,27 +74,20 @@ power and static drop.
 Known open
 ----------
 
-* One ``make signoff`` from an empty ``build/`` has not yet passed at the top
-  with every own check. ``make_signoff_v5`` failed on the clock stage moving
-  gated leaves onto the ungated tree (fixed in b167a00). ``make_signoff_v6``
-  (a690a20) failed sign-off's ``lvs`` and ``drc`` on 3 nm of M2 that the
-  stream had dropped (fixed in 79e20e3), and the flat clock skew at SS
-  (110.3 ps): one register, cut off from its clock leaf, was fed through
-  145 um of unbuffered clock wire that the clock stage's estimate put 106 ps
-  early. That cause is not fixed (``runs/make_signoff_v6.rst``). The detailed
-  router did not repeat itself from one run to the next (the bank's route
-  differed between runs with identical inputs to the stage), so a clean build
-  makes another layout, and the top's hold margin is thin: +2.6 ps at FF.
+* The release's layout is one ``make signoff`` from an empty ``build/`` that
+  was resumed once at a later commit; no run has yet gone from an empty
+  ``build/`` to SIGNOFF PASS at one commit without stopping. The clock
+  stage's fix of f61d9e5 was judged at that stage on two scanned tops and in
+  this run, not on a third layout.
+* The detailed router did not repeat itself from one run to the next (the
+  bank's route differed between runs with identical inputs to the stage), so
+  a clean build makes another layout; the top's hold margin is +5.3 ps at FF.
 * The lock's functional catch-all port budget times the scan ports in
-  ``func`` too, while the architecture budgets scan in ``shift`` only; the
-  top's worst setup path is such a port (``scan_in[0]``, +19.5 ps).
-* The top's DRC judges draws of 245 of its 1,225 windows. On the layout of
-  ``stlb_top_v4c``, which has the routing of the release, the default draw and
+  ``func`` too, while the architecture budgets scan in ``shift`` only.
+* The top's DRC judges draws of 245 of its 1,225 windows. On this layout only
+  the default draw was run; on the layout of ``stlb_top_v4c`` that draw and
   two further ones (``--seed 2`` and ``--seed 3``, runs
-  ``stlb_drc_seed2_v4c`` and ``stlb_drc_seed3_v4c``) found no judged marker;
-  together they cover 417 windows (by the windows' contents, 147 to 154 shared
-  between any two draws), and the other 808 were not judged. On the release's
-  own GDS, which differs by nine threshold-voltage swaps, the default draw was
-  run (``stlb_release_v4d``).
+  ``stlb_drc_seed2_v4c`` and ``stlb_drc_seed3_v4c``) found no judged marker
+  and together covered 417 windows.
 * The power and static drop rest on the SRAMs' typical-only model and are
   estimates.

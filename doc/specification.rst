@@ -1295,73 +1295,73 @@ followed by a flat run.
      - hold slack at FF (ps)
    * - request and fill, ``req_*``, ``large_hit`` (in)
      - 600, 476
-     - 737
-     - 440
-     - +128.4
-     - +22.0
+     - 719
+     - 442
+     - +125.2
+     - +30.2
    * - lookup result, ``lres_*`` (out)
      - 600, 476
-     - 741
-     - 300
-     - +51.9
-     - +50.9
+     - 717
+     - 308
+     - +75.3
+     - +39.5
    * - walk request, ``walk_*`` (out)
      - 600, 476
-     - 863
-     - 233
-     - +29.5
-     - +34.8
+     - 875
+     - 231
+     - +15.8
+     - +35.6
    * - walk request, ``walk_take`` (in)
      - 600, 476
-     - 217
-     - 207
-     - +652.3
-     - +22.7
+     - 305
+     - 204
+     - +573.1
+     - +38.3
    * - answer, ``ans_*`` (out)
      - 600, 476
-     - 634
-     - 233
-     - +234.1
-     - +32.5
+     - 547
+     - 247
+     - +323.5
+     - +19.9
    * - answer, ``ans_credit`` (in)
      - 600, 476
-     - 204
+     - 210
      - 195
-     - +682.5
-     - +39.7
+     - +677.3
+     - +51.8
    * - status and control, ``rst_n``, ``ctrl_*`` (in)
      - 600, 476
-     - 536
-     - 216
-     - +357.8
-     - +72.4
+     - 541
+     - 213
+     - +351.1
+     - +69.2
    * - status and control, ``retry_room``, ``parked``, ``busy``,
        ``ready``, ``event_*`` (out)
      - 600, 476
-     - 772
-     - 317
-     - +101.2
-     - +50.0
+     - 762
+     - 320
+     - +107.2
+     - +45.3
    * - scan in (``shift``)
      - 2,000, 7,965
-     - 2,339 (339 after the 2,000 at the top's pin)
-     - 215
-     - +7,435.5
-     - +27.9
+     - 2,293 (293 after the 2,000 at the top's pin)
+     - 217
+     - +7,460.5
+     - +27.7
    * - scan out (``shift``)
      - 2,000, 7,965
-     - 2,291 (291 before the 2,000 after the top's pin)
-     - 256
-     - +7,439.9
-     - +84.9
+     - 2,316 (316 before the 2,000 after the top's pin)
+     - 272
+     - +7,441.9
+     - +83.2
 
-The figures are from run ``budget_v3``: ``make port-budget``
+The figures are from run ``budget_v4``: ``make port-budget``
 (``scripts/port_budget.tcl``) on the netlists and SPEF of release 1.0's layout
-(the top's release run ``stlb_release_v4d``, flow of commit a690a20, and the
-bank of run ``make_signoff_v4``), loaded as the flat run loads them, in
-``func`` for the functional groups and in ``shift`` for scan. Both sides are
+(run ``make_signoff_v7b``: the bank at commit 79e20e3, the top at f61d9e5),
+loaded as the flat run loads them, in ``func`` for the functional groups and
+in ``shift`` for scan. Both sides are
 counted from the mean clock arrival at the registers of the bank concerned,
-midway between early and late, which is 444.4 ps (bank 2) to 451.9 ps
+midway between early and late, which is 451.9 ps (bank 3) to 458.0 ps
 (bank 0) at SS. A bank pin has no timing node of
 its own, so an input is read at its loads inside the bank and an output at its
 driver inside the bank, and the wire across the boundary counts to the top.
@@ -1379,19 +1379,19 @@ Bits 110 to 127 of ``req_fill_data`` have no load in the bank and
 ``walk_entry[3]`` is tied low, so these 76 pins carry no timing; the script
 names them and leaves them out of the figures.
 
-On this layout the walk request group holds the worst setup, 29.5 ps from
-``walk_valid`` of bank 3, where the top takes 863 ps, and the lookup result
-group 51.9 ps from ``lres_valid`` of bank 0. The top side passes 600 ps in
-the request, lookup result, walk request, answer and status groups. Every
-group stays inside its 476 ps in the bank, at most 440 ps in the request
-group. The worst hold at a bank pin is 22.0 ps, at a request input at FF.
-Before the ECO stage moved ``u_bank0``'s spine to SLVT (run ``budget_v2`` on
-the same route, layout ``stlb_top_v4c``), bank 0's clock came about 28 ps
-later at SS: the lookup result group then held the worst setup, 22.1 ps, and
-the worst hold was 11.7 ps at a request input. On the first layout that the
-current flow built (run ``budget_v1``, commit 84e4c9d) the setup slacks were
-10.3 ps (lookup result) and 15.6 ps (walk request), and the worst hold
-12.6 ps at a scan input.
+On this layout the walk request group holds the worst setup, 15.8 ps from
+``walk_valid`` of bank 3, where the top takes 875 ps, and the lookup result
+group 75.3 ps. The top side passes 600 ps in the request, lookup result, walk
+request and status groups. Every group stays inside its 476 ps in the bank,
+at most 442 ps in the request group. The worst hold at a bank pin is 19.9 ps,
+at an answer output at FF. On the route of ``stlb_top_v4c`` with the ECO's
+spine step (run ``budget_v3``) the worst setup was 29.5 ps (walk request) and
+the worst hold 22.0 ps; before the spine step (``budget_v2``) bank 0's clock
+came about 28 ps later at SS, the lookup result group held the worst setup,
+22.1 ps, and the worst hold was 11.7 ps. On the first layout that the current
+flow built (run ``budget_v1``, commit 84e4c9d) the setup slacks were 10.3 ps
+(lookup result) and 15.6 ps (walk request), and the worst hold 12.6 ps at a
+scan input.
 
 Size
 ----

@@ -546,3 +546,42 @@ On ``make_signoff_v6`` the worst paths are ``u_bank0/fill_data_q[5]_reg`` to
 ``u_walk.u_stage2.valid[146]_reg`` at FF (+4.3 ps), both scan paths. Its skew
 misses at SS on one top register, ``slot_fill_data[0]_reg`` at 559.1 ps,
 30.0 ps after the next (``runs/make_signoff_v6.rst``).
+
+Layout of release 1.0 (make_signoff_v7b)
+----------------------------------------
+
+Run ``make_signoff_v7b`` ran ``make flat-timing`` within ``make signoff``
+(top at commit f61d9e5 from its clock stage on, bank at 79e20e3), on the
+netlists and SPEF of that run's sign-off of both levels.
+
+::
+
+   make_signoff_v7b (release 1.0)
+   FLAT func SS setup 5.3 ps, hold 21.4 ps, core_clk insertion 509.6 ps, skew 60.7 ps (448.9 to 509.6 ps), derated skew 123.6 ps    PASS
+   FLAT func FF setup 218.4 ps, hold 5.3 ps, core_clk insertion 324.2 ps, skew 57.9 ps (266.4 to 324.2 ps), derated skew 93.8 ps     PASS
+   FLAT shift SS setup 530.0 ps, hold 21.4 ps, core_clk insertion 509.6 ps, skew 60.7 ps (448.9 to 509.6 ps), derated skew 123.6 ps   PASS
+   FLAT shift FF setup 819.0 ps, hold 5.3 ps, core_clk insertion 324.2 ps, skew 57.9 ps (266.4 to 324.2 ps), derated skew 93.8 ps    PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst setup
+     - worst hold
+   * - func SS
+     - +5.3 ps, ``u_bank0/fill_data_q[7]_reg`` to ``u_bank0/u_lookup.plru_q[307]_reg``, inside a bank
+     - +21.4 ps, ``u_bank3/u_waiters.entry_q[1]_reg`` to ``u_bank3/u_retry.g_entry[1].word_q[49]_reg``, inside a bank
+   * - func FF
+     - +218.4 ps, ``walk_fill_kind[1]`` to ``u_walk.u_fill_input.fill_ready_q_reg``
+     - +5.3 ps, ``walk_req_vmid[7]_reg`` to ``u_slot.other_page_q[32]_reg`` (scan input)
+   * - shift SS
+     - +530.0 ps, ``csr_addr[6]_reg`` to ``csr_rdata[1]_reg``
+     - +21.4 ps, the same path as in func
+   * - shift FF
+     - +819.0 ps, ``csr_addr[2]_reg`` to ``csr_rdata[1]_reg``
+     - +5.3 ps, the same scan path
+
+The earliest pin at SS is the top's ``walk_req_ptr[20]_reg`` and the latest
+the top's ``u_response.g_buffer[3].place_q[1]_reg``; the four banks' flops lie
+between (457.2 to 507.1 ps), after the ECO moved five spine buffers to SLVT.
+At FF the latest pin is ``u_bank0/l4_page[47]_reg``.

@@ -76,3 +76,20 @@ checks) and the top SIGNOFF PASS, 30 checks, nothing pending:
      - 0
    * - cells, cell area, utilization
      - 35,079, 4,950.8 um2, 71.5%
+
+Own checks within ``make_signoff_v7b``, every one passing: scan shift 4 of 4
+bank chains and 20 of 20 top chains, the four-state reset simulation (8
+passed, 0 failed), flat timing in both modes at SS and FF (setup +5.3 ps at
+SS inside a bank, hold +5.3 ps at FF, insertion 448.9 to 509.6 ps at SS,
+skew 60.7 ps at SS and 57.9 ps at FF; ``runs/flat_timing.rst``), SLVT 3.0% and
+4.8%, and the floorplan and scan rules at both levels. The resumed run took
+6,021 s (real 100 min 21 s); the first part, from the empty ``build/`` to the
+top's clock stage stop and the bank's own checks, 3,306 s. The hand-off set
+that it built (``build/handoff/manifest.tsv``) names commit f61d9e5 with a
+clean tree.
+
+Release runs on this layout: ``stlb_bank_release_v7`` (``signoff run
+signoff/stlb_bank.toml --release -j 4``) SIGNOFF PASS, 29 checks, and
+``stlb_release_v7`` (``signoff run signoff/stlb.toml --release -j 5``,
+2,959 s) SIGNOFF PASS, 30 checks, nothing pending, with the same setup and
+hold as the run's own sign-off (+12.889 ps, +5.329 ps).

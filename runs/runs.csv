@@ -108,3 +108,8 @@ budget_v3,a690a20,stlb,budget,29.5,,22.0,,,,"make port-budget on the layout of r
 make_signoff_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"make signoff from an empty build/ at 79e20e3: bank route 1,719 s, 0 markers, ECO no swap (setup +5.3 ps, hold FF +6.0 ps); SIGNOFF PASS, 29 checks; its release run stlb_bank_release_v7 (-j 4): SIGNOFF PASS, 29 checks; the top's clock stage stopped on a Tcl domain error (a one-sink clock net over the slew limit halved into an empty group), so the top was not built"
 cts_split_v7,f61d9e5,stlb,cts,,,,,,,"flow/cts.tcl of f61d9e5 (nets judged before any is cut, one-sink nets not cut, drivers and copies midway to their input's driver beyond 60 um) at the clock stage alone in scratch folders, 4 threads: on make_signoff_v7's scanned top 31 copies, 21 midway, registers 397.4 to 435.6 ps after the leaf balance, 148 padding buffers, stage complete; on make_signoff_v6's 33 copies, 18 midway, 396.6 to 444.1 ps, 158 padding buffers (404.3 to 452.6 ps and 267 before); the bank's 4_cts.odb at 8 threads byte-identical to make_signoff_v7's; the same one-sink crash reproduced with 79e20e3's cts.tcl on make_signoff_v7's scanned top"
 ci_dry_v12,ee84630,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 452 s"
+budget_v4,f61d9e5,stlb,budget,15.8,,19.9,,,,"make port-budget on the layout of make_signoff_v7b: worst functional setup at a bank pin +15.8 ps (walk request, u_bank3/walk_valid), lookup result +75.3 ps, worst hold +19.9 ps at FF (answer); table in the specification's partition budgets"
+make_signoff_v7b,f61d9e5,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"make signoff resumed at f61d9e5 in make_signoff_v7's checkout and build/: the bank's clock stage ran again with a byte-identical output, so the bank's layout is make_signoff_v7's; bank SIGNOFF PASS, 29 checks"
+make_signoff_v7b,f61d9e5,stlb,signoff,12.9,0.0,5.3,0,0,4950.8,"same run, 6,021 s: the top from its clock stage on (31 copies, 21 midway; 148 padding buffers), route 2,230 s (699 long wires, 932 hold buffers, global route after repair -19.5 / +12.3 ps, 0 markers), ECO 5 spine swaps and 19 setup swaps (-16.8 to +12.9 ps), hold FF +5.3 ps; SIGNOFF PASS, 30 checks: setup +12.9 ps, hold +5.3 ps, IR 2.02%, 165.5 mW, clock slew 38.0 ps, skew 60.2 ps, DRC 0; own checks all pass: flat skew 60.7 ps SS / 57.9 ps FF, flat setup +5.3 ps, hold +5.3 ps, scan 4 of 4 and 20 of 20, reset 8 passed, SLVT 3.0% and 4.8%, floorplan and scan rules; record runs/make_signoff_v7.rst"
+stlb_release_v7,f61d9e5,stlb,signoff,12.9,0.0,5.3,0,0,4950.8,"signoff run --release -j 5 on make_signoff_v7b's top, 2,959 s beside make's own sign-off and checks: SIGNOFF PASS, 30 checks, nothing pending; setup +12.889 ps (u_bank3/walk_valid to u_walk.probe_gva[32]_reg/D), hold +5.329 ps FF (walk_req_vmid[7]_reg to u_slot.other_page_q[32]_reg/SI), 165.5 mW, DRC 0 judged on 245 of 1225 windows"
+stlb_bank_release_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"signoff run --release -j 4 on make_signoff_v7's bank: SIGNOFF PASS, 29 checks; setup +5.3 ps, hold +6.0 ps FF, IR 0.245%, 31.49 mW, clock slew 21.0 ps, mutants 93.3% / 90.0%"

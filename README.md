@@ -9,22 +9,21 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 ![Routed top level with its four banks: banks orange, SRAMs blue, standard cells grey, the clock tree's connections red](runs/stlb_layout.png)
 
-Both levels pass `signoff run --release` on the layouts of record: the bank
-of run `make_signoff_v4` (commit ce9722a, run `stlb_bank_release_v4`) and the
-top of run `stlb_top_v4d` (flow of commit a690a20, run `stlb_release_v4d`), with
-SIGNOFF PASS and nothing pending, and every one of the project's own checks
-passes on that layout (`own_checks_v4d`). The top of record was not built by
-one `make signoff` from an empty `build/`: it is the route of `stlb_top_v4c`
-(made by make from the route stage on, on the build of `make_signoff_v4`)
-with the ECO, finish and views of a690a20. The runs from an empty `build/`
-have each passed the bank, and their tops have each missed on one cause at a
-time (see Status).
+Both levels of the layout of record were built by `make signoff` from an
+empty `build/`, resumed once at a later commit (runs `make_signoff_v7` and
+`make_signoff_v7b`): the bank
+and the top's synthesis, floorplan, placement and scan at commit 79e20e3,
+whose top then stopped in its clock stage, and the top from its clock stage
+on at commit f61d9e5, which mends that stop, in the same checkout and
+`build/`. Both levels give SIGNOFF PASS in that run, both pass
+`signoff run --release` (runs `stlb_bank_release_v7` and `stlb_release_v7`),
+`signoff/pending` lists nothing, and every one of the project's own checks
+passes (`make_signoff_v7b`).
 
-The picture is the top's final database of run `stlb_top_v4c`, whose
-placement and routing the layout of record keeps (it differs by nine
-threshold-voltage swaps), drawn by `scripts/placement_boxes.tcl` and
-`scripts/placement_picture.py`; the bank's picture of run `make_signoff_v4`
-is `runs/stlb_bank_layout.png`.
+The picture is the top's final database of run `make_signoff_v7b`, drawn by
+`scripts/placement_boxes.tcl` and `scripts/placement_picture.py`; the bank's
+picture of run `make_signoff_v4` is `runs/stlb_bank_layout.png` (the bank of
+`make_signoff_v7` was not drawn).
 
 ## Targets and measured figures
 
@@ -32,41 +31,42 @@ Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
 figures come from `signoff run` on the final database; "own checks" from
 `make own-checks` on sign-off's netlists and SPEF. The bank's layout is that
-of run `make_signoff_v4` (commit ce9722a); the top's is that of run
-`stlb_top_v4d` (commit a690a20), whose banks are those of `make_signoff_v4`.
-The function figures (bench, coverage, mutants) do not depend on the layout.
+of run `make_signoff_v7` (commit 79e20e3); the top's is that of run
+`make_signoff_v7b` (commit f61d9e5 from the top's clock stage on), whose
+banks are those of `make_signoff_v7`. The function figures (bench, coverage,
+mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | a690a20 | `stlb_release_v4d` (bench) |
-| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | a690a20 | `stlb_release_v4d` (bench) |
-| hit latency | at most 7 cycles | 5 | a690a20 | `stlb_release_v4d` (bench) |
-| VMID flush | at most 300 cycles | 266 | a690a20 | `stlb_release_v4d` (bench) |
-| coverage, lines and branches | 90% | bank 100% / 100%; top 98.9% / 98.4% | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| mutants caught, all / control | 85% / 70% | bank 93.3% / 90.0% by the design's bench alone at a release (survivors 3, 6 and 100 reasoned in `doc/verification.rst`); top 100% / 100% | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also as a release (`--release`) | ce9722a | `make_signoff_v4`, `stlb_bank_release_v4` |
-| top | SIGNOFF PASS | SIGNOFF PASS as a release (`--release`), 30 checks, nothing pending | a690a20 | `stlb_release_v4d` |
-| bank setup / hold, signoff | met at every corner, both modes | +1.5 ps func SS / +6.1 ps func FF | ce9722a | `stlb_bank_release_v4` |
-| top setup / hold, signoff (banks by their views) | met at every corner, both modes | +19.5 ps func SS (`scan_in[0]` to `u_bank0/scan_in[0]`) / +2.6 ps func FF (`u_large.plru_q[162]_reg` to `u_large.plru_q[152]_reg/SI`, a scan path) | a690a20 | `stlb_release_v4d` |
-| flat setup / hold, top with its banks, extracted | met in both modes at SS and FF | func +1.5 ps at SS (inside a bank) / +2.6 ps at FF; shift +523.8 ps at SS / +2.6 ps at FF | a690a20 | `own_checks_v4d` |
-| clock insertion, core_clk pin to every flop and SRAM clock pin, flat | at most 600 ps | 428.3 to 499.9 ps at SS, 252.9 to 326.7 ps at FF | a690a20 | `own_checks_v4d` |
-| clock skew, flat, by late arrivals | at most 100 ps | 71.7 ps at SS (from `u_csr.counter[102]_reg` to `u_bank0/l4_page[47]_reg`), 73.8 ps at FF; 101.5 ps at SS on the same route before the ECO's spine step (`own_checks_v4c`), 110.3 ps on the layout of `make_signoff_v6` (OpenSTA's figure with both derates, 131.3 and 107.9 ps, for information) | a690a20 | `own_checks_v4d` |
-| bank clock skew / latency, own tree | 100 ps / 300 ps share | 40.7 ps / 229.5 ps mean (signoff) | ce9722a | `stlb_bank_release_v4` |
-| top clock skew / port skew, own registers | 100 ps / 55.6 ps at the port registers | 70.0 ps / 31.4 ps at SS (signoff) | a690a20 | `stlb_release_v4d` |
-| clock slew | 60 ps at TT | bank 21.1 ps; top 28.6 ps | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| data slew | 320 ps (Liberty) | met at both levels | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| static IR drop, bank / top | 0.5% / 2.5% | bank 0.246% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| power, bench workload | no limit | bank 31.49 mW; top 165.7 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on 245 sampled windows of 1,225 / clean; two further draws (`--seed 2`, `--seed 3`) on the GDS of `stlb_top_v4c` (the same routing; the layout of record differs by nine threshold-voltage swaps) 0 judged markers each, the three draws covering 417 of the 1,225 windows | ce9722a, a690a20, afeba92 | `stlb_bank_release_v4`, `stlb_release_v4d`, `stlb_drc_seed2_v4c`, `stlb_drc_seed3_v4c` |
-| router markers | none | bank 0; top 0 | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| SLVT share | at most 28% of cells | bank 3.0%, top 4.5% | ce9722a, a690a20 | `make_signoff_v4`, `own_checks_v4d` |
-| utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` |
-| scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | a690a20 | `own_checks_v4d` |
-| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | a690a20 | `own_checks_v4d` |
-| bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | ce9722a | `stlb_bank_release_v4` |
-| top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,023 placed, 4,785 flops | a690a20 | `stlb_release_v4d` |
-| whole block, placed | about 94,000 (requirements' estimate) | about 136,800 (top 35,023 and four banks of 25,454) | a690a20, ce9722a | `stlb_release_v4d`, `stlb_bank_release_v4` |
-| outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | ce9722a, a690a20 | `stlb_bank_release_v4`, `stlb_release_v4d` (goals) |
+| lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
+| the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
+| hit latency | at most 7 cycles | 5 | f61d9e5 | `make_signoff_v7b` (bench) |
+| VMID flush | at most 300 cycles | 266 | f61d9e5 | `make_signoff_v7b` (bench) |
+| coverage, lines and branches | 90% | bank 100% / 100%; top 98.9% / 98.4% | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| mutants caught, all / control | 85% / 70% | bank 93.3% / 90.0% by the design's bench alone at a release (survivors 3, 6 and 100 reasoned in `doc/verification.rst`); top 100% / 100% | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also as a release (`--release`) | 79e20e3 | `make_signoff_v7`, `stlb_bank_release_v7` |
+| top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, nothing pending; as a release: SIGNOFF PASS, 30 checks, setup +12.9 ps, hold +5.3 ps | f61d9e5 | `make_signoff_v7b`, `stlb_release_v7` |
+| bank setup / hold, signoff | met at every corner, both modes | +5.3 ps func SS / +6.0 ps func FF | 79e20e3 | `stlb_bank_release_v7` |
+| top setup / hold, signoff (banks by their views) | met at every corner, both modes | +12.9 ps func SS (`u_bank3/walk_valid` to `u_walk.probe_gva[32]_reg/D`) / +5.3 ps func FF (`walk_req_vmid[7]_reg` to `u_slot.other_page_q[32]_reg/SI`, a scan path) | f61d9e5 | `make_signoff_v7b` |
+| flat setup / hold, top with its banks, extracted | met in both modes at SS and FF | func +5.3 ps at SS (inside a bank) / +5.3 ps at FF; shift +530.0 ps at SS / +5.3 ps at FF | f61d9e5 | `make_signoff_v7b` |
+| clock insertion, core_clk pin to every flop and SRAM clock pin, flat | at most 600 ps | 448.9 to 509.6 ps at SS, 266.4 to 324.2 ps at FF | f61d9e5 | `make_signoff_v7b` |
+| clock skew, flat, by late arrivals | at most 100 ps | 60.7 ps at SS (from `walk_req_ptr[20]_reg` to `u_response.g_buffer[3].place_q[1]_reg`), 57.9 ps at FF (OpenSTA's figure with both derates, 123.6 and 93.8 ps, for information) | f61d9e5 | `make_signoff_v7b` |
+| bank clock skew / latency, own tree | 100 ps / 300 ps share | 41.2 ps / 229.3 ps mean (signoff) | 79e20e3 | `stlb_bank_release_v7` |
+| top clock skew / port skew, own registers | 100 ps / 55.6 ps at the port registers | 60.2 ps / 29.1 ps at SS (signoff) | f61d9e5 | `make_signoff_v7b` |
+| clock slew | 60 ps at TT | bank 21.0 ps; top 38.0 ps | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| data slew | 320 ps (Liberty) | met at both levels (top's worst 277.2 ps at SS) | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| static IR drop, bank / top | 0.5% / 2.5% | bank 0.245% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| power, bench workload | no limit | bank 31.49 mW; top 165.5 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on the default draw of 245 of 1,225 windows / clean. Further draws (`--seed 2`, `--seed 3`) were run on the GDS of `stlb_top_v4c`, another layout, not on this one | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| router markers | none | bank 0; top 0 | 79e20e3, f61d9e5 | `make_signoff_v7`, `make_signoff_v7b` |
+| bank 3.0%, top 4.8% share | at most 28% of cells | bank 3.0%, top 4.8% | 79e20e3, f61d9e5 | `make_signoff_v7b` |
+| utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | f61d9e5 | `make_signoff_v7b` |
+| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | f61d9e5 | `make_signoff_v7b` |
+| bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | 79e20e3 | `stlb_bank_release_v7` |
+| top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,079 placed, 4,785 flops | f61d9e5 | `make_signoff_v7b` |
+| whole block, placed | about 94,000 (requirements' estimate) | about 136,900 (top 35,079 and four banks of 25,454) | f61d9e5, 79e20e3 | `make_signoff_v7b`, `stlb_bank_release_v7` |
+| outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` (goals) |
 
 ## Tools
 
@@ -134,13 +134,14 @@ The documents are reStructuredText in `doc/`.
 ## Status
 
 Release 1.0: both levels pass `signoff run --release` (figures of commits
-ce9722a for the bank and a690a20 for the top, runs `stlb_bank_release_v4` and
-`stlb_release_v4d`), `signoff/pending` lists nothing, and every one of the
-project's own checks passes on the release's layout (`own_checks_v4d`). The
-top's layout of record was made by make from the ECO stage on, on a copy of
-the build of `stlb_top_v4c`, whose route stage ran by make on the build of
-`make_signoff_v4`; one `make signoff` from an empty `build/` has not yet
-given SIGNOFF PASS at the top with every own check passing (see Open).
+79e20e3 for the bank and f61d9e5 for the top, runs `stlb_bank_release_v7`
+and `stlb_release_v7`), `signoff/pending` lists nothing, and every one of the
+project's own checks passes on the release's layout. That layout was built
+by `make signoff` from an empty `build/` at 79e20e3, whose top stopped in its
+clock stage, resumed in the same checkout at f61d9e5 (runs `make_signoff_v7`
+and `make_signoff_v7b`); the resumed run gave SIGNOFF PASS at both levels
+and every own check passed in it. No run has yet gone from an empty `build/`
+to that result at one commit without a stop (see Open).
 
 Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size (frozen at b47e739), the testbench
@@ -148,7 +149,7 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-and the early sign-off of both (`ci_dry_v11`, 503 s at 2ad370b, on a clean
+and the early sign-off of both (`ci_dry_v12`, 452 s at ee84630, on a clean
 clone with an empty HOME).
 
 Runs of this revision's flow (records in `runs/`):
@@ -192,35 +193,44 @@ Runs of this revision's flow (records in `runs/`):
   passing with setup +15.9 ps and hold +4.3 ps; own checks all pass but the
   flat skew at SS, 110.3 ps, from one register cut off from its clock leaf
   and fed through 145 um of unbuffered clock wire (`runs/make_signoff_v6.rst`).
+- `make_signoff_v7` (from an empty `build/` at 79e20e3): bank SIGNOFF PASS
+  and release PASS (`stlb_bank_release_v7`); the top's clock stage stopped on
+  a one-sink clock net halved into an empty group. `make_signoff_v7b` (the
+  same checkout and `build/` at f61d9e5, 6,021 s): the clock stage places a
+  cut-off group's driver midway to its input's driver beyond 60 um and
+  leaves one-sink nets uncut; SIGNOFF PASS at both levels, setup +12.9 ps,
+  hold +5.3 ps at the top, every own check passing with a flat skew of
+  60.7 ps at SS (`runs/make_signoff_v7.rst`).
 
 Open:
 
-- One `make signoff` from an empty `build/` has not yet passed at the top
-  with every own check. `make_signoff_v5` failed on a clock stage defect
-  (gated leaves moved onto the ungated tree, fixed in b167a00);
-  `make_signoff_v6` failed sign-off on 3 nm of M2 that the stream dropped
-  (fixed in 79e20e3) and the flat skew at SS (110.3 ps); `make_signoff_v7`
-  passed the bank and stopped in the top's clock stage. That skew comes from
-  the clock stage's span cut: one register, far from the rest of its leaf,
-  got a copy of the leaf's driver that is fed through 145 um of unbuffered
-  clock wire, which the placement estimate put 106 ps early. One fix, feeding
-  such copies from a nearer tree net, was tried at the clock stage and not
-  adopted; a second, placing such a copy midway to its input's driver, is in
-  f61d9e5, with a guard for the clock stage's stop in `make_signoff_v7`
-  (a one-sink net halved into an empty group), and was judged at the clock
-  stage only (`runs/make_signoff_v6.rst`, run `cts_split_v7`). The
-  detailed router is not repeatable from one run to the next here (the
-  bank's route differed between `make_signoff_v2`, `_v4` and `_v5` on
-  identical inputs to the stage), so each clean build is a new layout, and
-  the margins of the layout of record are thin at hold (+2.6 ps at FF).
+- No `make signoff` has yet gone from an empty `build/` to SIGNOFF PASS with
+  every own check at one commit without a stop: the release's layout comes
+  from a run resumed at f61d9e5 after its top's clock stage stopped at
+  79e20e3. Before it, `make_signoff_v5` failed on a clock stage defect (gated
+  leaves moved onto the ungated tree, fixed in b167a00) and `make_signoff_v6`
+  on 3 nm of M2 that the stream dropped (fixed in 79e20e3) and on the flat
+  skew at SS (110.3 ps, one register behind 145 um of unbuffered clock wire,
+  addressed in f61d9e5). The clock stage's change of f61d9e5 has been judged
+  on one full layout (`make_signoff_v7b`) and at the clock stage of two
+  scanned tops (`cts_split_v7`). The detailed router is not repeatable from
+  one run to the next here (the bank's route differed between
+  `make_signoff_v2`, `_v4` and `_v5` on identical inputs to the stage), so
+  each clean build is a new layout; the release's top keeps +12.9 ps of setup
+  and +5.3 ps of hold.
+- The layout of `stlb_top_v4d` (the route of `stlb_top_v4c` with the ECO of
+  a690a20, and the bank of `make_signoff_v4`) also passes as a release with
+  every own check (`stlb_release_v4d`, `own_checks_v4d`); it was not built by
+  one `make signoff` and is kept as a record only.
 - The lock's catch-all functional port budget also times the scan ports in
   `func`, where the architecture gives them a budget in `shift` only; the
   top's worst setup path on the layout of `stlb_top_v4c` was such a port
-  (`scan_out[3]`, +2.1 ps; +32.1 ps on the layout of record), and on the
-  layout of record it is `scan_in[0]` (+19.5 ps).
-- The top's DRC judges draws of 245 of its 1,225 windows; the three draws run
-  on the GDS of `stlb_top_v4c` cover 417 windows, and the other 808 were not
-  judged. On the layout of record only the default draw was run.
+  (`scan_out[3]`, +2.1 ps); on the release's layout the worst output path is
+  `scan_out[1]` at +41.7 ps.
+- The top's DRC judges draws of 245 of its 1,225 windows. On the release's
+  layout only the default draw was run; the three draws run on the GDS of
+  `stlb_top_v4c` covered 417 windows, and the other 808 were not judged on
+  any layout.
 - The route stage's estimate stays short on coupled long wires and on the
   clock at the top's register leaves (`runs/stlb_gr_correlation.rst`,
   `runs/make_signoff_v4.rst`); the margins of the route stage stand in for a
