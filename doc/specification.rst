@@ -1436,10 +1436,12 @@ database without tap and fill cells, so it also holds the clock tree, the
 scan-enable tree and the buffers of timing and hold repair. Both placed counts
 were checked with a query of the final databases (the bank's of commit
 68df516, the top's third layout of commit 75007b5, a commit of a working history that was not kept). The layouts that the
-current flow builds place 25,454 cells in a bank (runs ``make_signoff_v2`` and
-``make_signoff_v4``) and 35,023 in the top (run ``stlb_top_v4c``), where the
-route stage's long-wire and hold buffers add about 1,250 cells against the
-33,773 of run ``make_signoff_v1``. The whole block then places 136,839 cells.
+current flow builds place 25,454 cells in a bank (runs ``make_signoff_v2``,
+``make_signoff_v4`` and ``make_signoff_v7``) and 35,023 in the top of run
+``stlb_top_v4c``, where the route stage's long-wire and hold buffers add about
+1,250 cells against the 33,773 of run ``make_signoff_v1``; the whole block
+then places 136,839 cells. The top of release 1.0 (run ``make_signoff_v7b``)
+places 35,079, and the whole block 136,895.
 
 .. list-table:: Cells by level
    :header-rows: 1
