@@ -22,8 +22,10 @@ passes (`make_signoff_v7b`).
 
 The picture is the top's final database of run `make_signoff_v7b`, drawn by
 `scripts/placement_boxes.tcl` and `scripts/placement_picture.py`; the bank's
-picture of run `make_signoff_v4` is `runs/stlb_bank_layout.png` (the bank of
-`make_signoff_v7` was not drawn).
+picture, `runs/stlb_bank_layout.png`, was drawn from the bank of run
+`make_signoff_v4`, and the same scripts on the bank of `make_signoff_v7` give
+the same file byte for byte (the picture shows placement and the clock tree,
+which the two runs share; their routing differs).
 
 ## Targets and measured figures
 
