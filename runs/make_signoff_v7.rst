@@ -93,3 +93,41 @@ signoff/stlb_bank.toml --release -j 4``) SIGNOFF PASS, 29 checks, and
 ``stlb_release_v7`` (``signoff run signoff/stlb.toml --release -j 5``,
 2,959 s) SIGNOFF PASS, 30 checks, nothing pending, with the same setup and
 hold as the run's own sign-off (+12.889 ps, +5.329 ps).
+
+Excerpts of the top's sign-off
+------------------------------
+
+Worst setup, func at SS (``timing/func/SS/setup.rpt``, ns): launched by
+``u_bank3`` (clock through its spine, still LVT, to the bank's pin at
+0.2731), ``u_bank3/walk_valid`` at 0.6369 in the bank's view, then through
+repeaters and the walker's probe logic (one net of 43 loads on the way,
+``place13153``) to ``u_walk.probe_gva[32]_reg/D``:
+
+.. code-block:: text
+
+   u_bank3/core_clk (spine)                                0.2731
+   u_bank3/walk_valid (stlb_bank)                          0.6369
+   place13153/Y  BUFx10 SLVT, 43 loads                     1.1425
+   u_walk.probe_gva[32]_reg/D                              1.4663 arrival
+   slack (MET)                                             0.0129
+
+Worst hold, func at FF (``timing/func/FF/hold.rpt``, ns), a scan path from a
+register on the walker's gated request clock to one on the ungated tree:
+
+.. code-block:: text
+
+   walk_req_vmid[7]_reg/CLK  (u_walk.u_issue.u_request_gate, ICG)   0.2375
+   walk_req_vmid[7]_reg/QN   SDFHx1 LVT                               0.2661
+   hold17763/Y, hold16972/Y  BUFx2 RVT                                0.2959
+   u_slot.other_page_q[32]_reg/SI                                     0.2961 arrival
+   u_slot.other_page_q[32]_reg/CLK  (clkbuf_leaf_167_core_clk_regs)   0.2873
+   + uncertainty 0.0080, - reconvergence pessimism 0.0094, + hold     0.2908 required
+   slack (MET)                                                        0.0053
+
+Congestion after the route stage's last global route (``5_route.log``):
+usage 14.5% on M2, 22.8% on M3, 7.9% on M4, 17.2% on M5, 6.6% on M6, 9.5% on
+M7, 14.1% in all, no overflow on any layer; the detailed router ended with 0
+markers.
+
+Static drop (``ir/VDD.log``, ``ir/VSS.log``): VDD worst 14.2 mV (2.02%),
+average 0.88 mV; VSS worst 13.2 mV; total power 0.165 W.
