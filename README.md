@@ -191,7 +191,7 @@ Runs of this revision's flow (records in `runs/`):
 - `make_signoff_v6` (from an empty `build/` at a690a20, 8,385 s): bank
   SIGNOFF PASS; top SIGNOFF FAIL on one item of `lvs` and `drc`, 3 nm of M2
   missing from the GDS, which `flow/stream.py` dropped (fixed in 79e20e3; the
-  top streamed again passes `lvs`, run `stream_v6`), every other check
+  top streamed again passes `lvs` and `drc`, run `stream_v6`), every other check
   passing with setup +15.9 ps and hold +4.3 ps; own checks all pass but the
   flat skew at SS, 110.3 ps, from one register cut off from its clock leaf
   and fed through 145 um of unbuffered clock wire (`runs/make_signoff_v6.rst`).
