@@ -1028,7 +1028,11 @@ top's tree is balanced at its leaves before the spines are built. A tree net
 whose far sinks see more than 60 ps of slew at SS, or a leaf whose registers
 lie more than 40 um apart in half-perimeter, is cut into groups within 40 um,
 each driven by a copy of the net's driver fed from the same net, so that the
-depth stays the same. The target is the 95th percentile of the leaves' latest
+depth stays the same. A copy, or the driver, whose group lies more than 60 um
+from the driver of its input net stands midway between the two rather than
+at the group: on the layout of ``make_signoff_v6`` one register cut off alone
+was clocked through 145 um of unbuffered wire, 106 ps later than the
+estimate, and the flat skew read 110.3 ps (``runs/make_signoff_v6.rst``). The target is the 95th percentile of the leaves' latest
 arrivals. A leaf more than 10 ps after it is moved to a tree net nearby, and
 kept there only if it comes earlier without falling more than 10 ps below the
 target and without slowing any clock pin of either net past 55 ps at SS. A
