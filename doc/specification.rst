@@ -1025,7 +1025,7 @@ SS.
 
 That spread of the register tree was more than the whole skew budget, so the
 top's tree is balanced at its leaves before the spines are built. A tree net
-whose far sinks see more than 60 ps of slew at SS, or a leaf whose registers
+whose far sinks see more than 50 ps of slew at SS, or a leaf whose registers
 lie more than 40 um apart in half-perimeter, is cut into groups within 40 um,
 each driven by a copy of the net's driver fed from the same net, so that the
 depth stays the same. A copy, or the driver, whose group lies more than 60 um
