@@ -113,3 +113,4 @@ make_signoff_v7b,f61d9e5,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"make signoff 
 make_signoff_v7b,f61d9e5,stlb,signoff,12.9,0.0,5.3,0,0,4950.8,"same run, 6,021 s: the top from its clock stage on (31 copies, 21 midway; 148 padding buffers), route 2,230 s (699 long wires, 932 hold buffers, global route after repair -19.5 / +12.3 ps, 0 markers), ECO 5 spine swaps and 19 setup swaps (-16.8 to +12.9 ps), hold FF +5.3 ps; SIGNOFF PASS, 30 checks: setup +12.9 ps, hold +5.3 ps, IR 2.02%, 165.5 mW, clock slew 38.0 ps, skew 60.2 ps, DRC 0; own checks all pass: flat skew 60.7 ps SS / 57.9 ps FF, flat setup +5.3 ps, hold +5.3 ps, scan 4 of 4 and 20 of 20, reset 8 passed, SLVT 3.0% and 4.8%, floorplan and scan rules; record runs/make_signoff_v7.rst"
 stlb_release_v7,f61d9e5,stlb,signoff,12.9,0.0,5.3,0,0,4950.8,"signoff run --release -j 5 on make_signoff_v7b's top, 2,959 s beside make's own sign-off and checks: SIGNOFF PASS, 30 checks, nothing pending; setup +12.889 ps (u_bank3/walk_valid to u_walk.probe_gva[32]_reg/D), hold +5.329 ps FF (walk_req_vmid[7]_reg to u_slot.other_page_q[32]_reg/SI), 165.5 mW, DRC 0 judged on 245 of 1225 windows"
 stlb_bank_release_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"signoff run --release -j 4 on make_signoff_v7's bank: SIGNOFF PASS, 29 checks; setup +5.3 ps, hold +6.0 ps FF, IR 0.245%, 31.49 mW, clock slew 21.0 ps, mutants 93.3% / 90.0%"
+stlb_drc_seeds_v7,f61d9e5,stlb,signoff,,,,,,,"signoff run --only drc --seed 2 and --seed 3, -j 4 each, on make_signoff_v7b's top GDS: stopped after 20 min with 68 and 67 of 245 windows done each, to land; no verdict"
