@@ -230,7 +230,9 @@ Open:
   (`scan_out[3]`, +2.1 ps); on the release's layout the worst output path is
   `scan_out[1]` at +41.7 ps.
 - The top's DRC judges draws of 245 of its 1,225 windows. On the release's
-  layout only the default draw was run; the three draws run on the GDS of
+  layout only the default draw was run to a verdict; two further draws
+  (`--seed 2`, `--seed 3`) were stopped unfinished to land, with no verdict
+  (run `stlb_drc_seeds_v7`). The three draws run on the GDS of
   `stlb_top_v4c` covered 417 windows, and the other 808 were not judged on
   any layout.
 - The route stage's estimate stays short on coupled long wires and on the
