@@ -114,3 +114,5 @@ make_signoff_v7b,f61d9e5,stlb,signoff,12.9,0.0,5.3,0,0,4950.8,"same run, 6,021 s
 stlb_release_v7,f61d9e5,stlb,signoff,12.9,0.0,5.3,0,0,4950.8,"signoff run --release -j 5 on make_signoff_v7b's top, 2,959 s beside make's own sign-off and checks: SIGNOFF PASS, 30 checks, nothing pending; setup +12.889 ps (u_bank3/walk_valid to u_walk.probe_gva[32]_reg/D), hold +5.329 ps FF (walk_req_vmid[7]_reg to u_slot.other_page_q[32]_reg/SI), 165.5 mW, DRC 0 judged on 245 of 1225 windows"
 stlb_bank_release_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"signoff run --release -j 4 on make_signoff_v7's bank: SIGNOFF PASS, 29 checks; setup +5.3 ps, hold +6.0 ps FF, IR 0.245%, 31.49 mW, clock slew 21.0 ps, mutants 93.3% / 90.0%"
 stlb_drc_seeds_v7,f61d9e5,stlb,signoff,,,,,,,"signoff run --only drc --seed 2 and --seed 3, -j 4 each, on make_signoff_v7b's top GDS: stopped after 20 min with 68 and 67 of 245 windows done each, to land; no verdict"
+stlb_drc_seed2_v7b,f61d9e5,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 -j 3 on make_signoff_v7b's top GDS, 3,431 s: drc PASS, 0 judged markers on 245 of 1225 windows (143,192 stock markers in 20 rules not judged)"
+stlb_drc_seed3_v7b,f61d9e5,stlb,signoff,,,,,0,,"signoff run --only drc --seed 3 -j 3 on make_signoff_v7b's top GDS, 3,506 s: drc PASS, 0 judged markers on 245 of 1225 windows (145,342 stock markers not judged); with the default draw (make_signoff_v7b, stlb_release_v7: the same 245 windows) 423 distinct windows, 143 to 150 shared between any two draws (windows told apart by their clips' contents)"
