@@ -84,11 +84,9 @@ Known open
   a clean build makes another layout; the top's hold margin is +5.3 ps at FF.
 * The lock's functional catch-all port budget times the scan ports in
   ``func`` too, while the architecture budgets scan in ``shift`` only.
-* The top's DRC judges draws of 245 of its 1,225 windows. On this layout only
-  the default draw was run to a verdict (two further draws were stopped
-  unfinished, run ``stlb_drc_seeds_v7``); on the layout of ``stlb_top_v4c`` that draw and
-  two further ones (``--seed 2`` and ``--seed 3``, runs
-  ``stlb_drc_seed2_v4c`` and ``stlb_drc_seed3_v4c``) found no judged marker
-  and together covered 417 windows.
+* The top's DRC judges draws of 245 of its 1,225 windows. On this layout the
+  default draw and two further ones (``--seed 2`` and ``--seed 3``, runs
+  ``stlb_drc_seed2_v7b`` and ``stlb_drc_seed3_v7b``) found no judged marker
+  and together covered 423 distinct windows; the other 802 were not judged.
 * The power and static drop rest on the SRAMs' typical-only model and are
   estimates.

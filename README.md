@@ -59,7 +59,7 @@ mutants) do not depend on the layout.
 | data slew | 320 ps (Liberty) | met at both levels (top's worst 277.2 ps at SS) | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
 | static IR drop, bank / top | 0.5% / 2.5% | bank 0.245% (1.72 mV); top 2.02% (14.2 mV) at the bump sites, the banks counted at their own run's power | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
 | power, bench workload | no limit | bank 31.49 mW; top 165.5 mW for the whole block (the four banks counted at 31.49 mW each, SRAMs estimated from their typical-only model), each at TT | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
-| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers on the default draw of 245 of 1,225 windows / clean. Further draws (`--seed 2`, `--seed 3`) were run on the GDS of `stlb_top_v4c`, another layout, not on this one | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
+| DRC / LVS | clean | bank 0 / clean (38 of 187 windows); top 0 judged markers / clean, on the default draw of 245 of 1,225 windows and on two further draws (`--seed 2`, `--seed 3`), 423 distinct windows together | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b`, `stlb_drc_seed2_v7b`, `stlb_drc_seed3_v7b` |
 | router markers | none | bank 0; top 0 | 79e20e3, f61d9e5 | `make_signoff_v7`, `make_signoff_v7b` |
 | bank 3.0%, top 4.8% share | at most 28% of cells | bank 3.0%, top 4.8% | 79e20e3, f61d9e5 | `make_signoff_v7b` |
 | utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
@@ -230,11 +230,10 @@ Open:
   (`scan_out[3]`, +2.1 ps); on the release's layout the worst output path is
   `scan_out[1]` at +41.7 ps.
 - The top's DRC judges draws of 245 of its 1,225 windows. On the release's
-  layout only the default draw was run to a verdict; two further draws
-  (`--seed 2`, `--seed 3`) were stopped unfinished to land, with no verdict
-  (run `stlb_drc_seeds_v7`). The three draws run on the GDS of
-  `stlb_top_v4c` covered 417 windows, and the other 808 were not judged on
-  any layout.
+  layout the default draw and two further draws (`--seed 2`, `--seed 3`,
+  runs `stlb_drc_seed2_v7b` and `stlb_drc_seed3_v7b`) found no judged marker
+  and together covered 423 distinct windows; the other 802 were not judged
+  on this layout.
 - The route stage's estimate stays short on coupled long wires and on the
   clock at the top's register leaves (`runs/stlb_gr_correlation.rst`,
   `runs/make_signoff_v4.rst`); the margins of the route stage stand in for a
