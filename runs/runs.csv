@@ -116,3 +116,5 @@ stlb_bank_release_v7,79e20e3,stlb_bank,signoff,5.3,0.0,6.0,0,0,3607.9,"signoff r
 stlb_drc_seeds_v7,f61d9e5,stlb,signoff,,,,,,,"signoff run --only drc --seed 2 and --seed 3, -j 4 each, on make_signoff_v7b's top GDS: stopped after 20 min with 68 and 67 of 245 windows done each, to land; no verdict"
 stlb_drc_seed2_v7b,f61d9e5,stlb,signoff,,,,,0,,"signoff run --only drc --seed 2 -j 3 on make_signoff_v7b's top GDS, 3,431 s: drc PASS, 0 judged markers on 245 of 1225 windows (143,192 stock markers in 20 rules not judged)"
 stlb_drc_seed3_v7b,f61d9e5,stlb,signoff,,,,,0,,"signoff run --only drc --seed 3 -j 3 on make_signoff_v7b's top GDS, 3,506 s: drc PASS, 0 judged markers on 245 of 1225 windows (145,342 stock markers not judged); with the default draw (make_signoff_v7b, stlb_release_v7: the same 245 windows) 423 distinct windows, 143 to 150 shared between any two draws (windows told apart by their clips' contents)"
+make_signoff_v8,4013d5a,stlb_bank,signoff,8.4,0.0,6.3,0,0,3607.9,"make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 BANK_SIGNOFF_JOBS=5 from an empty build/ at 4013d5a (flow as f61d9e5): bank SIGNOFF PASS, 29 checks, setup +8.4 ps SS, hold +6.3 ps FF; its release run stlb_bank_release_v8 (-j 3, 1,271 s): SIGNOFF PASS, 29 checks, IR 0.245%, 31.49 mW, clock slew 21.1 ps, skew 40.6 ps, 25,454 placed, mutants 93.3% / 90.0%"
+make_signoff_v8,4013d5a,stlb,signoff,7.9,0.0,5.2,0,0,4946.4,"same run: route 2,274 s, 900 hold buffers, 0 markers, no congestion; ECO 6 spine swaps (u_bank0 276.1 to 252.3 ps, u_bank3 263.1 to 252.5 ps), no setup, slew or hold swap, setup +6.8 ps, hold FF +4.8 ps by the ECO's extraction; SIGNOFF PASS, 30 checks: setup +7.9 ps func SS, hold +5.2 ps FF, IR 2.02%, 165.2 mW, clock slew 29.2 ps, skew 43.2 ps, 35,116 placed; the machine was shut down while the own checks ran (bank scan shift 4 of 4 passed, the rest unfinished) and with the release run stlb_release_v8, so the run has no verdict of its own and its build/ is lost"
