@@ -14,7 +14,9 @@ chip integration need on top of that.
 Both levels pass their release runs on the layouts of release 1.0 (see
 *Jekabpils-STLB release 1.0*): the bank of run ``make_signoff_v7`` and the top
 of run ``make_signoff_v7b``, both from one ``make signoff`` on an empty
-``build/``, resumed once at a later commit (see the release note). Figures named with a run are from that run. The
+``build/``, resumed once at a later commit (see the release note); a later
+``make signoff`` from an empty ``build/`` without a stop (``make_signoff_v9``)
+passes too, on another layout. Figures named with a run are from that run. The
 outline and pin figures without a run are from the top's third layout (runs
 ``stlb_final_v3``, ``stlb_signoff_v3`` and ``flat_timing_v4``, layout commit
 75007b5) and the bank's layout of commit 68df516, commits of a working history

@@ -75,10 +75,13 @@ Known open
 ----------
 
 * The release's layout is one ``make signoff`` from an empty ``build/`` that
-  was resumed once at a later commit; no run has yet gone from an empty
-  ``build/`` to SIGNOFF PASS at one commit without stopping. The clock
-  stage's fix of f61d9e5 was judged at that stage on two scanned tops and in
-  this run, not on a third layout.
+  was resumed once at a later commit. One ``make signoff`` from an empty
+  ``build/`` at commit 744c0ff, whose flow is that of f61d9e5, has since run
+  without a stop (``make_signoff_v9``, ``runs/make_signoff_v9.rst``): SIGNOFF
+  PASS at both levels and every own check passing, on a layout of its own
+  with less margin (top setup +5.4 ps, hold +4.1 ps at FF, flat skew
+  77.3 ps at SS). That layout is not the release's; its release runs are in
+  the records only as far as they ended.
 * The detailed router did not repeat itself from one run to the next (the
   bank's route differed between runs with identical inputs to the stage), so
   a clean build makes another layout; the top's hold margin is +5.3 ps at FF.

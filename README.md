@@ -18,7 +18,9 @@ on at commit f61d9e5, which mends that stop, in the same checkout and
 `build/`. Both levels give SIGNOFF PASS in that run, both pass
 `signoff run --release` (runs `stlb_bank_release_v7` and `stlb_release_v7`),
 `signoff/pending` lists nothing, and every one of the project's own checks
-passes (`make_signoff_v7b`).
+passes (`make_signoff_v7b`). A later `make signoff` from an empty `build/`
+at one commit, without a stop, also gives SIGNOFF PASS at both levels with
+every own check passing (`make_signoff_v9`, 744c0ff), on a layout of its own.
 
 The picture is the top's final database of run `make_signoff_v7b`, drawn by
 `scripts/placement_boxes.tcl` and `scripts/placement_picture.py`; the bank's
@@ -68,6 +70,7 @@ mutants) do not depend on the layout.
 | bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | 79e20e3 | `stlb_bank_release_v7` |
 | top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,079 placed, 4,785 flops | f61d9e5 | `make_signoff_v7b` |
 | whole block, placed | about 94,000 (requirements' estimate) | about 136,900 (top 35,079 and four banks of 25,454) | f61d9e5, 79e20e3 | `make_signoff_v7b`, `stlb_bank_release_v7` |
+| one `make signoff` from an empty `build/` at one commit, without a stop | SIGNOFF PASS at both levels, every own check | SIGNOFF PASS at both levels, every own check passing, 7,318 s at 8 threads (a layout other than the release's: top setup +5.4 ps, hold +4.1 ps) | 744c0ff | `make_signoff_v9` |
 | outline | RTL freeze (locked) | bank 161.46 x 107.46 um, top 241.11 x 482.22 um | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` (goals) |
 
 ## Tools
@@ -142,8 +145,10 @@ project's own checks passes on the release's layout. That layout was built
 by `make signoff` from an empty `build/` at 79e20e3, whose top stopped in its
 clock stage, resumed in the same checkout at f61d9e5 (runs `make_signoff_v7`
 and `make_signoff_v7b`); the resumed run gave SIGNOFF PASS at both levels
-and every own check passed in it. No run has yet gone from an empty `build/`
-to that result at one commit without a stop (see Open).
+and every own check passed in it. One `make signoff` from an empty `build/`
+at 744c0ff (the same flow as f61d9e5) has since run to its end without a
+stop (run `make_signoff_v9`, 2 h 2 min at 8 threads): SIGNOFF PASS at both
+levels and every own check passing, on a layout of its own (see Open).
 
 Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size (frozen at b47e739), the testbench
@@ -203,23 +208,33 @@ Runs of this revision's flow (records in `runs/`):
   leaves one-sink nets uncut; SIGNOFF PASS at both levels, setup +12.9 ps,
   hold +5.3 ps at the top, every own check passing with a flat skew of
   60.7 ps at SS (`runs/make_signoff_v7.rst`).
+- `make_signoff_v8` (from an empty `build/` at 4013d5a): SIGNOFF PASS at
+  both levels (top setup +7.9 ps, hold +5.2 ps); cut off in its own checks
+  by the machine's shutdown, its `build/` lost.
+- `make_signoff_v9` (from an empty `build/` at 744c0ff, without a stop,
+  7,318 s): SIGNOFF PASS at both levels (top setup +5.4 ps, hold +4.1 ps at
+  FF), every own check passing (flat skew 77.3 ps at SS, insertion up to
+  519.4 ps; `runs/make_signoff_v9.rst`).
 
 Open:
 
-- No `make signoff` has yet gone from an empty `build/` to SIGNOFF PASS with
-  every own check at one commit without a stop: the release's layout comes
-  from a run resumed at f61d9e5 after its top's clock stage stopped at
-  79e20e3. Before it, `make_signoff_v5` failed on a clock stage defect (gated
-  leaves moved onto the ungated tree, fixed in b167a00) and `make_signoff_v6`
-  on 3 nm of M2 that the stream dropped (fixed in 79e20e3) and on the flat
-  skew at SS (110.3 ps, one register behind 145 um of unbuffered clock wire,
-  addressed in f61d9e5). The clock stage's change of f61d9e5 has been judged
-  on one full layout (`make_signoff_v7b`) and at the clock stage of two
-  scanned tops (`cts_split_v7`). The detailed router is not repeatable from
-  one run to the next here (the bank's route differed between
-  `make_signoff_v2`, `_v4` and `_v5` on identical inputs to the stage), so
-  each clean build is a new layout; the release's top keeps +12.9 ps of setup
-  and +5.3 ps of hold.
+- The release's layout comes from a `make signoff` resumed at f61d9e5
+  after its top's clock stage stopped at 79e20e3. One `make signoff` from an
+  empty `build/` at one commit without a stop (`make_signoff_v9`, 744c0ff)
+  gives SIGNOFF PASS at both levels and every own check, but on another
+  layout: the detailed router is not repeatable from one run to the next
+  here (the bank's route differed between `make_signoff_v2`, `_v4` and
+  `_v5` on identical inputs to the stage), so each clean build is a new
+  layout. That layout keeps less margin than the release's: top setup
+  +5.4 ps and hold +4.1 ps at FF (the release: +12.9 ps and +5.3 ps), flat
+  skew 77.3 ps at SS (60.7 ps). Its release runs (`signoff run --release`)
+  are listed in `runs/runs.csv` as `stlb_bank_release_v9` and
+  `stlb_release_v9` where they ended; its top's DRC has had the default
+  draw only. Before these, `make_signoff_v5` failed on a clock stage defect
+  (fixed in b167a00), `make_signoff_v6` on 3 nm of M2 that the stream
+  dropped (fixed in 79e20e3) and on the flat skew at SS (110.3 ps, addressed
+  in f61d9e5), and `make_signoff_v8` (4013d5a) gave SIGNOFF PASS at both
+  levels but was cut off in its own checks when the machine was shut down.
 - The layout of `stlb_top_v4d` (the route of `stlb_top_v4c` with the ECO of
   a690a20, and the bank of `make_signoff_v4`) also passes as a release with
   every own check (`stlb_release_v4d`, `own_checks_v4d`); it was not built by
