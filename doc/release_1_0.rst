@@ -80,8 +80,9 @@ Known open
   without a stop (``make_signoff_v9``, ``runs/make_signoff_v9.rst``): SIGNOFF
   PASS at both levels and every own check passing, on a layout of its own
   with less margin (top setup +5.4 ps, hold +4.1 ps at FF, flat skew
-  77.3 ps at SS). That layout is not the release's; its release runs are in
-  the records only as far as they ended.
+  77.3 ps at SS). That layout is not the release's; its release runs
+  (``stlb_bank_release_v9``, ``stlb_release_v9``) give SIGNOFF PASS, and its
+  top's DRC has had the default draw only.
 * The detailed router did not repeat itself from one run to the next (the
   bank's route differed between runs with identical inputs to the stage), so
   a clean build makes another layout; the top's hold margin is +5.3 ps at FF.

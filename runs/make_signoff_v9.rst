@@ -58,3 +58,9 @@ runs with the same inputs, and the bank's clock stage differs between
 79e20e3 and f61d9e5. Its top keeps less margin than the release's: hold
 +4.1 ps at FF against +5.3 ps, setup +5.4 ps against +12.9 ps, and a flat
 skew of 77.3 ps at SS against 60.7 ps.
+
+Release runs on this layout, from the same checkout with the lock found:
+``stlb_bank_release_v9`` (``signoff run signoff/stlb_bank.toml --release -j
+3``) SIGNOFF PASS, 29 checks, and ``stlb_release_v9`` (``signoff run
+signoff/stlb.toml --release -j 11``) SIGNOFF PASS, 30 checks, nothing
+pending, with the same setup and hold as the run's own sign-off.

@@ -120,3 +120,5 @@ make_signoff_v8,4013d5a,stlb_bank,signoff,8.4,0.0,6.3,0,0,3607.9,"make signoff N
 make_signoff_v8,4013d5a,stlb,signoff,7.9,0.0,5.2,0,0,4946.4,"same run: route 2,274 s, 900 hold buffers, 0 markers, no congestion; ECO 6 spine swaps (u_bank0 276.1 to 252.3 ps, u_bank3 263.1 to 252.5 ps), no setup, slew or hold swap, setup +6.8 ps, hold FF +4.8 ps by the ECO's extraction; SIGNOFF PASS, 30 checks: setup +7.9 ps func SS, hold +5.2 ps FF, IR 2.02%, 165.2 mW, clock slew 29.2 ps, skew 43.2 ps, 35,116 placed; the machine was shut down while the own checks ran (bank scan shift 4 of 4 passed, the rest unfinished) and with the release run stlb_release_v8, so the run has no verdict of its own and its build/ is lost"
 make_signoff_v9,744c0ff,stlb_bank,signoff,15.1,0.0,6.1,0,0,3607.9,"make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 BANK_SIGNOFF_JOBS=5 from an empty build/ at 744c0ff (flow of f61d9e5) without a stop, exit 0: bank route 1,438 s, 0 markers, ECO 22 setup swaps (+1.5 to +15.1 ps), hold FF +6.1 ps; SIGNOFF PASS, 28 checks (lock N/A: the checkout's folder had no ../shared); record runs/make_signoff_v9.rst"
 make_signoff_v9,744c0ff,stlb,signoff,5.4,0.0,4.1,0,0,4968.0,"same run, 7,318 s in all: top route 2,045 s, 0 markers; ECO 5 spine swaps, 1 setup and 4 hold swaps, setup +5.4 ps, hold FF -3.7 to +4.1 ps; SIGNOFF PASS, 29 checks (lock N/A as above): IR 2.02%, 165.7 mW, clock slew 47.3 ps, skew 76.0 ps, DRC 0 on 245 of 1225 windows, 35,146 placed; own checks all pass: scan 4 of 4 and 20 of 20, reset 8 passed, flat func setup +5.4 ps SS, hold +4.1 ps FF, skew 77.3 ps SS / 66.1 ps FF, insertion up to 519.4 ps, SLVT 3.0% and 5.3%, floorplan and scan rules; record runs/make_signoff_v9.rst"
+stlb_bank_release_v9,744c0ff,stlb_bank,signoff,15.1,0.0,6.1,0,0,3607.9,"signoff run --release -j 3 on make_signoff_v9's bank, lock found: SIGNOFF PASS, 29 checks; setup +15.1 ps, hold +6.1 ps FF, mutants 93.3% / 90.0%"
+stlb_release_v9,744c0ff,stlb,signoff,5.4,0.0,4.1,0,0,4968.0,"signoff run --release -j 11 on make_signoff_v9's top, lock found: SIGNOFF PASS, 30 checks, nothing pending; setup +5.4 ps, hold +4.1 ps FF, 165.7 mW, DRC 0 judged on the default 245 of 1225 windows"

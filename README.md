@@ -227,10 +227,9 @@ Open:
   `_v5` on identical inputs to the stage), so each clean build is a new
   layout. That layout keeps less margin than the release's: top setup
   +5.4 ps and hold +4.1 ps at FF (the release: +12.9 ps and +5.3 ps), flat
-  skew 77.3 ps at SS (60.7 ps). Its release runs (`signoff run --release`)
-  are listed in `runs/runs.csv` as `stlb_bank_release_v9` and
-  `stlb_release_v9` where they ended; its top's DRC has had the default
-  draw only. Before these, `make_signoff_v5` failed on a clock stage defect
+  skew 77.3 ps at SS (60.7 ps). Its release runs pass too (`stlb_bank_release_v9`,
+  SIGNOFF PASS, 29 checks; `stlb_release_v9`, SIGNOFF PASS, 30 checks); its
+  top's DRC has had the default draw only. Before these, `make_signoff_v5` failed on a clock stage defect
   (fixed in b167a00), `make_signoff_v6` on 3 nm of M2 that the stream
   dropped (fixed in 79e20e3) and on the flat skew at SS (110.3 ps, addressed
   in f61d9e5), and `make_signoff_v8` (4013d5a) gave SIGNOFF PASS at both
