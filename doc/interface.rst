@@ -182,11 +182,12 @@ cycle before the next offer. ``walk_fill_ready`` is high only while the block's
 four-beat input queue has two free places, no invalidation is in progress and
 every bank is out of reset.
 
-A walk is outstanding from the first edge at which its request is offered on
-``walk_req_`` until its final beat has been handled unpoisoned, whether or not
-the walker has taken the offer. A beat whose ID is not an outstanding walk,
-including any ID whose bits 3:0 are 7 or more, is taken, dropped and counted in
-``DROPPED``.
+A walk is outstanding from the first edge at which ``walk_req_valid`` is
+sampled high with its request until its final beat has been handled
+unpoisoned, whether or not the walker has taken the offer, and it owns the
+beats taken at those edges. A beat of kind 0 to 4 whose ID is not an
+outstanding walk, including any ID whose bits 3:0 are 7 or more, is taken,
+dropped and counted in ``DROPPED``.
 
 .. list-table:: Beat kinds
    :header-rows: 1
@@ -211,7 +212,7 @@ including any ID whose bits 3:0 are 7 or more, is taken, dropped and counted in
      - written into the partial-walk cache, or dropped and counted in ``DROPPED`` if its level is outside 1 to 3
    * - 5 to 7
      - reserved
-     - taken, ignored and not counted
+     - taken, ignored and not counted, whatever their ID
 
 .. list-table:: Final and fault beat fields (kinds 0 to 2)
    :header-rows: 1
@@ -331,6 +332,8 @@ acceptance until ``inv_done``.
 
 For an invalidation accepted at edge A whose ``inv_done`` is sampled at edge D,
 no lookup is accepted at the edges A+1 to D, and no beat at the edges A+2 to D.
+A final beat taken earlier, or a replay, may have the slot of edge D, so a
+lookup accepted at D+1 sees that fill.
 A lookup accepted at edge A itself is ordered ahead of the invalidation. When
 ``inv_done`` pulses:
 
@@ -338,13 +341,15 @@ A lookup accepted at edge A itself is ordered ahead of the invalidation. When
 - Every lookup accepted before it has left the pipeline, so it has had its
   response or is waiting on a walk. A walk that the invalidation poisoned
   answers it only after being issued again.
-- Every response built from a final beat taken before the invalidation has
-  already been driven on ``rsp_``.
+- Every response built from a final beat that had its slot before the
+  invalidation has already been driven on ``rsp_``. A final beat taken at A-1
+  or later, or queued behind another final beat, may get its slot only after
+  ``inv_done``.
 
 Every invalidation also poisons the outstanding walks that it covers. Kind 0
 poisons every walk, and the other kinds every walk of their VMID. A walk whose
-request was offered at or before the accepting edge is poisoned, and no new
-request is offered before the edge at which ``inv_done`` is sampled. The beats of a poisoned walk write no array. When
+request is first sampled high at A+1 or earlier is poisoned, and no request
+is first sampled high at the edges A+2 to D. The beats of a poisoned walk write no array. When
 its final beat arrives the walk is issued again under the same ID, and its
 waiting lookups are answered from the new walk.
 
@@ -457,8 +462,9 @@ that arrives anyway is taken, dropped and counted.
 ``apb_rst_n`` alone resets only the APB interface, and ``apb_pready`` and
 ``apb_pslverr`` are low while it is asserted. The registers keep their values.
 A transfer in progress is abandoned, and a write in it may or may not have
-taken effect. The first transfer after release completes normally, once the
-core domain has finished with the abandoned one.
+taken effect. The first transfer after an APB reset alone completes normally,
+once the core domain has finished with the abandoned one. When both resets are
+released together, the rules for ``core_rst_n`` apply.
 
 An APB transfer whose setup phase falls while the core domain is in reset, as
 seen through a two-flop synchronizer in the ``apb_clk`` domain, completes with
@@ -490,7 +496,7 @@ one slot, whatever its kind.
    * - two misses to one page with different access types
      - one walk each, and each is answered from its own walk's final beat, so a fault answers only lookups of the access type that was walked
    * - a final beat and an invalidation of its page
-     - A beat of a walk that the invalidation poisoned writes nothing, and the walk is issued again. A beat taken before the invalidation is either handled ahead of it, so that its waiters are answered before ``inv_done`` and its entry is removed, or dropped as poisoned.
+     - A beat of a walk that the invalidation poisoned writes nothing, and the walk is issued again. A final beat that had its slot before the invalidation is handled ahead of it, so that its waiters are answered before ``inv_done`` and its entry is removed. A final beat taken at A-1 or later, or queued behind another final beat, may get its slot only after ``inv_done``, and is then dropped as poisoned.
    * - an invalidation and lookups in flight
      - Lookups accepted after the invalidation never see an entry that it removes, nor a response from a walk that it poisoned. A lookup accepted at the same edge is ordered ahead of it.
    * - two matching entries in one set

@@ -204,6 +204,9 @@ slot is still on its way to L4.
 
 From the cycle in which an invalidation is accepted until its ``inv_done``,
 the arbiter gives no lookup, fill or replay slot, only the invalidation's own.
+The slot of the edge at which ``inv_done`` is sampled may go to a final beat
+taken earlier or to a replay, so a lookup accepted at the next edge sees that
+fill.
 
 Arrays
 ------
@@ -270,8 +273,10 @@ and bits 1 and 2 choose the way within the low and the high pair. Every fill,
 and every lookup or replay that hits, points bit 0 at the other pair and the
 bit of its own pair at the other way. For example, fills of ways 0 to 3 in
 turn leave all three bits 0, so way 0 is the next victim, and a hit on way 0
-then makes way 2 the victim. The PLRU bits have no reset, because they are
-read only once all four ways are valid, and by then fills have written them.
+then makes way 2 the victim. A fill picks its victim at L2, before the
+touches of the two slots ahead of it. The PLRU bits have no reset, because
+they are read only once all four ways are valid, and by then fills have
+written them.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +346,8 @@ macro's row of its set. The buffer is written back in the next cycle without
 a lookup, and a sweep reads the macros only while the buffer is empty. The
 victim is the lowest invalid way, or else the tree PLRU way, and while the
 buffer is full both are taken from the macro that the buffer does not hold.
-The tree works as in a bank set, and fills and hits move it.
+The tree works as in a bank set, and fills and hits move it. A lookup that
+matches in the 2 MB array moves its tree also when its bank answers.
 A 2 MB fill's slot thus writes the buffer into one macro while it reads the
 other. In this way every fill still takes one slot, and no fill removes its
 row mate, so all 256 entries are usable.
@@ -538,7 +544,7 @@ Invalidation
        the 64 partial-walk rows for the VMID. A bank whose large-page flag is
        set sweeps its 256 sets instead, and the 2 MB array sweeps its 64 sets
        when its own flag is set. The stage-two TLB is left alone.
-     - about 10, about 70 with a 2 MB sweep, or 266 with a bank sweep
+     - about 70, or 266 with a bank sweep
    * - 3 VMID, guest physical address
      - sweeps every stage-two set for entries of the VMID whose host page holds
        the address, every bank and the 2 MB array for combined entries of the
