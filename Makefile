@@ -182,7 +182,7 @@ port-budget: $(addprefix $(BUILD)/checks/budget_,$(addsuffix .log,$(FLAT_CORNERS
 $(BUILD)/checks/budget_%.log: FORCE
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) sta -no_init -no_splash -exit scripts/port_budget.tcl > $@ 2>&1; \
-	status=$$?; grep '^BUDGET\|FAIL' $@; grep -q 'DONE$$' $@ && exit $$status || exit 1
+	status=$$?; grep '^BUDGET\|FAIL' $@ | grep -v '^BUDGET [a-z]* [A-Z]* port '; grep -q 'DONE$$' $@ && exit $$status || exit 1
 
 # SLVT share of each level's final cells
 vt-share:

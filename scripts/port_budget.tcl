@@ -9,8 +9,9 @@
 #   driver less the reference; the other side is the cycle less that side and the setup slack at the same pins,
 #   where the cycle is the period less the 35 ps setup uncertainty of the SDC;
 # - hold is the worst hold slack at the same pins.
-# Each group's figures are the worst over its pins in all four banks, so one row's figures can come from
-# different pins. A pin with no arrival (no load, or tied) is named and left out. Lines start with BUDGET.
+# Each pin's figures are printed on a line of its own ("port"), and each group's figures are the worst over its
+# pins in all four banks, so one row's figures can come from different pins. A pin with no arrival (no load, or
+# tied) is named and left out. Lines start with BUDGET.
 
 set ::flat_load_only 1
 source scripts/flat_timing.tcl
@@ -144,6 +145,7 @@ foreach {group direction patterns} $groups {
         set inner [expr {$arrival - $ref}]
         set top [expr {$cycle - $inner - $pin_setup}]
       }
+      puts [format "%s port %s %s top %.1f bank %.1f setup %.1f" $label $name $direction $top $inner $pin_setup]
       if {$top_side eq "" || $top > $top_side} {
         set top_side $top
       }

@@ -1,5 +1,5 @@
 # Sign-off of the bank partition
-include = "signoff/stlb_bank.limits.toml"
+include = ["signoff/stlb_bank.limits.toml", "signoff/stlb_bank.budget.toml"]
 design = "designs/stlb_bank.json"
 patience = 3
 
@@ -19,19 +19,8 @@ sdc = ["constraints/stlb_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/stlb_bank.shift.sdc"]
 
-# Partition ports, one set for all four copies. A top flop beside the west
-# strip drives each input over at most about 450 um of buffered M7 (about
-# 300 ps at SS with its clock-to-output), and each output reaches a top flop
-# over the same distance, so 600 ps of the 1,111 ps period is given to the
-# outside and every port is registered at the bank's edge.
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
+# Partition ports in func are in signoff/stlb_bank.budget.toml, generated with the SDC's budgets; in shift
+# every scan port has 2 ns outside of 10 ns.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
