@@ -245,6 +245,14 @@ module stlb_tb;
     .inv_done(inv_done)
   );
 
+  // Holding register stability at the APB capture edge, in RTL runs only
+  bind stlb_apb_slave stlb_capture_check u_capture_check (
+    .apb_clk   (apb_clk),
+    .capture   (state == REQUEST && ack_sync),
+    .csr_rdata (csr_rdata),
+    .csr_error (csr_error)
+  );
+
   // Run state
   string test_name;
   longint seed_value;
@@ -1611,6 +1619,147 @@ module stlb_tb;
     walker.beat_levels = 3'b111;
   endtask
 
+  // APB transfers that meet a core reset
+  int apb_meetings;
+  int apb_meeting_errors;
+
+  task automatic wait_apb(int target, string what, output logic [31:0] data, output bit error);
+    int waited;
+    waited = 0;
+    while (apb.completed < target && waited < 200) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    if (apb.completed < target)
+      fail($sformatf("%s: APB transfer not completed", what));
+    #0.01;
+    data = apb.read_data;
+    error = apb.slave_error;
+  endtask
+
+  // Core reset from now plus a delay, for a number of core_clk periods
+  task automatic core_reset_after(realtime delay, int cycles);
+    #(delay);
+    core_rst_n = 1'b0;
+    #(cycles * period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // CTRL read from the third apb_clk edge after the reset, against the
+  // outcome of the transfer that met it. A write that failed had no effect.
+  task automatic check_ctrl(bit error, logic [31:0] written, string what);
+    logic [31:0] data;
+    bit read_error;
+    wait (core_rst_n === 1'b1);
+    repeat (2) @(posedge apb_clk);
+    apb_read(REG_CTRL, data, read_error);
+    apb_meetings++;
+    if (error)
+      apb_meeting_errors++;
+    if (read_error)
+      fail($sformatf("%s: read of CTRL after the core reset completed with pslverr", what));
+    else if (error && data != 32'h3)
+      fail($sformatf("%s: completed with pslverr, yet CTRL reads %0d", what, data));
+    else if (!error && data != written)
+      fail($sformatf("%s: completed without pslverr, yet CTRL reads %0d, not %0d", what, data, written));
+  endtask
+
+  task automatic test_apb_core_reset();
+    logic [31:0] data;
+    bit error;
+    int lengths [$];
+    apb_meetings = 0;
+    apb_meeting_errors = 0;
+    expect_register(REG_CTRL, 3, "CTRL");
+
+    // Write of 1 set up at edge M, three edges from now, during a reset
+    // released in the cycle after M. The reset leaves CTRL at 3 before it.
+    lengths = '{4, 5, 6, 8, 10, 12, 14, 17, 20};
+    foreach (lengths[i]) begin
+      for (int step = 0; step < 12; step++) begin
+        realtime release_at;
+        string what;
+        release_at = (step + 0.5) * 10.0 / 12.0;
+        what = $sformatf("write at a %0d-cycle core reset released %0.2f ns after the setup edge", lengths[i], release_at);
+        @(posedge apb_clk);
+        fork
+          core_reset_after(30.0 + release_at - lengths[i] * period_ns, lengths[i]);
+          begin
+            int target;
+            repeat (2) @(posedge apb_clk);
+            target = apb.completed + 1;
+            apb.start(REG_CTRL, 1'b1, 32'h1);
+            wait_apb(target, what, data, error);
+          end
+        join
+        check_ctrl(error, 32'h1, what);
+      end
+    end
+
+    // Short reset between two apb_clk edges, with a write set up at the first
+    // edge after it, which fails, or at the third, which completes
+    for (int cycles = 4; cycles <= 8; cycles++) begin
+      for (int place = 0; place < 6; place++) begin
+        realtime room;
+        int later;
+        string what;
+        later = place / 3;
+        room = 10.0 - cycles * period_ns - 0.2;
+        what = $sformatf("write set up at edge %0d after a %0d-cycle core reset", 1 + 2 * later, cycles);
+        @(posedge apb_clk);
+        fork
+          core_reset_after(10.1 + room * (place % 3) / 2.0, cycles);
+          begin
+            int target;
+            repeat (1 + 2 * later) @(posedge apb_clk);
+            target = apb.completed + 1;
+            apb.start(REG_CTRL, 1'b1, 32'h1);
+            wait_apb(target, what, data, error);
+          end
+        join
+        if (later == 0 && !error)
+          fail($sformatf("%s completed without pslverr", what));
+        if (later == 1 && error)
+          fail($sformatf("%s completed with pslverr", what));
+        check_ctrl(error, 32'h1, what);
+      end
+    end
+
+    // Read of CTRL with a core reset from 0.3 ns after an apb_clk edge of its
+    // crossing. The second or third edge after the setup edge is the one that
+    // catches the acknowledge.
+    apb_write(REG_CTRL, 32'h3, error);
+    for (int cycles = 4; cycles <= 20; cycles++) begin
+      for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+        string what;
+        if ((edge_number == 1 || edge_number == 4) && cycles % 8 != 4)
+          continue;
+        what = $sformatf("read with a %0d-cycle core reset 0.3 ns after the %0d-th edge from its setup", cycles, edge_number);
+        @(posedge apb_clk);
+        fork
+          core_reset_after(10.0 * (edge_number + 1) + 0.3, cycles);
+          begin
+            int target;
+            target = apb.completed + 1;
+            apb.start(REG_CTRL, 1'b0, '0);
+            wait_apb(target, what, data, error);
+          end
+        join
+        if (!error && data != 32'h3)
+          fail($sformatf("%s: CTRL reads %0d without pslverr", what, data));
+        if (error && data != 32'h0)
+          fail($sformatf("%s: pslverr with data %h", what, data));
+        check_ctrl(error, 32'h3, what);
+      end
+    end
+    $display("  %0d APB transfers met a core reset, %0d completed with pslverr", apb_meetings, apb_meeting_errors);
+
+    // Counters after the resets
+    walker_latency(10, 30);
+    traffic_fresh = 0;
+    warm_traffic_pages();
+  endtask
+
   // Registers
   task automatic test_registers();
     logic [31:0] data;
@@ -1932,6 +2081,7 @@ module stlb_tb;
       "inv_walks": test_inv_walks();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "apb_core_reset": test_apb_core_reset();
       "back_to_back": test_back_to_back();
       "ordering": test_ordering();
       "faults": test_faults();
