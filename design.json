@@ -61,7 +61,6 @@
       "tb/stlb_lookup_driver.sv",
       "tb/stlb_inv_driver.sv",
       "tb/stlb_apb_master.sv",
-      "tb/stlb_capture_check.sv",
       "tb/stlb_tb.sv"
     ],
     "inc": [],
@@ -75,7 +74,6 @@
       "+test=inv_walks",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_core_reset",
       "+test=back_to_back",
       "+test=ordering",
       "+test=faults",

@@ -613,6 +613,7 @@ module stlb
     .apb_clk     (apb_clk),
     .rst_n       (apb_rst_sync_n),
     .core_rst_n  (core_rst_n),
+    .scan_mode   (scan_mode),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),

@@ -2,7 +2,8 @@
 // A request seen high through our synchronizer is served in one cycle: the
 // register is written or read, the read data and error flag are loaded into a
 // holding register, and the acknowledge rises and stays high until the request
-// falls. The event counters count one-cycle pulses from the top and wrap.
+// falls, across a core reset too. The event counters count one-cycle pulses
+// from the top and wrap.
 module stlb_csr (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -69,14 +70,14 @@ module stlb_csr (
     end
   end
 
-  assign start  = req_sync & ~csr_ack;
+  assign start  = rst_n & req_sync & ~csr_ack;
   assign access = start & req_seen_low;
 
-  // Handshake
+  // The core reset leaves the acknowledge alone, so an answer given before the
+  // reset still reaches the APB side, and the holding register behind it stays
+  // still until the request falls. At power-up it is unknown until req_sync is.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      csr_ack <= 1'b0;
-    end else if (start) begin
+    if (start) begin
       csr_ack <= 1'b1;
     end else if (!req_sync) begin
       csr_ack <= 1'b0;
@@ -110,14 +111,12 @@ module stlb_csr (
     endcase
   end
 
-  // Holding register. It is neither reset nor loaded in reset, so read data
-  // seen with the acknowledge stays valid when a core reset clears the
-  // acknowledge behind it.
+  // Holding register, loaded only as the acknowledge rises
   always_ff @(posedge core_clk) begin
-    if (rst_n && access) begin
+    if (access) begin
       csr_rdata <= read_data;
       csr_error <= ~mapped;
-    end else if (rst_n && start) begin
+    end else if (start) begin
       csr_rdata <= '0;
       csr_error <= 1'b1;
     end

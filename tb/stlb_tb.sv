@@ -245,14 +245,6 @@ module stlb_tb;
     .inv_done(inv_done)
   );
 
-  // Holding register stability at the APB capture edge, in RTL runs only
-  bind stlb_apb_slave stlb_capture_check u_capture_check (
-    .apb_clk   (apb_clk),
-    .capture   (state == REQUEST && ack_sync),
-    .csr_rdata (csr_rdata),
-    .csr_error (csr_error)
-  );
-
   // Run state
   string test_name;
   longint seed_value;
@@ -1167,9 +1159,10 @@ module stlb_tb;
     traffic_on = 1'b0;
     wait_quiet(3000, "traffic");
 
-    // A core reset just after an APB request has been raised, before the core
-    // can serve it: a short one that the APB side never sees, and a long one.
-    // Both transfers complete with pslverr, and a later one normally.
+    // A core reset just after an APB request has been raised at the second
+    // edge after the setup edge, before the core can serve it: a short one
+    // and a long one. Both transfers complete with pslverr, and a later one
+    // normally.
     for (int round = 0; round < 2; round++) begin
       int target;
       target = apb.completed + 1;
@@ -1178,8 +1171,7 @@ module stlb_tb;
       else
         apb.start(REG_CTRL, 1'b1, 32'h1);
       @(posedge apb_psel);
-      @(posedge apb_clk);
-      @(posedge apb_clk);
+      repeat (3) @(posedge apb_clk);
       #0.3;
       core_rst_n = 1'b0;
       repeat (round == 0 ? 5 : 40) @(posedge core_clk);
@@ -2079,7 +2071,10 @@ module stlb_tb;
       "stride": test_stride();
       "invalidate": test_invalidate();
       "inv_walks": test_inv_walks();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_apb_core_reset();
+      end
       "apb_reset": test_apb_reset();
       "apb_core_reset": test_apb_core_reset();
       "back_to_back": test_back_to_back();

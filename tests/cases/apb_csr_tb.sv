@@ -81,6 +81,7 @@ module apb_csr_tb;
     .apb_clk     (apb_clk),
     .rst_n       (apb_rst_sync_n),
     .core_rst_n  (core_rst_n),
+    .scan_mode   (1'b0),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -120,6 +121,14 @@ module apb_csr_tb;
     .event_walk      (events[6]),
     .event_dropped   (events[7]),
     .event_parity    (event_parity)
+  );
+
+  // Holding register stability at the slave's capture edge
+  stlb_capture_check u_capture_check (
+    .apb_clk   (apb_clk),
+    .capture   (u_apb.state == u_apb.REQUEST && u_apb.ack_sync),
+    .csr_rdata (csr_rdata),
+    .csr_error (csr_error)
   );
 
   // Results
@@ -437,6 +446,9 @@ module apb_csr_tb;
     run_burst(64);
     check_counters("after APB reset sweep");
 
+    check(u_capture_check.violations == 0,
+          $sformatf("read data held for a core_clk period before capture (%0d of %0d captures not)",
+                    u_capture_check.violations, u_capture_check.captures));
     check(x_seen == 0, $sformatf("apb_pready and apb_pslverr known after reset (%0d cycles unknown)", x_seen));
     check(ready_in_reset == 0, $sformatf("apb_pready low during APB reset (%0d cycles high)", ready_in_reset));
     $display("%0d passed, %0d failed", passed, failed);
