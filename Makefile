@@ -106,13 +106,13 @@ model:
 reset-check:
 	scripts/reset_x_check.sh
 
-# Continuous integration, the README's test command. The four parts are
+# Continuous integration, the README's test command. The five parts are
 # independent, so make -j runs them side by side.
 CI_OUT := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) -j4 ci-top ci-bank ci-bank-flow ci-top-early
+	$(MAKE) -j5 ci-top ci-bank ci-bank-flow ci-top-early apb-bench
 
 ci-top:
 	$(SIGNOFF) run signoff/stlb.toml --only $(CI_CHECKS) -j 5 --out $(CI_OUT)/stlb
@@ -139,7 +139,7 @@ BANK_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 FLAT_CORNERS := func-SS func-FF shift-SS shift-FF
 
-.PHONY: handoff signoff signoff-bank signoff-top own-checks flat-timing vt-share final-check
+.PHONY: handoff signoff signoff-bank signoff-top own-checks apb-bench flat-timing vt-share final-check
 
 handoff: $(BANK)/6_final.odb $(BANK)/6_final.lef $(TOP)/6_final.odb $(TOP)/6_final.lef
 	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
@@ -164,7 +164,27 @@ signoff:
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff run failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; status=1; fi; \
 	exit $$status
 
-own-checks: bank-scan-check top-scan-check reset-check flat-timing vt-share final-check
+own-checks: bank-scan-check top-scan-check reset-check apb-bench flat-timing vt-share final-check
+
+# Unit bench of the APB slave and the registers, which checks the read data's stability at the APB side's capture
+# edge (the top's bench cannot see inside the design); three phases of apb_clk against core_clk
+APB_BENCH := $(BUILD)/apb_bench
+APB_PHASES := 3700 1234 8888
+
+apb-bench:
+	@mkdir -p $(APB_BENCH)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module apb_csr_tb --Mdir $(APB_BENCH) -o apb_csr_tb \
+	  rtl/stlb_sync.sv rtl/stlb_reset_sync.sv rtl/stlb_apb_slave.sv rtl/stlb_csr.sv \
+	  tests/cases/stlb_capture_check.sv tests/cases/apb_csr_tb.sv > $(APB_BENCH)/build.log 2>&1 || \
+	  { tail -20 $(APB_BENCH)/build.log; exit 1; }
+	status=0; \
+	for phase in $(APB_PHASES); do \
+	  $(APB_BENCH)/apb_csr_tb +apb_phase=$$phase > $(APB_BENCH)/run_$$phase.log 2>&1 || status=1; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(APB_BENCH)/run_$$phase.log); \
+	  echo "APB bench phase $$phase ps: $${result:-no result}"; \
+	  grep -q '^[0-9]* passed, 0 failed$$' $(APB_BENCH)/run_$$phase.log || { grep FAIL $(APB_BENCH)/run_$$phase.log | head -5; status=1; }; \
+	done; \
+	exit $$status
 
 # Flat timing of the top with its four banks, from signoff's netlists and SPEF, in both modes at SS and FF
 flat-timing: $(addprefix $(BUILD)/checks/flat_,$(addsuffix .log,$(FLAT_CORNERS)))

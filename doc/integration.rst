@@ -338,9 +338,10 @@ the chip's reset controller. A reset of one domain alone does the following.
        no effect.
      - The readies rise once every bank has finished its reset, no earlier
        than the seventh ``core_clk`` edge after ``core_rst_n`` rises. An APB
-       transfer that starts in the first ``apb_clk`` cycle after completes
-       with ``apb_pslverr`` high, and one that starts three or more cycles
-       after completes normally.
+       transfer set up at the first or second ``apb_clk`` edge after completes
+       with ``apb_pslverr`` high and no effect, and one set up at the third
+       edge or later completes normally. A transfer that the block answered
+       before the reset completes with that answer.
    * - ``apb_rst_n``
      - at least 2 ``apb_clk`` cycles
      - ``apb_pready`` and ``apb_pslverr`` are low and a transfer in progress

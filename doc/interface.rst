@@ -466,14 +466,17 @@ taken effect. The first transfer after an APB reset alone completes normally,
 once the core domain has finished with the abandoned one. When both resets are
 released together, the rules for ``core_rst_n`` apply.
 
-An APB transfer whose setup phase falls while the core domain is in reset, as
-seen through a two-flop synchronizer in the ``apb_clk`` domain, completes with
-``apb_pslverr`` high and no effect. A transfer whose crossing is interrupted by
-a core reset also completes with ``apb_pslverr`` high, and a write may or may not
-have taken effect before the reset cleared the registers. A transfer that
-starts in the first ``apb_clk`` cycle after ``core_rst_n`` rises completes with
-``apb_pslverr`` high, and one that starts three or more cycles after completes
-normally.
+An APB transfer whose setup phase is sampled while ``core_rst_n`` is low, or
+at the first or second ``apb_clk`` edge after it rises, completes with
+``apb_pslverr`` high, ``apb_prdata`` 0 and no effect, however short the reset.
+One whose setup phase is sampled at the third edge or later completes normally
+(from the fourth edge where ``core_rst_n`` rises right at an ``apb_clk`` edge).
+A transfer that the core domain has performed never completes with
+``apb_pslverr``. If a core reset comes after the core domain has answered, the
+transfer completes with that answer, and the reset then returns the registers
+to their reset values. A transfer that meets a core reset before the core
+domain has answered completes with ``apb_pslverr`` high and no effect, and it
+may wait until the reset has ended to do so.
 
 Ordering and outcomes
 ---------------------

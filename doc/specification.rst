@@ -689,7 +689,7 @@ before a reset is expected after it, and rule 3 covers one that comes anyway.
 ``apb_rst_n`` has its own synchronizer and resets only the APB slave. The
 registers live in the core domain and keep their values. The slave takes the
 address, write flag and write data when it sees ``apb_psel``, and raises its
-request to ``stlb_csr`` one ``apb_clk`` cycle later. The request crosses by a
+request to ``stlb_csr`` two ``apb_clk`` cycles later. The request crosses by a
 four-phase handshake through two-flop synchronizers, with the fields held
 while it is high. ``stlb_csr`` serves it in one ``core_clk`` cycle and holds
 its acknowledge until the request falls, and ``apb_pready`` stays low until
@@ -697,14 +697,30 @@ the acknowledge has been seen. The acknowledge synchronizer on the APB side
 has no reset, so after an APB reset a new request is raised only once the core
 has dropped the acknowledge of the abandoned one.
 
-The slave senses the core reset through its own two-flop synchronizer of
-``core_rst_n``. A transfer that starts, or is still crossing, while that
-synchronizer shows a reset completes with ``apb_pslverr`` high and no effect.
-``stlb_csr`` answers any request that is already high as it leaves reset with
-an error and no effect, which covers a core reset shorter than an APB cycle.
-The read data holding register in ``stlb_csr`` is neither reset nor loaded
-during reset, so read data seen with the acknowledge stays valid. The register
-map is given in *Interface of Jekabpils-STLB*, section APB port.
+Once the request is up, the core side alone decides the outcome of the
+transfer. ``stlb_csr`` holds its acknowledge through a core reset until the
+request falls, and loads the read data holding register only as the
+acknowledge rises, so an answer given before a reset still completes the
+transfer, and the holding register never changes while the APB side can
+capture it. A request that is high as ``stlb_csr`` leaves reset, without
+having been seen low since, is answered with an error and no effect.
+
+The slave senses the core reset through a reset synchronizer of its own on
+``apb_clk``, which ``core_rst_n`` clears asynchronously, so that a reset of
+any length is caught, and a two-flop synchronizer behind it, since its output
+falls at any time. Just before raising the request, two cycles after the setup
+edge, the slave checks this view, which then shows the reset synchronizer as
+it stood at the setup edge. A transfer set up while the core is in reset, or at
+one of the first two ``apb_clk`` edges after the release, therefore completes
+with ``apb_pslverr`` high and no request. After the request has risen the slave
+ends a transfer with an error on its own only if no acknowledge has been seen
+and its view shows a core reset that began after the request rose, which it
+can tell from the third edge on. Such a reset is seen by the slave one edge
+after the acknowledge synchronizer has sampled any answer given before it, so
+an error never meets a performed transfer. A reset that ended before the
+request rose must not end the transfer, because the core, out of reset and
+having seen the request low, may perform it. The register map is given in
+*Interface of Jekabpils-STLB*, section APB port.
 
 Test
 ----

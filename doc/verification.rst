@@ -179,11 +179,21 @@ Runs
        lookup, an invalidation, a stale beat and an APB read are offered from
        the first cycle after release. ``CTRL``, ``LOOKUPS`` and ``DROPPED`` are
        read back, with beats left in the fill queue at the first reset. A core
-       reset 0.3 ns after an APB request is raised, once for 5 cycles, which
-       the APB side never sees, and once for 40: both transfers complete with
-       ``apb_pslverr``, and a read three cycles after release normally.
-       A core reset across a single clock edge, with beats held in the fill
-       queue by a sweep. ``DROPPED`` must read 0 afterwards.
+       reset 0.3 ns after an APB request is raised, once for 5 cycles and once
+       for 40: both transfers complete with ``apb_pslverr``, and a read three
+       cycles after release normally. A core reset across a single clock
+       edge, with beats held in the fill queue by a sweep. ``DROPPED`` must
+       read 0 afterwards. Then APB transfers that meet a core reset (also
+       alone as ``+test=apb_core_reset``): a ``CTRL`` write of 1 set up at an
+       edge M during resets of 4, 5, 6, 8, 10, 12, 14, 17 and 20 cycles, each
+       released at 12 times spread over the cycle after M; a write set up at
+       the first edge after a reset of 4 to 8 cycles that falls between two
+       edges, which must fail, and one set up at the third edge, which must
+       complete; and a ``CTRL`` read with a reset asserted 0.3 ns after one
+       of the edges of its crossing, for 4 to 20 cycles. After each,
+       ``CTRL`` is read back: a transfer that completed with
+       ``apb_pslverr`` must have had no effect, and one that completed
+       without it must have had its effect.
      - R10
    * - ``apb_reset``
      - APB reset alone in the middle of a read, a write and another read, with
@@ -243,6 +253,19 @@ Runs
      -
 
 R11 is covered by the four-state reset simulation, not by this bench.
+
+The bench cannot see whether the read data holding register stays still while
+the APB side captures it, since it does not look inside the design. A unit
+bench of the APB slave and the register block, ``tests/cases/apb_csr_tb.sv``,
+checks this (``make apb-bench``, in CI and among the own checks). It drives
+the pair as the top connects them, including core resets of 4 to 20 cycles
+asserted 0.3 ns after each edge of a read's crossing, and fails if
+``csr_rdata`` or ``csr_error`` changes within one ``core_clk`` period before
+an ``apb_clk`` edge at which the slave captures them. It runs at three phases
+of ``apb_clk`` against ``core_clk``. A simulation cannot show what a flop does
+when its data changes inside that window, so this check stands for the case
+that it guards. On the register block from before the acknowledge was held
+through a core reset it failed (2 of 480 captures, closest 310 ps).
 
 Two bounds are derived rather than stated. A fill takes a slot within two
 cycles of being taken when no invalidation is pending, and its entry can be
@@ -439,6 +462,9 @@ after the two whole runs:
    * - ``scripts/reset_x_check.sh``
      - a four-state simulation of the RTL in Icarus from unknown flops: no
        control output may be unknown after reset
+   * - ``make apb-bench``
+     - the unit bench of the APB slave and the register block, with its check
+       of the read data's stability at the capture edge, in Verilator
    * - ``scripts/flat_timing.tcl``
      - links the top's final netlist with the bank's, reads each level's
        extracted SPEF (the bank's once per instance), and reports setup,
