@@ -1127,23 +1127,11 @@ path to the bank's west edge. We assume a repeated wire on M5 to M7 at about
      - 340
      - 34 + 60 + 25 = 119
 
-The top needs at most about 130 ps, and the bank about 80 ps (an output's
-clock-to-output and pin buffer, or an input's buffer and setup). That leaves
-866 ps of the 1,076 ps left after uncertainty. We split it evenly and round, so
-every signal port of the bank has the same budget in all four copies.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bank ports, ``func``
-     - outside the bank
-     - inside the bank
-   * - every input, ``rst_n`` included
-     - 550 ps (minimum 0 ps)
-     - 526 ps to the register, setup included
-   * - every output
-     - 550 ps (minimum 0 ps)
-     - 526 ps from the clock to the pin
+By this estimate the top needs at most about 130 ps and the bank about 80 ps
+(an output's clock-to-output and pin buffer, or an input's buffer and setup).
+The routed top takes far more wherever it puts logic between its registers
+and a bank pin, so the budgets in force rest on the routed layout instead
+(Partition budgets, below).
 
 In ``shift``, the bank's scan ports have 2 ns outside of 10 ns, as at the top.
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
@@ -1192,11 +1180,48 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 All four banks share one budget set, the one that the bank's sign-off holds.
-In ``func`` every port has 600 ps outside the bank, counted from the mean clock
-arrival at the bank's registers, which leaves the bank 476 ps of the 1,076 ps
-that remain after uncertainty. In ``shift`` every port has 2,000 ps outside of
-the 10 ns period. We derive the set from the routed top (run
-``stlb_final_v2``), timed with its SS parasitics and the bank's slow view.
+Budgets count from the mean clock arrival at the bank's registers, and the
+1,076 ps that remain of the period after uncertainty are split between the
+outside and the inside of the bank. In ``func`` a port group gets outside the
+top's side measured on release 1.0's layout (run ``budget_v4``, below) with
+30 ps of margin, rounded up to 10 ps, and at least 600 ps. In ``shift`` every
+port has 2,000 ps outside of the 10 ns period.
+
+.. list-table:: Bank port budgets in ``func``
+   :header-rows: 1
+
+   * - bank ports
+     - top's side on release 1.0's layout (ps)
+     - outside (ps)
+     - inside (ps)
+   * - request and fill, ``req_*``, ``large_hit`` (in)
+     - 719
+     - 750
+     - 326
+   * - lookup result, ``lres_*`` (out)
+     - 717
+     - 750
+     - 326
+   * - walk request, ``walk_*`` but ``walk_take`` (out)
+     - 875
+     - 910
+     - 166
+   * - status, ``retry_room``, ``parked``, ``busy``, ``ready``, ``event_*`` (out)
+     - 762
+     - 800
+     - 276
+   * - every other port, ``rst_n`` and ``scan_*`` included
+     - at most 547
+     - 600
+     - 476
+
+``scripts/bank_budget.py`` writes the set into the bank's functional SDC and
+its sign-off configuration from the table of measured top sides in
+``constraints/stlb_bank.top_side.tsv``, or from a ``make port-budget`` log.
+The minimum is 0 ps on every port.
+
+The 600 ps were first derived from the routed top of run ``stlb_final_v2``,
+timed with its SS parasitics and the bank's slow view, as follows.
 
 For each port group we measured the Manhattan distance from the bank pin to
 the top registers, macros or pins on its paths, worst over the four banks.
@@ -1301,16 +1326,17 @@ into its probe registers (926 ps from ``walk_valid`` of bank 3), the response
 buffer and the slot arbiter. The design still meets timing because the bank
 registers its ports at its edge, so most of them use far less than their 476
 ps (the outputs 200 to 290 ps). With the bank's views the top's worst
-functional bank-port slack is +43.2 ps, and in the flat run
-(``flat_timing_v2``) every functional bank-port path has at least +4.6 ps. A
-bank that used its whole output budget would therefore fail at the top by up
-to 326 ps. Because the worst ports of the top and the bank differ within the
-request, walk request and status groups, no split of the period by group
-covers both sides there, and only the flat run proves these paths. Every
-change to the bank's port logic or to the top's logic at the banks must be
-followed by a flat run.
+functional bank-port slack was +43.2 ps, and in the flat run
+(``flat_timing_v2``) every functional bank-port path had at least +4.6 ps.
+Under 600 ps everywhere, a bank that used its whole output budget would have
+failed at the top by up to 326 ps, so the uniform set bounded nothing in those
+groups. That is why four groups now have the top's measured side as their
+outside budget. A bank that meets them leaves the top what it took on release
+1.0's layout with 30 ps in hand. A change to the top's logic at the banks
+needs a new measurement (``make port-budget``), and new budgets where a
+group's top side comes within the margin of its budget.
 
-.. list-table:: Budget set and the flat run of release 1.0's layout, worst over the four banks
+.. list-table:: Release 1.0's layout, under 600 ps outside everywhere, worst over the four banks
    :header-rows: 1
 
    * - bank ports
