@@ -76,7 +76,7 @@
       "+test=apb_reset",
       "+test=back_to_back",
       "+test=ordering",
-      "+test=faults",
+      "+test=faults,stale_beats",
       "+test=walk_replacement",
       "+test=registers"
     ]

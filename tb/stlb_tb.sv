@@ -1562,6 +1562,170 @@ module stlb_tb;
     $display("  %0d fault responses of %0d", ref_model.fault_responses, ref_model.responses);
   endtask
 
+  // Stale beats. The monitor notes, as the model's cycle numbers, the first
+  // offer of a bank 0 walk and the edge at which the marked beat is taken.
+  bit stale_watch;
+  longint stale_offer_at;
+  logic [5:0] stale_offer_id;
+  longint stale_taken_at;
+  logic [2:0] stale_kind;
+  logic [127:0] stale_data;
+
+  initial stale_watch = 1'b0;
+
+  always @(posedge core_clk)
+    if (stale_watch && core_rst_n) begin
+      if (walk_req_valid && walk_req_id[5:4] == 2'd0 && stale_offer_at < 0) begin
+        stale_offer_at = cycle;
+        stale_offer_id = walk_req_id;
+      end
+      if (walk_fill_valid && walk_fill_ready && walk_fill_kind == stale_kind && walk_fill_data == stale_data)
+        stale_taken_at = cycle;
+    end
+
+  function automatic string kind_name(logic [2:0] kind);
+    case (kind)
+      BEAT_STAGE2: return "stage-two";
+      BEAT_PARTIAL: return "partial-walk";
+      default: return "final";
+    endcase
+  endfunction
+
+  // One pass from a core reset: a bank 0 lookup misses and walks, and the
+  // stale beat is taken at edge at, counted from the edge before the lookup
+  // is offered. With ahead set, the final beats of three walks of banks 1 to 3
+  // are taken on the three edges before it.
+  task automatic stale_pass(logic [2:0] kind, bit ahead, longint at, bit send, logic [5:0] id,
+                            output longint offer, output longint taken);
+    logic [47:12] target;
+    logic [47:12] region_page;
+    logic [39:0] table_frame;
+    logic [2:0] own_kind;
+    logic [127:0] own_data;
+    longint anchor;
+    int table_walks;
+    int host_walks;
+    logic [31:0] dropped;
+    bit error;
+    response_t r;
+    string what;
+
+    pulse_core_reset(8);
+    wait_ready(500);
+    walker_latency(20, 20);
+    walker_beats(0, 0);
+    walker.beat_levels = 3'b001;
+    walker.pointer_stage2 = 1'b0;
+    walker.hold = 1'b0;
+    walker.req_ready_pct = 100;
+    walker.beat_gap = 0;
+
+    target = page(12'h0A5, 0);
+    region_page = page((kind == BEAT_STAGE2) ? 12'h0A6 : 12'h0A7, 1);
+    table_frame = walker.table_gpa(VM_A, PC_1, region_page, 3'd1);
+
+    // A level-1 pointer held guest physical
+    if (kind == BEAT_STAGE2) begin
+      walker_beats(100, 0);
+      lookup(region_page, VM_A, PC_1, LOAD);
+      wait_quiet(2000, "walk that leaves a pointer");
+      walker_beats(0, 0);
+    end
+
+    // Walks of banks 1 to 3, whose final beats wait with the walker
+    if (ahead) begin
+      walker_latency(5000, 5000);
+      for (int bank = 1; bank < 4; bank++)
+        lookup(page(12'h0A5, 4 + bank), VM_A, PC_1, LOAD);
+      wait_walks(3, 500, "walks of banks 1 to 3");
+      walker_latency(20, 20);
+    end
+
+    // Beats placed, then the bank 0 lookup
+    tick();
+    #(period_ns / 4.0);
+    anchor = cycle;
+    walker.schedule(anchor + at - walker.beats_queued());
+    stale_kind = kind;
+    case (kind)
+      BEAT_STAGE2: stale_data = make_s2(table_frame, VM_A, 40'hC0_0000_2345, 4'h3, 2'd0);
+      BEAT_PARTIAL: stale_data = make_pw(region_page[47:21], 3'd1, VM_A, PC_1, 40'h00_C000_2345);
+      default: stale_data = make_final(target, VM_A, PC_1, 40'hC0_0000_2345, 4'hF, 2'd0);
+    endcase
+    if (send)
+      walker.append(id, kind, stale_data, anchor + at);
+    stale_offer_at = -1;
+    stale_taken_at = -1;
+    stale_watch = 1'b1;
+    lookup(target, VM_A, PC_1, LOAD);
+    for (int waited = 0; waited < 2000 && (!quiet() || walker.beats_queued() != 0); waited++)
+      tick();
+    wait_quiet(100, "lookups of a stale beat pass");
+    stale_watch = 1'b0;
+    offer = (stale_offer_at < 0) ? -1 : stale_offer_at - anchor;
+    taken = (stale_taken_at < 0) ? -1 : stale_taken_at - anchor;
+    what = $sformatf("stale %s beat with %0d final beats ahead, taken %0d edges before the offer",
+                     kind_name(kind), ahead ? 3 : 0, offer - taken);
+
+    // The lookup is answered from the walker's own final beat
+    r = last_response(target, LOAD);
+    walker.final_beat(VM_A, PC_1, target, LOAD, own_kind, own_data);
+    if (r.hit || r.fault || r.frame != final_frame(own_data))
+      fail($sformatf("%s: lookup answered hit %0d fault %0d frame %h, expected a miss with frame %h",
+                     what, r.hit, r.fault, r.frame, final_frame(own_data)));
+
+    // A later walk of the region starts from no stale entry
+    if (kind != BEAT_FINAL_4K) begin
+      table_walks = ref_model.table_pointer_walks;
+      host_walks = ref_model.host_pointer_walks;
+      lookup(region_page + 36'd4, VM_A, PC_1, LOAD);
+      wait_quiet(2000, "walk after a stale beat");
+      if (kind == BEAT_STAGE2 && (ref_model.host_pointer_walks != host_walks || ref_model.table_pointer_walks != table_walks + 1))
+        fail($sformatf("%s: the next walk of its region did not send the held pointer guest physical", what));
+      if (kind == BEAT_PARTIAL && ref_model.table_pointer_walks != table_walks)
+        fail($sformatf("%s: the next walk of its region started from a pointer", what));
+    end
+
+    // Only the stale beat is dropped
+    tick(4);
+    apb_read(REG_DROPPED, dropped, error);
+    if (error || dropped != 32'(send))
+      fail($sformatf("%s: DROPPED reads %0d, expected %0d", what, dropped, send));
+    check_dropped();
+  endtask
+
+  // A beat whose walk was not outstanding at the edge at which it was taken is
+  // dropped and counted. A first pass finds the edge at which the new walk is
+  // first offered, and the passes after it place the stale beat 1 to 3 edges
+  // before that offer, or 1 to 6 with three final beats ahead of it. At 1 the
+  // block loads the offer in the same edge.
+  task automatic test_stale_beats();
+    longint offer;
+    longint taken;
+    longint first_offer;
+    logic [5:0] id;
+    logic [2:0] kinds [3] = '{BEAT_FINAL_4K, BEAT_STAGE2, BEAT_PARTIAL};
+    foreach (kinds[n])
+      for (int ahead = 0; ahead < 2; ahead++) begin
+        stale_pass(kinds[n], ahead[0], 12, 1'b0, 6'd0, offer, taken);
+        if (offer < 0) begin
+          fail("no bank 0 walk offered");
+          continue;
+        end
+        first_offer = offer;
+        id = stale_offer_id;
+        for (int k = 1; k <= (ahead ? 6 : 3); k++) begin
+          stale_pass(kinds[n], ahead[0], first_offer - k, 1'b1, id, offer, taken);
+          if (offer != first_offer || taken != first_offer - k)
+            fail($sformatf("stale %s beat meant for %0d edges before the offer at %0d was taken at %0d with the offer at %0d",
+                           kind_name(kinds[n]), k, first_offer, taken, offer));
+          else
+            $display("  stale %s beat for walk %h, %0d final beats ahead, taken %0d edges before the offer",
+                     kind_name(kinds[n]), id, ahead ? 3 : 0, k);
+        end
+      end
+  endtask
+
   // Four regions share one stage-two set or one partial-walk row, and every
   // walk runs alone with a quiet gap after it. Region 2 evicts region 0, the
   // next walk of region 0 fills it again over region 1, and region 3 then
@@ -1924,21 +2088,33 @@ module stlb_tb;
     core_rst_n = 1'b1;
     wait_ready(500);
 
-    case (test_name)
-      "workload": test_workload(1'b0);
-      "workload_2m": test_workload(1'b1);
-      "stride": test_stride();
-      "invalidate": test_invalidate();
-      "inv_walks": test_inv_walks();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "back_to_back": test_back_to_back();
-      "ordering": test_ordering();
-      "faults": test_faults();
-      "walk_replacement": test_walk_replacement();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which run in turn
+    begin
+      string name;
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          name = test_name.substr(start, i - 1);
+          start = i + 1;
+          case (name)
+            "workload": test_workload(1'b0);
+            "workload_2m": test_workload(1'b1);
+            "stride": test_stride();
+            "invalidate": test_invalidate();
+            "inv_walks": test_inv_walks();
+            "core_reset": test_core_reset();
+            "apb_reset": test_apb_reset();
+            "back_to_back": test_back_to_back();
+            "ordering": test_ordering();
+            "faults": test_faults();
+            "walk_replacement": test_walk_replacement();
+            "registers": test_registers();
+            "stale_beats": test_stale_beats();
+            default: fail($sformatf("unknown test %s", name));
+          endcase
+        end
+    end
 
     wait_quiet(5000, "end of run");
     tick(20);

@@ -249,6 +249,22 @@ module stlb_walker_model
     queue.push_front(b);
   endfunction
 
+  // A beat offered from a given cycle on, behind all others
+  function automatic void append(logic [5:0] id, logic [2:0] kind, logic [127:0] data, longint at);
+    walker_beat_t b;
+    b.id = id;
+    b.kind = kind;
+    b.data = data;
+    b.ready_at = at;
+    queue.push_back(b);
+  endfunction
+
+  // Beats queued so far go out on consecutive cycles from a given one
+  function automatic void schedule(longint first);
+    foreach (queue[i])
+      queue[i].ready_at = first + i;
+  endfunction
+
   function automatic int beats_queued();
     return queue.size() + int'(offering);
   endfunction
