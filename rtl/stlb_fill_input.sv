@@ -3,6 +3,8 @@
 // free, so a beat offered in the cycle after a push still has a place. The port
 // ready is this flop with only the reset gate after it. Reserved beat kinds are
 // taken and never stored, and only the defined data bits (109:0) are kept.
+// Each place also keeps whether its beat belongs to an outstanding walk, which
+// is cleared when a walk of the same ID is issued again.
 module stlb_fill_input #(
   parameter int DEPTH = 4
 ) (
@@ -15,12 +17,17 @@ module stlb_fill_input #(
   input  logic [5:0]   fill_id,
   input  logic [2:0]   fill_kind,
   input  logic [127:0] fill_data,
+  input  logic         fill_owned,
   output logic         fill_ready_q,
+
+  input  logic         issue_valid,
+  input  logic [5:0]   issue_id,
 
   output logic         head_valid,
   output logic [5:0]   head_id,
   output logic [2:0]   head_kind,
   output logic [109:0] head_data,
+  output logic         head_owned,
   input  logic         head_pop
 );
 
@@ -36,6 +43,7 @@ module stlb_fill_input #(
   logic                    unused_data;
 
   logic [118:0] beat [DEPTH];
+  logic [DEPTH-1:0] owned;
 
   // Bits 127:110 of every beat are 0
   assign unused_data = ^fill_data[127:110];
@@ -90,8 +98,23 @@ module stlb_fill_input #(
     assign beat[place] = stored;
   end
 
+  // Ownership flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned <= '0;
+    end else begin
+      for (int place = 0; place < DEPTH; place++) begin
+        if (push && write_pointer == POINTER_BITS'(place))
+          owned[place] <= fill_owned;
+        else if (issue_valid && beat[place][118:113] == issue_id)
+          owned[place] <= 1'b0;
+      end
+    end
+  end
+
   // Head of the queue
   assign head_valid = count != '0;
   assign {head_id, head_kind, head_data} = beat[read_pointer];
+  assign head_owned = owned[read_pointer];
 
 endmodule

@@ -21,6 +21,9 @@ module stlb_walk_table (
   output logic        lookup_poisoned,
   input  logic        grant_valid,
 
+  input  logic [5:0]  beat_id,
+  output logic        beat_outstanding,
+
   output logic        inv_hold
 );
 
@@ -32,6 +35,7 @@ module stlb_walk_table (
   logic [WALKS-1:0] poisoned_now;
   logic [WALKS-1:0] issue_select;
   logic [WALKS-1:0] lookup_select;
+  logic [WALKS-1:0] beat_select;
   logic [1:0]       poison_count [WALKS];
   logic [15:0]      vmid [WALKS];
 
@@ -44,6 +48,7 @@ module stlb_walk_table (
     // Row select and poison match
     assign issue_select[walk] = issue_valid & (issue_id == {BANK, ENTRY});
     assign lookup_select[walk] = lookup_id == {BANK, ENTRY};
+    assign beat_select[walk] = beat_id == {BANK, ENTRY};
     assign poison_hit[walk] = poison_valid & outstanding[walk] & (poison_all | (vmid[walk] == poison_vmid));
     assign poisoned_now[walk] = poisoned[walk] | poison_hit[walk];
     assign count_plus = (poison_count[walk] == 2'd3) ? 2'd3 : poison_count[walk] + 2'd1;
@@ -98,6 +103,9 @@ module stlb_walk_table (
   // Head beat lookup
   assign lookup_outstanding = |(outstanding & lookup_select);
   assign lookup_poisoned = |(poisoned_now & lookup_select);
+
+  // Arriving beat lookup, before this edge's issue or grant
+  assign beat_outstanding = |(outstanding & beat_select);
 
   // Hold from the third poisoning until the unpoisoned grant ends the walk
   always_comb begin

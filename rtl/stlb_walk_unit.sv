@@ -79,7 +79,11 @@ module stlb_walk_unit (
   logic         head_partial;
   logic         head_level_ok;
   logic         head_outstanding;
+  logic         head_owned;
+  logic         head_live;
   logic         head_poisoned;
+  logic         beat_outstanding;
+  logic         beat_owned;
   logic         head_drop;
   logic         granted;
 
@@ -125,6 +129,11 @@ module stlb_walk_unit (
   assign inv_busy = inv_active | poison_valid | poison_q | inv_sweep_start
                   | partial_sweep_busy | stage2_sweep_busy;
 
+  // A beat belongs to a walk only if the walk was outstanding at the edge at
+  // which the beat is taken. A walk loaded for its offer at that same edge is
+  // not outstanding yet, and one issued again there starts afresh.
+  assign beat_owned = beat_outstanding & ~(issue_valid & (issue_id == walk_fill_id));
+
   // Beat queue
   stlb_fill_input u_fill_input (
     .clk          (core_clk),
@@ -135,11 +144,15 @@ module stlb_walk_unit (
     .fill_id      (walk_fill_id),
     .fill_kind    (walk_fill_kind),
     .fill_data    (walk_fill_data),
+    .fill_owned   (beat_owned),
     .fill_ready_q (walk_fill_ready_q),
+    .issue_valid  (issue_valid),
+    .issue_id     (issue_id),
     .head_valid   (head_valid),
     .head_id      (head_id),
     .head_kind    (head_kind),
     .head_data    (head_data),
+    .head_owned   (head_owned),
     .head_pop     (head_pop)
   );
 
@@ -158,6 +171,8 @@ module stlb_walk_unit (
     .lookup_outstanding (head_outstanding),
     .lookup_poisoned    (head_poisoned),
     .grant_valid        (granted),
+    .beat_id            (walk_fill_id),
+    .beat_outstanding   (beat_outstanding),
     .inv_hold           (table_hold)
   );
 
@@ -166,8 +181,9 @@ module stlb_walk_unit (
   assign head_stage2 = head_kind == stlb_pkg::BEAT_STAGE2;
   assign head_partial = head_kind == stlb_pkg::BEAT_PARTIAL;
   assign head_level_ok = ~head_data[29] & (head_data[28:27] != 2'd0);
+  assign head_live = head_owned & head_outstanding;
 
-  assign final_valid = head_valid & head_final & head_outstanding;
+  assign final_valid = head_valid & head_final & head_live;
   assign final_id = head_id;
   assign final_kind = head_kind[1:0];
   assign final_data = {18'd0, head_data};
@@ -176,12 +192,12 @@ module stlb_walk_unit (
 
   // A partial-walk beat with no valid level writes nothing and is dropped
   assign head_drop = head_valid
-                   & (~head_outstanding
+                   & (~head_live
                    | (~head_final & head_poisoned)
                    | (head_partial & ~head_level_ok));
 
-  assign stage2_fill_request = head_valid & head_stage2 & head_outstanding & ~head_poisoned;
-  assign partial_fill_request = head_valid & head_partial & head_level_ok & head_outstanding & ~head_poisoned;
+  assign stage2_fill_request = head_valid & head_stage2 & head_live & ~head_poisoned;
+  assign partial_fill_request = head_valid & head_partial & head_level_ok & head_live & ~head_poisoned;
 
   assign head_pop = head_drop | granted | stage2_fill_done | partial_fill_done;
 

@@ -351,6 +351,7 @@ module stlb_walk_unit_tb;
     int       drops;
     int       low_cycles;
     logic [5:0] walk_id;
+    string      name;
 
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -667,6 +668,42 @@ module stlb_walk_unit_tb;
     offer(1, 4'd4, PAGE_A_NEAR, 16'h0009, PCID_A, 2'd0);
     expect_request(6'h14, PAGE_A_NEAR, 3'd1, TABLE_3, 1'b0, "parity: entry invalidated");
     check(parity_seen == 1, "parity: no second event");
+
+    // A beat queued behind its walk's final beat belongs to no later walk of
+    // that ID, whether the walk ended clean or poisoned and went out again
+    for (int round = 0; round < 2; round++) begin
+      name = round ? "reuse after poison" : "reuse after end";
+      offer(2, 4'd3, PAGE_A, 16'h000a, PCID_A, 2'd0);
+      expect_request(6'h23, PAGE_A, 3'd4, 40'd0, 1'b0, name);
+      offer(3, 4'd3, PAGE_A, 16'h000a, PCID_A, 2'd0);
+      expect_request(6'h33, PAGE_A, 3'd4, 40'd0, 1'b0, name);
+      if (round == 1)
+        invalidate(2'd1, 16'h000a, 40'd0, sweep_cycles);
+      grant_enable = 1'b0;
+      send_beat(6'h23, 3'd0, final_beat(PAGE_A, 16'h000a, PCID_A, 40'h23));
+      send_beat(6'h33, 3'd0, final_beat(PAGE_A, 16'h000a, PCID_A, 40'h33));
+      send_beat(6'h23, 3'd0, final_beat(PAGE_A, 16'h000a, PCID_A, 40'hbad));
+      drops = dropped_seen;
+
+      // One grant, then walk 23 goes out again while the rest wait
+      grant_enable = 1'b1;
+      @(negedge clk);
+      grant_enable = 1'b0;
+      expect_final(6'h23, 2'd0, final_beat(PAGE_A, 16'h000a, PCID_A, 40'h23), round[0], {name, ": first final"});
+      offer(2, 4'd3, PAGE_A, 16'h000a, PCID_A, 2'd0);
+      expect_request(6'h23, PAGE_A, 3'd4, 40'd0, 1'b0, {name, ": walk 23 again"});
+      grant_enable = 1'b1;
+      expect_final(6'h33, 2'd0, final_beat(PAGE_A, 16'h000a, PCID_A, 40'h33), round[0], {name, ": other final"});
+      tick(4);
+      check(finals.size() == 0, {name, ": queued beat not shown"});
+      check(dropped_seen == drops + 1 + 2 * round, {name, ": queued beat dropped"});
+      finish_walk(6'h23, PAGE_A, 16'h000a, PCID_A, {name, ": new walk ends"});
+      if (round == 1) begin
+        offer(3, 4'd3, PAGE_A, 16'h000a, PCID_A, 2'd0);
+        expect_request(6'h33, PAGE_A, 3'd4, 40'd0, 1'b0, {name, ": walk 33 again"});
+        finish_walk(6'h33, PAGE_A, 16'h000a, PCID_A, {name, ": walk 33 ends"});
+      end
+    end
 
     // Invalidate all, then reset: nothing outstanding survives
     invalidate(2'd0, 16'h0000, 40'd0, sweep_cycles);
