@@ -3,8 +3,9 @@
 // free, so a beat offered in the cycle after a push still has a place. The port
 // ready is this flop with only the reset gate after it. Reserved beat kinds are
 // taken and never stored, and only the defined data bits (109:0) are kept.
-// Each place also keeps whether its beat belongs to an outstanding walk, which
-// is cleared when a walk of the same ID is issued again.
+// Each place also keeps whether its beat belongs to an outstanding walk. An
+// issue of the beat's ID, at the edge that takes it or while it waits, starts
+// a walk that the beat is not part of and clears the flag.
 module stlb_fill_input #(
   parameter int DEPTH = 4
 ) (
@@ -105,7 +106,7 @@ module stlb_fill_input #(
     end else begin
       for (int place = 0; place < DEPTH; place++) begin
         if (push && write_pointer == POINTER_BITS'(place))
-          owned[place] <= fill_owned;
+          owned[place] <= fill_owned & ~(issue_valid && fill_id == issue_id);
         else if (issue_valid && beat[place][118:113] == issue_id)
           owned[place] <= 1'b0;
       end

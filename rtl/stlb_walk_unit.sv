@@ -83,7 +83,6 @@ module stlb_walk_unit (
   logic         head_live;
   logic         head_poisoned;
   logic         beat_outstanding;
-  logic         beat_owned;
   logic         head_drop;
   logic         granted;
 
@@ -129,12 +128,9 @@ module stlb_walk_unit (
   assign inv_busy = inv_active | poison_valid | poison_q | inv_sweep_start
                   | partial_sweep_busy | stage2_sweep_busy;
 
-  // A beat belongs to a walk only if the walk was outstanding at the edge at
-  // which the beat is taken. A walk loaded for its offer at that same edge is
-  // not outstanding yet, and one issued again there starts afresh.
-  assign beat_owned = beat_outstanding & ~(issue_valid & (issue_id == walk_fill_id));
-
   // Beat queue
+  // The walk table is read for each beat at the edge that takes it, so that a
+  // walk loaded for its offer at that edge, or later, cannot own the beat.
   stlb_fill_input u_fill_input (
     .clk          (core_clk),
     .rst_n        (rst_n),
@@ -144,7 +140,7 @@ module stlb_walk_unit (
     .fill_id      (walk_fill_id),
     .fill_kind    (walk_fill_kind),
     .fill_data    (walk_fill_data),
-    .fill_owned   (beat_owned),
+    .fill_owned   (beat_outstanding),
     .fill_ready_q (walk_fill_ready_q),
     .issue_valid  (issue_valid),
     .issue_id     (issue_id),

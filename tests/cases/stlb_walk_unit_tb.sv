@@ -705,6 +705,42 @@ module stlb_walk_unit_tb;
       end
     end
 
+    // A beat taken at the edge at which its walk is loaded for the port is
+    // dropped, and one taken at the next edge is the walk's. Walk 23 waits
+    // behind walk 33, which the walker takes one edge before that load.
+    for (int round = 0; round < 2; round++) begin
+      name = round ? "loading edge after poison" : "loading edge";
+      if (round == 1) begin
+        offer(2, 4'd3, PAGE_A, 16'h000b, PCID_A, 2'd0);
+        expect_request(6'h23, PAGE_A, 3'd4, 40'd0, 1'b0, name);
+        invalidate(2'd1, 16'h000b, 40'd0, sweep_cycles);
+        send_beat(6'h23, 3'd0, final_beat(PAGE_A, 16'h000b, PCID_A, 40'h23));
+        expect_final(6'h23, 2'd0, final_beat(PAGE_A, 16'h000b, PCID_A, 40'h23), 1'b1, {name, ": poisoned final"});
+      end
+      walk_req_ready = 1'b0;
+      offer(3, 4'd3, PAGE_A, 16'h000b, PCID_A, 2'd0);
+      offer(2, 4'd3, PAGE_A, 16'h000b, PCID_A, 2'd0);
+      tick(20);
+      drops = dropped_seen;
+      walk_req_ready = 1'b1;
+      @(negedge clk);
+      walk_fill_valid = 1'b1;
+      walk_fill_id = 6'h23;
+      walk_fill_kind = 3'd3;
+      walk_fill_data = stage2_beat(TABLE_1, 16'h000b, HOST_1 + 40'd7, 2'd0);
+      @(negedge clk);
+      check(walk_req_valid && walk_req_id == 6'h23, {name, ": walk 23 offered from the next edge"});
+      walk_fill_data = stage2_beat(TABLE_2, 16'h000b, HOST_1 + 40'd8, 2'd0);
+      @(negedge clk);
+      walk_fill_valid = 1'b0;
+      tick(8);
+      check(dropped_seen == drops + 1, {name, ": only the beat at the loading edge dropped"});
+      expect_request(6'h33, PAGE_A, 3'd4, 40'd0, 1'b0, {name, ": walk 33"});
+      expect_request(6'h23, PAGE_A, 3'd4, 40'd0, 1'b0, {name, ": walk 23"});
+      finish_walk(6'h33, PAGE_A, 16'h000b, PCID_A, {name, ": walk 33 ends"});
+      finish_walk(6'h23, PAGE_A, 16'h000b, PCID_A, {name, ": walk 23 ends"});
+    end
+
     // Invalidate all, then reset: nothing outstanding survives
     invalidate(2'd0, 16'h0000, 40'd0, sweep_cycles);
     check(sweep_cycles <= 3, "all: done at once");
