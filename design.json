@@ -72,11 +72,11 @@
       "+test=stride",
       "+test=invalidate",
       "+test=inv_walks",
-      "+test=core_reset",
+      "+test=core_reset,apb_core_reset",
       "+test=apb_reset",
       "+test=back_to_back",
       "+test=ordering",
-      "+test=faults",
+      "+test=faults,stale_beats",
       "+test=walk_replacement",
       "+test=registers"
     ]
