@@ -106,13 +106,13 @@ model:
 reset-check:
 	scripts/reset_x_check.sh
 
-# Continuous integration, the README's test command. The five parts are
+# Continuous integration, the README's test command. The six parts are
 # independent, so make -j runs them side by side.
 CI_OUT := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) -j5 ci-top ci-bank ci-bank-flow ci-top-early apb-bench
+	$(MAKE) -j6 ci-top ci-bank ci-bank-flow ci-top-early apb-bench walk-bench
 
 ci-top:
 	$(SIGNOFF) run signoff/stlb.toml --only $(CI_CHECKS) -j 5 --out $(CI_OUT)/stlb
@@ -139,7 +139,7 @@ BANK_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 FLAT_CORNERS := func-SS func-FF shift-SS shift-FF
 
-.PHONY: handoff signoff signoff-bank signoff-top own-checks apb-bench flat-timing vt-share final-check
+.PHONY: handoff signoff signoff-bank signoff-top own-checks apb-bench walk-bench flat-timing vt-share final-check
 
 handoff: $(BANK)/6_final.odb $(BANK)/6_final.lef $(TOP)/6_final.odb $(TOP)/6_final.lef
 	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
@@ -164,7 +164,22 @@ signoff:
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff run failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; status=1; fi; \
 	exit $$status
 
-own-checks: bank-scan-check top-scan-check reset-check apb-bench flat-timing vt-share final-check
+own-checks: bank-scan-check top-scan-check reset-check apb-bench walk-bench flat-timing vt-share final-check
+
+# Unit bench of the walk unit, which reaches the beat queue's cases that the top's bench cannot: a beat held at
+# the head while its ID is issued again
+WALK_BENCH := $(BUILD)/walk_bench
+
+walk-bench:
+	@mkdir -p $(WALK_BENCH)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module stlb_walk_unit_tb --Mdir $(WALK_BENCH) -o stlb_walk_unit_tb \
+	  rtl/stlb_pkg.sv $(filter-out rtl/stlb_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v) \
+	  tests/cases/stlb_walk_unit_tb.sv > $(WALK_BENCH)/build.log 2>&1 || { tail -20 $(WALK_BENCH)/build.log; exit 1; }
+	$(WALK_BENCH)/stlb_walk_unit_tb > $(WALK_BENCH)/run.log 2>&1; status=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(WALK_BENCH)/run.log); \
+	echo "walk unit bench: $${result:-no result}"; \
+	grep -q '^[0-9]* passed, 0 failed$$' $(WALK_BENCH)/run.log || { grep -i fail $(WALK_BENCH)/run.log | head -5; exit 1; }; \
+	exit $$status
 
 # Unit bench of the APB slave and the registers, which checks the read data's stability at the APB side's capture
 # edge (the top's bench cannot see inside the design); three phases of apb_clk against core_clk

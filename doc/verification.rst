@@ -31,7 +31,8 @@ in ``tb/models/`` and these files, the package first:
    * - ``tb/stlb_apb_master.sv``
      - APB3 master
 
-A run is chosen by ``+test=NAME``. ``+seed=N`` (default 1) seeds the bench's own
+A run is chosen by ``+test=NAME``, or by several names separated by commas,
+which run in turn. ``+seed=N`` (default 1) seeds the bench's own
 random generator, so a run repeats exactly, and ``+period_ns`` sets the
 ``core_clk`` period (1.111 ns). ``apb_clk`` runs at 10 ns and starts 3.7 ns into
 the run, so its edges drift against the core edges. Inputs are driven on the
@@ -226,7 +227,7 @@ Runs
        of misses is in and then sent 6 cycles apart, so every fill finds the
        write buffer empty.
      - R4, R5, R9
-   * - ``faults``
+   * - ``faults``, ``stale_beats``
      - Straight after reset, level-1 pointers of VMID 0 to tables with tag 0
        in all 256 stage-two sets, each walked three times: to leave the
        pointer, from the pointer sent guest physical (which brings its
@@ -235,7 +236,14 @@ Runs
        reset, where each pointer must again be sent guest physical. Then
        faults of one access type among loads, stores and fetches to one page,
        a fault that is not kept, faults in a 2 MB page, the fault beat of a
-       poisoned walk, reserved beat kinds, and mixed random faults.
+       poisoned walk, reserved beat kinds, and mixed random faults. Then
+       stale beats: after a core reset a first pass finds the edge at which a
+       new walk is first offered, and each replay places a final, stage-two
+       or partial-walk beat with the new walk's ID k edges before that offer,
+       for k of 1 to 3 with the beat queue empty and 1 to 6 behind three
+       final beats. Each such beat must be dropped and counted in
+       ``DROPPED``, must write nothing, and the lookup must be answered from
+       the walker's own final beat.
      - R2
    * - ``walk_replacement``
      - Four level-1 tables whose frames fall in stage-two set 5A, each
@@ -266,6 +274,15 @@ of ``apb_clk`` against ``core_clk``. A simulation cannot show what a flop does
 when its data changes inside that window, so this check stands for the case
 that it guards. On the register block from before the acknowledge was held
 through a core reset it failed (2 of 480 captures, closest 310 ps).
+
+The top's bench cannot hold a beat at the head of the walk unit's queue long
+enough for its ID to be issued again, which can happen only if the walker
+sends a beat after a walk's final beat. The walk unit's unit bench,
+``tests/cases/stlb_walk_unit_tb.sv`` (``make walk-bench``, in CI and among the
+own checks), covers it after a walk ends and after a poisoned walk is issued
+again, and a stage-two beat taken at the edge at which a walk is loaded for its
+offer. It failed on the walk unit from before beats were judged at the edge at
+which they are taken (8 of 615 checks).
 
 Two bounds are derived rather than stated. A fill takes a slot within two
 cycles of being taken when no invalidation is pending, and its entry can be
@@ -465,6 +482,9 @@ after the two whole runs:
    * - ``make apb-bench``
      - the unit bench of the APB slave and the register block, with its check
        of the read data's stability at the capture edge, in Verilator
+   * - ``make walk-bench``
+     - the walk unit's unit bench in Verilator, with beats held at the head
+       of the queue while their ID is issued again
    * - ``scripts/flat_timing.tcl``
      - links the top's final netlist with the bank's, reads each level's
        extracted SPEF (the bank's once per instance), and reports setup,
