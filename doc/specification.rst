@@ -478,15 +478,20 @@ in bits 3:0, so up to 28 walks are in flight.
 
 The top keeps a walk table with one row per walk ID, holding an outstanding
 bit, a poisoned bit, a two-bit poison count and the VMID. It is the only
-record of poison. A walk is outstanding from the edge at which it is loaded
-into the walk request register, whether or not the walker has taken it, until
-its final beat has an unpoisoned slot.
+record of poison. The outstanding bit is set at the edge at which the walk is
+loaded into the walk request register, so it reads high from the next edge,
+the first at which ``walk_req_valid`` is sampled high, whether or not the
+walker has taken the request, until the walk's final beat has an unpoisoned
+slot.
 
 Beats
 ~~~~~
 
 Beats are taken into the four-beat queue and handled in arrival order at its
-head. Stage-two and partial-walk beats are written by the walk unit into the
+head. As a beat is taken, the walk table is read for its ID, and whether its
+walk was outstanding at that edge is kept with it in the queue. An issue of
+the same ID, at that edge or while the beat waits, clears the flag, since it
+starts a walk that the beat is not part of. Stage-two and partial-walk beats are written by the walk unit into the
 top arrays, unless the walk is poisoned. Poison is checked in every cycle up to
 the write, and a fill under way when a sweep of its array starts is dropped and
 done again after the sweep. A final beat or a fault at the head asks for a
@@ -503,8 +508,9 @@ beat and its poisoned flag to the bank.
 * For a poisoned final beat the bank writes nothing and answers nobody, and the
   entry offers its walk again. The walk stays outstanding under the same ID and
   keeps its poison count.
-* A beat whose walk is not outstanding, which can follow a reset, is dropped at
-  the head and counted, and never reaches a bank. An entry number of 7 or more
+* A beat whose flag is clear, or whose walk is no longer outstanding when it
+  reaches the head, is dropped there and counted, and never reaches a bank.
+  Such beats can follow a reset. An entry number of 7 or more
   is never outstanding. A partial-walk beat with a level outside 1 to 3, and
   every beat of a poisoned walk other than its final beat, is dropped and
   counted in the same way. Beats of kinds 5 to 7 are neither stored nor
@@ -659,7 +665,8 @@ Ordering rules
 2. Every miss commits at L4 against the miss queue as the slots ahead of it
    left it. Two misses to one page in consecutive cycles therefore make one
    walk, and a miss one slot ahead of its fill is still answered.
-3. A beat whose walk ID is not outstanding is taken, dropped and counted.
+3. A beat whose walk ID is not outstanding at the edge at which it is taken is
+   taken, dropped and counted.
 4. A parity error is a miss. The way is cleared and counted.
 5. Every answer from a final beat that had its slot before an invalidation is
    driven on ``rsp_`` before that invalidation's ``inv_done``.
