@@ -122,3 +122,9 @@ make_signoff_v9,744c0ff,stlb_bank,signoff,15.1,0.0,6.1,0,0,3607.9,"make signoff 
 make_signoff_v9,744c0ff,stlb,signoff,5.4,0.0,4.1,0,0,4968.0,"same run, 7,318 s in all: top route 2,045 s, 0 markers; ECO 5 spine swaps, 1 setup and 4 hold swaps, setup +5.4 ps, hold FF -3.7 to +4.1 ps; SIGNOFF PASS, 29 checks (lock N/A as above): IR 2.02%, 165.7 mW, clock slew 47.3 ps, skew 76.0 ps, DRC 0 on 245 of 1225 windows, 35,146 placed; own checks all pass: scan 4 of 4 and 20 of 20, reset 8 passed, flat func setup +5.4 ps SS, hold +4.1 ps FF, skew 77.3 ps SS / 66.1 ps FF, insertion up to 519.4 ps, SLVT 3.0% and 5.3%, floorplan and scan rules; record runs/make_signoff_v9.rst"
 stlb_bank_release_v9,744c0ff,stlb_bank,signoff,15.1,0.0,6.1,0,0,3607.9,"signoff run --release -j 3 on make_signoff_v9's bank, lock found: SIGNOFF PASS, 29 checks; setup +15.1 ps, hold +6.1 ps FF, mutants 93.3% / 90.0%"
 stlb_release_v9,744c0ff,stlb,signoff,5.4,0.0,4.1,0,0,4968.0,"signoff run --release -j 11 on make_signoff_v9's top, lock found: SIGNOFF PASS, 30 checks, nothing pending; setup +5.4 ps, hold +4.1 ps FF, 165.7 mW, DRC 0 judged on the default 245 of 1225 windows"
+bench_apb_core_reset,630ef50,stlb,bench,,,,,,,"+test=apb_core_reset on the RTL from before the mend of the APB slave and register block: BENCH FAIL, 64 errors (49 of 108 writes met by a core reset completed with pslverr yet CTRL read 1; 15 of 15 writes set up at the first apb_clk edge after a 4 to 8 cycle reset completed without pslverr); unit bench apb_csr_tb 1 failed (holding register reloaded 33 ps before a capture)"
+bench_apb_core_reset,f4a209b,stlb,bench,,,,,,,"after the mend: BENCH PASS, 178 transfers met a core reset, 125 completed with pslverr, each without effect; apb_csr_tb 1309 passed 0 failed; reset-check 8 passed"
+bench_stale_beats,87e4681,stlb,bench,,,,,,,"+test=stale_beats on the walk unit from before the mend: BENCH FAIL (a lookup answered with frame c000002345 of a stale final beat; stale stage-two and partial-walk beats written, DROPPED 0 against 1); failures at the loading edge with the queue empty and up to 4 edges before the offer behind three final beats"
+bench_stale_beats,e70caff,stlb,bench,,,,,,,"after the mend: BENCH PASS, 27 stale beats placed and dropped; walk unit bench 615 passed 0 failed (607 passed 8 failed before); mutants 30 of 30 and 20 of 20"
+so_merge,86997ac,stlb,bench,,,,,,,"signoff run --only design,bench -j 4 on both mends merged: design 14 of 14, bench 16 of 16 (12 runs), lookups 0.9234 and 0.9226 a cycle, hit latency 5, VMID flush 266 cycles"
+bank_place_budget,155554b,stlb_bank,place,27.7,0.0,-6.1,,,3617.8,"bank placement with the port budgets by group (request in 750 ps, lookup result out 750, walk request out 910, status out 800): setup +27.7 ps at SS by the stage's estimate before the clock tree, against +27.2 ps with 600 ps everywhere on the same RTL (make signoff from 625e077, stopped at the top's clock stage to free the cores)"
