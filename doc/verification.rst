@@ -191,7 +191,9 @@ Runs
        the first edge after a reset of 4 to 8 cycles that falls between two
        edges, which must fail, and one set up at the third edge, which must
        complete; and a ``CTRL`` read with a reset asserted 0.3 ns after one
-       of the edges of its crossing, for 4 to 20 cycles. After each,
+       of the edges of its crossing, for 4 to 20 cycles; and a write whose
+       request rises while the core is held in reset for 40 cycles, which
+       must complete with ``apb_pslverr``. After each,
        ``CTRL`` is read back: a transfer that completed with
        ``apb_pslverr`` must have had no effect, and one that completed
        without it must have had its effect.

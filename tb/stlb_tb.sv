@@ -1908,6 +1908,28 @@ module stlb_tb;
         check_ctrl(error, 32'h3, what);
       end
     end
+    // Write of 1 set up at edge M with a core reset from 5 ns after M for 40
+    // cycles, so that the request rises while the core is held in reset. The
+    // request must stay up until the core, out of reset, answers it with an
+    // error.
+    for (int step = 0; step < 4; step++) begin
+      string what;
+      what = $sformatf("write with a 40-cycle core reset from %0d ns after its setup edge", 2 + 2 * step);
+      @(posedge apb_clk);
+      fork
+        core_reset_after(30.0 + 2 + 2 * step, 40);
+        begin
+          int target;
+          repeat (2) @(posedge apb_clk);
+          target = apb.completed + 1;
+          apb.start(REG_CTRL, 1'b1, 32'h1);
+          wait_apb(target, what, data, error);
+        end
+      join
+      if (!error)
+        fail($sformatf("%s completed without pslverr", what));
+      check_ctrl(error, 32'h1, what);
+    end
     $display("  %0d APB transfers met a core reset, %0d completed with pslverr", apb_meetings, apb_meeting_errors);
 
     // Counters after the resets
