@@ -128,11 +128,14 @@ covers each case. It says where the case is exercised, not that it passes.
      - The three readies, ``rsp_valid``, ``walk_req_valid`` and ``inv_done``
        are each their flop ANDed with the asynchronously asserted reset, and
        the sources share the core reset. The APB side senses the core reset
-       through its own synchronizer, completion follows the acknowledge, the
-       read holding register is not reset, and a request already high as the
-       core leaves reset is refused. Readies stay low until every bank
+       through a reset synchronizer of its own, which catches a reset of any
+       length, and refuses a transfer set up during it or at the first two
+       ``apb_clk`` edges after it. Once the request is up the core's answer
+       decides: the acknowledge is held through a core reset, the read
+       holding register is loaded only as it rises, and a request already
+       high as the core leaves reset is refused. Readies stay low until every bank
        reports its reset done.
-     - ``test=core_reset``, ``test=apb_reset``
+     - ``test=core_reset,apb_core_reset``, ``test=apb_reset``, ``make apb-bench``
    * - R11
      - medium
      - Flops behind a clock gate whose enable is low in reset never see their
