@@ -455,6 +455,19 @@ Known weaknesses
   catches the fault. At a release signoff counts only the top's bench, where
   it still survives.
 
+- ``stale_beats`` places each stale beat one or more edges before the new
+  walk is first offered, never at that edge itself. The reference model
+  marks a walk outstanding when the walker takes the request, which is the
+  same edge only because the bench's walker takes every offer at once.
+- After a poisoned final beat has had its slot, its walk stays outstanding
+  and unpoisoned until it is issued again a few cycles later. A stray beat
+  of that ID handled in that window is taken as the walk's. No test reaches
+  the window, and the interface does not say what such a beat does.
+- A write whose request rises while the core is held in reset waits until
+  the core leaves reset for its error answer, so a long core reset holds the
+  APB bus for as long. ``apb_core_reset`` holds the core in reset for 40
+  cycles only.
+
 - The one-cycle core reset in ``core_reset`` shows a fill queue that keeps
   its count through reset only if three beats wait there when the reset
   falls, because such a queue still drops a beat at each of the last two of
