@@ -258,10 +258,24 @@ if {$design eq "stlb_bank"} {
       lappend reset_cells $inst
     }
   }
-  foreach name {u_core_reset_sync.reset_n core_rst_sync_n} {
-    foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend reset_cells [$iterm getInst]
+  # The gate ahead of the flops' clear pins is found from the pins, since synthesis may share it with the APB
+  # side's synchronizer of the same reset
+  set reset_nets [list [$block findNet core_rst_sync_n]]
+  foreach inst $reset_cells {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESETN SETN} && [$iterm getNet] ne "NULL"} {
+        lappend reset_nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $reset_nets] {
+    if {$net eq "NULL"} {
+      error "floorplan: no net of the core reset synchronizer"
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![string match TIE* [[$driver getMaster] getName]] && $driver ni $reset_cells} {
+        lappend reset_cells $driver
       }
     }
   }
