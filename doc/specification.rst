@@ -1225,7 +1225,8 @@ port has 2,000 ps outside of the 10 ns period.
 ``scripts/bank_budget.py`` writes the set into the bank's functional SDC and
 its sign-off configuration from the table of measured top sides in
 ``constraints/stlb_bank.top_side.tsv``, or from a ``make port-budget`` log.
-The minimum is 0 ps on every port.
+The minimum is 0 ps on every port. On the layout of run ``make_signoff_v10`` the bank
+meets the set at sign-off with setup +10.4 ps at SS.
 
 The 600 ps were first derived from the routed top of run ``stlb_final_v2``,
 timed with its SS parasitics and the bank's slow view, as follows.

@@ -128,3 +128,4 @@ bench_stale_beats,87e4681,stlb,bench,,,,,,,"+test=stale_beats on the walk unit f
 bench_stale_beats,e70caff,stlb,bench,,,,,,,"after the mend: BENCH PASS, 27 stale beats placed and dropped; walk unit bench 615 passed 0 failed (607 passed 8 failed before); mutants 30 of 30 and 20 of 20"
 so_merge,86997ac,stlb,bench,,,,,,,"signoff run --only design,bench -j 4 on both mends merged: design 14 of 14, bench 16 of 16 (12 runs), lookups 0.9234 and 0.9226 a cycle, hit latency 5, VMID flush 266 cycles"
 bank_place_budget,155554b,stlb_bank,place,27.7,0.0,-6.1,,,3617.8,"bank placement with the port budgets by group (request in 750 ps, lookup result out 750, walk request out 910, status out 800): setup +27.7 ps at SS by the stage's estimate before the clock tree, against +27.2 ps with 600 ps everywhere on the same RTL (make signoff from 625e077, stopped at the top's clock stage to free the cores)"
+ci_dry_v13,31301e9,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 749 s (12 min 29 s), with the two unit benches (APB 1309-1311 passed at three phases, walk unit 615 passed); top mutants 29 of 30 (survivor 11, csr_req toggled while waiting, caught since by the write raised during a 40-cycle core reset in apb_core_reset) and 20 of 20 control; bank 100% coverage"
