@@ -20,7 +20,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
 # Drivers and loads
-set resets [get_ports {core_rst_n apb_rst_n}]
 set clock_ports [get_ports {core_clk apb_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] $clock_ports]
 # The hand-off views are written without a driver on the clocks, because write_timing_model would add its
@@ -74,15 +73,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 # The timer follows asynchronous clear arcs only when asked, and the reset bounds below need them
 set ::sta_preset_clear_arcs_enabled 1
 
-# Resets are asynchronous inputs, asserted at any time and released through the synchronizers.
-# We bound each to one core_clk period at the registers it reaches.
-set_max_delay 1111 -ignore_clock_latency -from $resets -to [all_registers]
-
-# The functional mode bounds the raw core_rst_n to the ready outputs. In shift, scan_mode holds the reset
-# synchronizers' clears off, so that bound matches no path (signoff exceptions) and is not set here.
-
-# An asynchronous reset has no hold relation to either clock
-set_false_path -hold -from $resets
+# The resets need no bound here. In shift, scan_mode holds every reset synchronizer's clear off and masks
+# their outputs, and no reset reaches a register's data input since the APB side synchronizes core_rst_n
+# with a reset synchronizer of its own, so a bound from either reset would match no path (signoff exceptions).
 
 # APB transfers reach the core domain by a four-phase request through two-flop synchronizers, with the address and data held while the request is high.
 # The held fields must settle within one core_clk period, ahead of the synchronized request.
