@@ -9,39 +9,40 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 ![Routed top level with its four banks: banks orange, SRAMs blue, standard cells grey, the clock tree's connections red](runs/stlb_layout.png)
 
-Both levels of the layout of record were built by `make signoff` from an
-empty `build/`, resumed once at a later commit (runs `make_signoff_v7` and
-`make_signoff_v7b`): the bank
-and the top's synthesis, floorplan, placement and scan at commit 79e20e3,
-whose top then stopped in its clock stage, and the top from its clock stage
-on at commit f61d9e5, which mends that stop, in the same checkout and
-`build/`. Both levels give SIGNOFF PASS in that run, both pass
-`signoff run --release` (runs `stlb_bank_release_v7` and `stlb_release_v7`),
-`signoff/pending` lists nothing, and every one of the project's own checks
-passes (`make_signoff_v7b`). A later `make signoff` from an empty `build/`
-at one commit, without a stop, also gives SIGNOFF PASS at both levels with
-every own check passing (`make_signoff_v9`, 744c0ff), on a layout of its own.
+The RTL carries three mends made after release 1.0: beats judged against the
+walk table at the edge at which they are taken, APB transfers that meet a
+core reset decided by one side, and bank port budgets taken from the top's
+side. Release 1.0 (runs `make_signoff_v7` and `make_signoff_v7b`, described
+in *Jekabpils-STLB release 1.0*) was laid out from the RTL before them, and
+the figures below are of that layout except where a row names
+`make_signoff_v10`. That run, one `make signoff` at commit 1be5473 in a
+checkout whose bank had been built through its views at 155554b on the same
+bank RTL, flow and constraints, gave SIGNOFF PASS for the bank against its new
+budgets, and its top failed sign-off on setup at func SS (-31.6 ps on four paths from the input `walk_fill_kind[0]` to the enables of the beat queue's clock gates) and on two shift-mode timing bounds that the mend left matching no path (removed since). The mended design is therefore not signed off.
 
-The picture is the top's final database of run `make_signoff_v7b`, drawn by
-`scripts/placement_boxes.tcl` and `scripts/placement_picture.py`; the bank's
-picture, `runs/stlb_bank_layout.png`, was drawn from the bank of run
-`make_signoff_v4`, and the same scripts on the bank of `make_signoff_v7` give
-the same file byte for byte (the picture shows placement and the clock tree,
-which the two runs share; their routing differs).
+The picture is the top's final database of run `make_signoff_v7b` (release
+1.0), drawn by `scripts/placement_boxes.tcl` and
+`scripts/placement_picture.py`; the bank's picture,
+`runs/stlb_bank_layout.png`, was drawn from the bank of run
+`make_signoff_v4`. Neither was drawn again for `make_signoff_v10`.
 
 ## Targets and measured figures
 
 Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
 figures come from `signoff run` on the final database; "own checks" from
-`make own-checks` on sign-off's netlists and SPEF. The bank's layout is that
-of run `make_signoff_v7` (commit 79e20e3); the top's is that of run
-`make_signoff_v7b` (commit f61d9e5 from the top's clock stage on), whose
-banks are those of `make_signoff_v7`. The function figures (bench, coverage,
+`make own-checks` on sign-off's netlists and SPEF. The first three rows are
+of the mended RTL (run `make_signoff_v10`). The other rows are of release
+1.0's layout, from the RTL before the mends: the bank of run
+`make_signoff_v7` (commit 79e20e3) and the top of run `make_signoff_v7b`
+(commit f61d9e5 from the top's clock stage on). The function figures (bench, coverage,
 mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
+| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +10.4 ps func SS, hold +6.3 ps func FF, static drop 0.291%, 31.49 mW, mutants 93.3% / 95.0% | 1be5473 | `make_signoff_v10` |
+| bank port budgets, func | the top's side on release 1.0's layout with 30 ps of margin, by group | request inputs 750 ps outside, lookup results 750, walk request outputs 910, status outputs 800, the other ports 600; met by the bank (setup above) | 1be5473 | `budget_v4`, `make_signoff_v10` |
+| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -31.6 ps func SS (`walk_fill_kind[0]` to `u_walk.u_fill_input.g_place[1].u_gate.u_icg/ENA`, 4 of 11,416 endpoints), listed in `signoff/pending`; hold +15.6 ps func FF; exceptions failed on two shift-mode bounds that matched no path, which pass without them at 9fac363 (`so_exc_v10`); 24 other checks passed; DRC and the own checks had not finished at the stop | 1be5473 | `make_signoff_v10` |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
 | the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
 | hit latency | at most 7 cycles | 5 | f61d9e5 | `make_signoff_v7b` (bench) |
@@ -95,8 +96,10 @@ make ci
 
 It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the bank through global and detailed placement with its stage
-checks, its early sign-off and the floorplan check, and the early sign-off of
-the top's synthesized netlist. `.ci/run` installs what it needs and calls it.
+checks, its early sign-off and the floorplan check, the early sign-off of
+the top's synthesized netlist, and the unit benches of the APB slave with the
+register block (`make apb-bench`) and of the walk unit (`make walk-bench`).
+`.ci/run` installs what it needs and calls it.
 
 ## Build
 
@@ -138,17 +141,20 @@ The documents are reStructuredText in `doc/`.
 
 ## Status
 
-Release 1.0: both levels pass `signoff run --release` (figures of commits
-79e20e3 for the bank and f61d9e5 for the top, runs `stlb_bank_release_v7`
-and `stlb_release_v7`), `signoff/pending` lists nothing, and every one of the
+The mended RTL is not signed off. In run `make_signoff_v10` (1be5473) the
+bank gives SIGNOFF PASS against its new port budgets, and the top misses setup at func SS by 31.6 ps (listed in `signoff/pending`)
+(`runs/make_signoff_v10.rst`).
+
+Release 1.0, the RTL before the mends: both levels pass `signoff run
+--release` (figures of commits 79e20e3 for the bank and f61d9e5 for the top,
+runs `stlb_bank_release_v7` and `stlb_release_v7`), and every one of the
 project's own checks passes on the release's layout. That layout was built
 by `make signoff` from an empty `build/` at 79e20e3, whose top stopped in its
 clock stage, resumed in the same checkout at f61d9e5 (runs `make_signoff_v7`
-and `make_signoff_v7b`); the resumed run gave SIGNOFF PASS at both levels
-and every own check passed in it. One `make signoff` from an empty `build/`
-at 744c0ff (the same flow as f61d9e5) has since run to its end without a
-stop (run `make_signoff_v9`, 2 h 2 min at 8 threads): SIGNOFF PASS at both
-levels and every own check passing, on a layout of its own (see Open).
+and `make_signoff_v7b`). One `make signoff` from an empty `build/` at 744c0ff
+(the same flow as f61d9e5) ran to its end without a stop (run
+`make_signoff_v9`, 2 h 2 min at 8 threads): SIGNOFF PASS at both levels and
+every own check passing, on a layout of its own.
 
 Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size (frozen at b47e739), the testbench
@@ -156,8 +162,8 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-and the early sign-off of both (`ci_dry_v12`, 452 s at ee84630, on a clean
-clone with an empty HOME).
+the early sign-off of both and the two unit benches (`ci_dry_v13`, 749 s at
+31301e9, on a clean clone with an empty HOME).
 
 Runs of this revision's flow (records in `runs/`):
 
@@ -215,9 +221,20 @@ Runs of this revision's flow (records in `runs/`):
   7,318 s): SIGNOFF PASS at both levels (top setup +5.4 ps, hold +4.1 ps at
   FF), every own check passing (flat skew 77.3 ps at SS, insertion up to
   519.4 ps; `runs/make_signoff_v9.rst`).
+- `make_signoff_v10` (the mended RTL, 1be5473, its bank built at 155554b
+  with the same inputs): bank SIGNOFF PASS against the new port budgets
+  (setup +10.4 ps, hold +6.3 ps); top SIGNOFF FAIL on setup at func SS (-31.6 ps, four paths into the beat queue's clock gate enables) and on two shift-mode bounds that matched no path (removed in 9fac363, run `so_exc_v10`); the top's DRC and the own checks had not finished when the session stopped.
 
 Open:
 
+- The mended top misses setup (-31.6 ps at func SS on the layout of `make_signoff_v10`). The path runs from the input
+  `walk_fill_kind[0]` through the beat queue's push decode to the enable of
+  one of the queue's clock gates, whose clock leaf arrives about 190 ps ahead
+  of the registers' tree, after the clock stage delayed the registers' root
+  to meet the banks. The ECO stage only swaps threshold voltages and found no
+  faster cell on it. The next step is a clock stage that brings the clock
+  gates' leaves nearer the registers' arrival, or a route-stage repair of the
+  path with that clock in view, followed by a new layout.
 - The release's layout comes from a `make signoff` resumed at f61d9e5
   after its top's clock stage stopped at 79e20e3. One `make signoff` from an
   empty `build/` at one commit without a stop (`make_signoff_v9`, 744c0ff)
