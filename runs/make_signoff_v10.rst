@@ -47,7 +47,7 @@ reset pin as before.
        (TNS -99.5 ps, 4 of 11,416 endpoints), hold +15.6 ps at func FF.
        ``exceptions``: two bounds of the shift constraints matched no path.
        Every other check that ran to its end passed; DRC had not finished
-       when the session stopped
+       when the run was stopped
    * - cells, cell area, utilization
      - 25,427 placed, 3,606.8 um2, 55.4%
      - 37,109 placed, 5,128.3 um2, 71.5%
@@ -85,4 +85,4 @@ The sign-off's setup report at func SS::
 
 The top's DRC check and ``make own-checks`` (scan shift, reset, the two unit
 benches, flat timing, SLVT share, floorplan rules) had not finished when the
-session's time ran out, so this layout has no figures from them.
+run was stopped to land its results, so this layout has no figures from them.

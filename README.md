@@ -223,7 +223,7 @@ Runs of this revision's flow (records in `runs/`):
   519.4 ps; `runs/make_signoff_v9.rst`).
 - `make_signoff_v10` (the mended RTL, 1be5473, its bank built at 155554b
   with the same inputs): bank SIGNOFF PASS against the new port budgets
-  (setup +10.4 ps, hold +6.3 ps); top SIGNOFF FAIL on setup at func SS (-31.6 ps, four paths into the beat queue's clock gate enables) and on two shift-mode bounds that matched no path (removed in 9fac363, run `so_exc_v10`); the top's DRC and the own checks had not finished when the session stopped.
+  (setup +10.4 ps, hold +6.3 ps); top SIGNOFF FAIL on setup at func SS (-31.6 ps, four paths into the beat queue's clock gate enables) and on two shift-mode bounds that matched no path (removed in 9fac363, run `so_exc_v10`); the top's DRC and the own checks had not finished when the run was stopped.
 
 Open:
 
