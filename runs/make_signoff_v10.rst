@@ -84,5 +84,5 @@ The sign-off's setup report at func SS::
   (also g_place[2] -0.0285, g_place[3] -0.0206, g_place[0] -0.0189)
 
 The top's DRC check and ``make own-checks`` (scan shift, reset, the two unit
-benches, flat timing, SLVT share, floorplan rules) had not finished when the
-run was stopped to land its results, so this layout has no figures from them.
+benches, flat timing, SLVT share, floorplan rules) had not finished when the run was stopped, so this
+layout has no figures from them.
