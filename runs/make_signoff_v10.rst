@@ -43,11 +43,14 @@ reset pin as before.
      - SIGNOFF PASS, 29 checks: setup +10.4 ps func SS, hold +6.3 ps func
        FF, static drop 0.291% (2.04 mV), 31.49 mW, clock slew 21.4 ps, skew
        27.3 ps, mutants 93.3% / 95.0%
-     - SIGNOFF FAIL on two checks. ``slack``: setup -31.6 ps at func SS
-       (TNS -99.5 ps, 4 of 11,416 endpoints), hold +15.6 ps at func FF.
+     - SIGNOFF FAIL on three checks, 27 passed. ``slack``: setup -31.6 ps
+       at func SS (TNS -99.5 ps, 4 of 11,416 endpoints), hold +3.4 ps.
        ``exceptions``: two bounds of the shift constraints matched no path.
-       Every other check that ran to its end passed; DRC had not finished
-       when the run was stopped
+       ``record``: cell area, synthesized cells, wire length, excepted
+       endpoints and setup moved from ``runs/signoff.csv``. DRC 0 judged
+       markers on the default draw, static drop 2.02%, 165.5 mW, clock slew
+       50.1 ps, skew 67.3 ps, port skew 18.9 ps, coverage 99.1% / 98.4%,
+       mutants 100% / 100%
    * - cells, cell area, utilization
      - 25,427 placed, 3,606.8 um2, 55.4%
      - 37,109 placed, 5,128.3 um2, 71.5%
@@ -83,6 +86,6 @@ The sign-off's setup report at func SS::
     -0.0316   slack (VIOLATED)
   (also g_place[2] -0.0285, g_place[3] -0.0206, g_place[0] -0.0189)
 
-The top's DRC check and ``make own-checks`` (scan shift, reset, the two unit
+``make own-checks`` (scan shift, reset, the two unit
 benches, flat timing, SLVT share, floorplan rules) had not finished when the run was stopped, so this
 layout has no figures from them.

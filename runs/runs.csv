@@ -130,6 +130,6 @@ so_merge,86997ac,stlb,bench,,,,,,,"signoff run --only design,bench -j 4 on both 
 bank_place_budget,155554b,stlb_bank,place,27.7,0.0,-6.1,,,3617.8,"bank placement with the port budgets by group (request in 750 ps, lookup result out 750, walk request out 910, status out 800): setup +27.7 ps at SS by the stage's estimate before the clock tree, against +27.2 ps with 600 ps everywhere on the same RTL (make signoff from 625e077, stopped at the top's clock stage to free the cores)"
 ci_dry_v13,31301e9,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME: exit 0 after 749 s (12 min 29 s), with the two unit benches (APB 1309-1311 passed at three phases, walk unit 615 passed); top mutants 29 of 30 (survivor 11, csr_req toggled while waiting, caught since by the write raised during a 40-cycle core reset in apb_core_reset) and 20 of 20 control; bank 100% coverage"
 make_signoff_v10,1be5473,stlb_bank,signoff,10.4,0.0,6.3,0,0,3606.8,"make bank-final bank-views NUM_THREADS=8 in a clean checkout of 155554b, then make signoff NUM_THREADS=12 SIGNOFF_JOBS=12 BANK_SIGNOFF_JOBS=3 in it at 1be5473 (bank synthesis and floorplan ran again with identical outputs): route 4,241 s, 0 markers; ECO setup +16.0 ps; SIGNOFF PASS, 29 checks, against the new port budgets: IR 0.291%, 31.49 mW, clock slew 21.4 ps, skew 27.3 ps, mutants 93.3% / 95.0%, 25,427 placed; record runs/make_signoff_v10.rst"
-make_signoff_v10,1be5473,stlb,signoff,-31.6,-99.5,15.6,0,,5128.3,"same run: an earlier start at b62e2b1 stopped in the top's floorplan on a net that synthesis had merged (fixed in 1be5473); clock stage setup -53.3 ps, skew 161.2 ps by estimate; route 4,013 s, 0 markers, setup -56.3 ps; ECO 4 spine, 164 setup, 1 hold swaps, setup -35.7 ps; sign-off fails slack (setup -31.6 ps func SS, 4 of 11,416 endpoints, walk_fill_kind[0] to the four clock gate enables of u_walk.u_fill_input) and exceptions (two shift-mode bounds from the resets matched no path); hold +15.6 ps FF; every other check that finished before the stop passed (lock, size, design, structure, equiv, bench, placement, coverage, gatesim, grid, parasitics, electrical, corners, crossings, power, mutants, macros, constrained, clocks, sdc, lvs, ir, routing, rtl); the DRC check and the own checks had not finished at the stop; 37,109 placed"
+make_signoff_v10,1be5473,stlb,signoff,-31.6,-99.5,3.4,0,0,5128.3,"same run: an earlier start at b62e2b1 stopped in the top's floorplan on a net that synthesis had merged (fixed in 1be5473); clock stage setup -53.3 ps, skew 161.2 ps by estimate; route 4,013 s, 0 markers, setup -56.3 ps; ECO 4 spine, 164 setup, 1 hold swaps, setup -35.7 ps; sign-off fails slack (setup -31.6 ps func SS, 4 of 11,416 endpoints, walk_fill_kind[0] to the four clock gate enables of u_walk.u_fill_input) and exceptions (two shift-mode bounds from the resets matched no path); and record (cell area 5,128.3 against 4,948.5 um2, synthesized cells, wire length, excepted endpoints and setup moved from runs/signoff.csv); hold +3.4 ps; 27 checks passed, DRC 0 judged markers on the default draw, IR 2.02%, 165.5 mW, clock slew 50.1 ps, skew 67.3 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; the own checks had not finished at the stop; 37,109 placed"
 so_exc_v10,9fac363,stlb,signoff,,,,,,,"signoff run --only exceptions,sdc,constrained -j 4 on make_signoff_v10's top with the shift constraints of 9fac363: PASS, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21"
 ci_top_early_v10,9635eab,stlb,ci,,,,,,,"make ci-top-early on the top's synthesized netlist with the shift constraints of 9fac363: lock, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21 passed"

@@ -42,7 +42,7 @@ mutants) do not depend on the layout.
 |---|---|---|---|---|
 | bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +10.4 ps func SS, hold +6.3 ps func FF, static drop 0.291%, 31.49 mW, mutants 93.3% / 95.0% | 1be5473 | `make_signoff_v10` |
 | bank port budgets, func | the top's side on release 1.0's layout with 30 ps of margin, by group | request inputs 750 ps outside, lookup results 750, walk request outputs 910, status outputs 800, the other ports 600; met by the bank (setup above) | 1be5473 | `budget_v4`, `make_signoff_v10` |
-| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -31.6 ps func SS (`walk_fill_kind[0]` to `u_walk.u_fill_input.g_place[1].u_gate.u_icg/ENA`, 4 of 11,416 endpoints), listed in `signoff/pending`; hold +15.6 ps func FF; exceptions failed on two shift-mode bounds that matched no path, which pass without them at 9fac363 (`so_exc_v10`); 24 other checks passed; DRC and the own checks had not finished at the stop | 1be5473 | `make_signoff_v10` |
+| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed: setup -31.6 ps func SS (`walk_fill_kind[0]` to `u_walk.u_fill_input.g_place[1].u_gate.u_icg/ENA`, 4 of 11,416 endpoints), hold +3.4 ps; exceptions failed on two shift-mode bounds that matched no path, which pass without them at 9fac363 (`so_exc_v10`); record failed, its figures moved with the new RTL and layout (both misses in `signoff/pending`); DRC 0 judged markers on the default draw, IR 2.02%, 165.5 mW, coverage 99.1% / 98.4%, mutants 100% / 100%; the own checks had not finished at the stop | 1be5473 | `make_signoff_v10` |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
 | the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
 | hit latency | at most 7 cycles | 5 | f61d9e5 | `make_signoff_v7b` (bench) |
@@ -223,7 +223,7 @@ Runs of this revision's flow (records in `runs/`):
   519.4 ps; `runs/make_signoff_v9.rst`).
 - `make_signoff_v10` (the mended RTL, 1be5473, its bank built at 155554b
   with the same inputs): bank SIGNOFF PASS against the new port budgets
-  (setup +10.4 ps, hold +6.3 ps); top SIGNOFF FAIL on setup at func SS (-31.6 ps, four paths into the beat queue's clock gate enables) and on two shift-mode bounds that matched no path (removed in 9fac363, run `so_exc_v10`); the top's DRC and the own checks had not finished when the run was stopped.
+  (setup +10.4 ps, hold +6.3 ps); top SIGNOFF FAIL on setup at func SS (-31.6 ps, four paths into the beat queue's clock gate enables) and on two shift-mode bounds that matched no path (removed in 9fac363, run `so_exc_v10`); the record check failed on figures that moved with the new RTL and layout; DRC passed; the own checks had not finished when the run was stopped.
 
 Open:
 
