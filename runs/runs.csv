@@ -133,3 +133,4 @@ make_signoff_v10,1be5473,stlb_bank,signoff,10.4,0.0,6.3,0,0,3606.8,"make bank-fi
 make_signoff_v10,1be5473,stlb,signoff,-31.6,-99.5,3.4,0,0,5128.3,"same run: an earlier start at b62e2b1 stopped in the top's floorplan on a net that synthesis had merged (fixed in 1be5473); clock stage setup -53.3 ps, skew 161.2 ps by estimate; route 4,013 s, 0 markers, setup -56.3 ps; ECO 4 spine, 164 setup, 1 hold swaps, setup -35.7 ps; sign-off fails slack (setup -31.6 ps func SS, 4 of 11,416 endpoints, walk_fill_kind[0] to the four clock gate enables of u_walk.u_fill_input) and exceptions (two shift-mode bounds from the resets matched no path); and record (cell area 5,128.3 against 4,948.5 um2, synthesized cells, wire length, excepted endpoints and setup moved from runs/signoff.csv); hold +3.4 ps; 27 checks passed, DRC 0 judged markers on the default draw, IR 2.02%, 165.5 mW, clock slew 50.1 ps, skew 67.3 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; the own checks had not finished at the stop; 37,109 placed"
 so_exc_v10,9fac363,stlb,signoff,,,,,,,"signoff run --only exceptions,sdc,constrained -j 4 on make_signoff_v10's top with the shift constraints of 9fac363: PASS, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21"
 ci_top_early_v10,9635eab,stlb,ci,,,,,,,"make ci-top-early on the top's synthesized netlist with the shift constraints of 9fac363: lock, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21 passed"
+budget_v10,1be5473,both,analysis,,,,,,,"make port-budget on make_signoff_v10 (func SS): top side request 762.9 ps (budget 750), lookup result 734.3 (750), walk request 860.9 (910), walk_take 268.5, answer 645.6 (600), answer credit 185.9, control 502.8, status 778.9 (800); bank side up to 319.5 (request), 302.2 (lookup result), 189.7 (walk request, inside 166), 234.4 (status); worst setup slack 40.9 ps (u_bank3/lres_hit)"

@@ -31,7 +31,7 @@ The picture is the top's final database of run `make_signoff_v7b` (release
 Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
 figures come from `signoff run` on the final database; "own checks" from
-`make own-checks` on sign-off's netlists and SPEF. The first three rows are
+`make own-checks` on sign-off's netlists and SPEF. The first four rows are
 of the mended RTL (run `make_signoff_v10`). The other rows are of release
 1.0's layout, from the RTL before the mends: the bank of run
 `make_signoff_v7` (commit 79e20e3) and the top of run `make_signoff_v7b`
@@ -42,6 +42,7 @@ mutants) do not depend on the layout.
 |---|---|---|---|---|
 | bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +10.4 ps func SS, hold +6.3 ps func FF, static drop 0.291%, 31.49 mW, mutants 93.3% / 95.0% | 1be5473 | `make_signoff_v10` |
 | bank port budgets, func | the top's side on release 1.0's layout with 30 ps of margin, by group | request inputs 750 ps outside, lookup results 750, walk request outputs 910, status outputs 800, the other ports 600; met by the bank (setup above) | 1be5473 | `budget_v4`, `make_signoff_v10` |
+| top's side within the bank's budgets, flat, func SS | at most each group's outside budget | not kept in two groups: request inputs 762.9 ps against 750, answer outputs 645.6 ps against 600 (listed in `signoff/pending`); lookup results 734.3 / 750, walk request outputs 860.9 / 910, status outputs 778.9 / 800, the others at most 502.8 / 600. Bank side in the same flat run up to 319.5 ps (request) against 326 inside, and 189.7 ps (walk request) against 166, though the bank's own sign-off meets 166; every bank-port path has positive setup slack, at least 40.9 ps | 1be5473 | `make_signoff_v10` (`make port-budget`, `budget_v10`) |
 | top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed: setup -31.6 ps func SS (`walk_fill_kind[0]` to `u_walk.u_fill_input.g_place[1].u_gate.u_icg/ENA`, 4 of 11,416 endpoints), hold +3.4 ps; exceptions failed on two shift-mode bounds that matched no path, which pass without them at 9fac363 (`so_exc_v10`); record failed, its figures moved with the new RTL and layout (both misses in `signoff/pending`); DRC 0 judged markers on the default draw, IR 2.02%, 165.5 mW, coverage 99.1% / 98.4%, mutants 100% / 100%; the own checks had not finished at the stop | 1be5473 | `make_signoff_v10` |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
 | the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
