@@ -228,6 +228,13 @@ Runs of this revision's flow (records in `runs/`):
 
 Open:
 
+- On the layout of `make_signoff_v10` the top takes more than the bank's new
+  outside budget in the request group (762.9 ps against 750) and the answer
+  group (645.6 ps against 600, a group that kept the 600 ps catch-all), so
+  the group set with 30 ps of margin does not bound the top on every layout.
+  Every bank-port path still has at least 40.9 ps of setup slack in the flat
+  run. Budgets with a wider margin or by port, measured on more than one
+  layout, are the next step (`budget_v10`).
 - The mended top misses setup (-31.6 ps at func SS on the layout of `make_signoff_v10`). The path runs from the input
   `walk_fill_kind[0]` through the beat queue's push decode to the enable of
   one of the queue's clock gates, whose clock leaf arrives about 190 ps ahead
