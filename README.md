@@ -18,7 +18,11 @@ the figures below are of that layout except where a row names
 `make_signoff_v10`. That run, one `make signoff` at commit 1be5473 in a
 checkout whose bank had been built through its views at 155554b on the same
 bank RTL, flow and constraints, gave SIGNOFF PASS for the bank against its new
-budgets, and its top failed sign-off on setup at func SS (-31.6 ps on four paths from the input `walk_fill_kind[0]` to the enables of the beat queue's clock gates) on two shift-mode timing bounds that the mend left matching no path (removed since), and on its record of figures, which moved with the new RTL and layout. The mended design is therefore not signed off.
+budgets. Its top failed sign-off on setup at func SS (-31.6 ps on four paths
+from the input `walk_fill_kind[0]` to the enables of the beat queue's clock
+gates), on two shift-mode timing bounds that the mend left matching no path
+(removed since), and on its record of figures, which moved with the new RTL
+and layout. The mended design is therefore not signed off.
 
 The picture is the top's final database of run `make_signoff_v7b` (release
 1.0), drawn by `scripts/placement_boxes.tcl` and
