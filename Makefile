@@ -164,7 +164,7 @@ signoff:
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff run failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; status=1; fi; \
 	exit $$status
 
-own-checks: bank-scan-check top-scan-check reset-check apb-bench walk-bench flat-timing vt-share final-check
+own-checks: bank-scan-check top-scan-check reset-check apb-bench walk-bench flat-timing port-budget vt-share final-check
 
 # Unit bench of the walk unit, which reaches the beat queue's cases that the top's bench cannot: a beat held at
 # the head while its ID is issued again
@@ -210,10 +210,11 @@ $(BUILD)/checks/flat_%.log: FORCE
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $@ 2>&1; \
 	status=$$?; grep '^FLAT' $@; exit $$status
 
-# Bank port budget by port group on the flat run's inputs, for the specification's partition budgets; a report,
-# not a check, so it is not among the own checks
+# Bank port budget by port group and by port on the flat run's inputs, for the specification's partition budgets,
+# and the check that the top keeps the bank's budget set on every port (func SS)
 .PHONY: port-budget
 port-budget: $(addprefix $(BUILD)/checks/budget_,$(addsuffix .log,$(FLAT_CORNERS)))
+	python3 scripts/bank_budget.py check $(BUILD)/checks/budget_func-SS.log | grep -v '^BUDGET-CHECK port '; exit $${PIPESTATUS[0]}
 $(BUILD)/checks/budget_%.log: FORCE
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) sta -no_init -no_splash -exit scripts/port_budget.tcl > $@ 2>&1; \

@@ -1189,44 +1189,96 @@ Partition budgets
 All four banks share one budget set, the one that the bank's sign-off holds.
 Budgets count from the mean clock arrival at the bank's registers, and the
 1,076 ps that remain of the period after uncertainty are split between the
-outside and the inside of the bank. In ``func`` a port group gets outside the
-top's side measured on release 1.0's layout (run ``budget_v4``, below) with
-30 ps of margin, rounded up to 10 ps, and at least 600 ps. In ``shift`` every
-port has 2,000 ps outside of the 10 ns period.
+outside and the inside of the bank. In ``func`` the split is made port by
+port, a port being a name without its bit index, from both sides as the flat
+run measures them on a routed layout (``make port-budget`` on the layout of
+run ``make_signoff_v10``, run ``budget_v10``), each side the worst over the
+port's bits and the four banks. A port whose top side is at least 20 ps
+inside 600 ps takes 600 ps outside. Any other port takes the middle of what
+the two sides leave of the 1,076 ps, rounded to 10 ps, so that the top and the
+bank keep about the same margin. In ``shift`` every port has 2,000 ps outside
+of the 10 ns period.
 
 .. list-table:: Bank port budgets in ``func``
    :header-rows: 1
 
-   * - bank ports
-     - top's side on release 1.0's layout (ps)
+   * - bank port
+     - top side (ps)
+     - bank side (ps)
      - outside (ps)
      - inside (ps)
-   * - request and fill, ``req_*``, ``large_hit`` (in)
-     - 719
+   * - ``req_vmid`` (in)
+     - 762.9
+     - 222.4
+     - 810
+     - 266
+   * - ``req_page`` (in)
+     - 739.9
+     - 227.7
+     - 790
+     - 286
+   * - ``req_pcid`` (in)
+     - 706.4
+     - 195.7
+     - 790
+     - 286
+   * - ``req_id`` (in)
+     - 660.1
+     - 202.8
+     - 770
+     - 306
+   * - ``req_fill_poisoned`` (in)
+     - 601.7
+     - 191.2
+     - 740
+     - 336
+   * - ``lres_hit`` (out)
+     - 733.3
+     - 302.2
      - 750
      - 326
-   * - lookup result, ``lres_*`` (out)
-     - 717
-     - 750
-     - 326
-   * - walk request, ``walk_*`` but ``walk_take`` (out)
-     - 875
-     - 910
-     - 166
-   * - status, ``retry_room``, ``parked``, ``busy``, ``ready``, ``event_*`` (out)
-     - 762
-     - 800
-     - 276
-   * - every other port, ``rst_n`` and ``scan_*`` included
-     - at most 547
+   * - ``lres_valid`` (out)
+     - 734.3
+     - 270.1
+     - 770
+     - 306
+   * - ``walk_valid`` (out)
+     - 860.9
+     - 170.3
+     - 880
+     - 196
+   * - ``ans_valid`` (out)
+     - 645.6
+     - 257.1
+     - 730
+     - 346
+   * - ``parked`` (out)
+     - 778.9
+     - 227.2
+     - 810
+     - 266
+   * - ``event_parity`` (out)
+     - 676.9
+     - 227.2
+     - 760
+     - 316
+   * - every other port, ``req_valid``, ``req_kind``, ``rst_n`` and
+       ``scan_*`` included
+     - at most 573.7
+     - at most 319.5
      - 600
      - 476
 
 ``scripts/bank_budget.py`` writes the set into the bank's functional SDC and
-its sign-off configuration from the table of measured top sides in
-``constraints/stlb_bank.top_side.tsv``, or from a ``make port-budget`` log.
-The minimum is 0 ps on every port. On the layout of run ``make_signoff_v10`` the bank
-meets the set at sign-off with setup +10.4 ps at SS.
+its sign-off configuration from the table of both sides in
+``constraints/stlb_bank.top_side.tsv``, which it writes from a
+``make port-budget`` log. ``make port-budget`` also checks that the top side
+of every port stays within its outside budget, and fails where it does not.
+The minimum is 0 ps on every port. The margins on ``make_signoff_v10``'s
+layout are thinnest on ``lres_hit`` (16.7 ps on the top's side, 23.8 ps on
+the bank's) and ``walk_valid`` (19.1 and 25.7 ps), whose paths have 40.9 and
+52.9 ps of setup slack in all; each layout moves both sides by some tens of
+ps, so a budget set taken from one layout is not sure to hold on the next.
 
 The 600 ps were first derived from the routed top of run ``stlb_final_v2``,
 timed with its SS parasitics and the bank's slow view, as follows.
