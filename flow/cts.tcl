@@ -35,9 +35,101 @@ foreach inst [macros] {
   $pin disconnect
 }
 
+# Clock gates in SLVT (top)
+# A clock gate latches its enable at its own clock pin, which the tree reaches a whole gated subtree ahead of the
+# registers. On the top of run make_signoff_v10 the fill input's four gates (RVT, as the RTL names them) were
+# clocked at 313 ps at SS against 495 to 533 ps for the registers, and their enables, from the walk_fill_* inputs,
+# missed setup by up to 31.6 ps at sign-off, 77.6 ps of it the RVT gate's own setup time. The SLVT twin's setup is
+# about 20 ps less at the same slews. The swap comes before the tree so that the tree is balanced with it.
+if {$design eq "stlb"} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9a-zA-Z]+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+      $inst swapMaster [odb::dbDatabase_findMaster [ord::get_db] ${stem}SL]
+      incr swapped
+    }
+  }
+  puts "Clock: $swapped clock gates to SLVT"
+}
+
 # One buffer size for the whole tree keeps the levels alike, which gave 72 ps of skew at SS against 89 with three sizes
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Clock gates below their first buffer (top)
+# The tree builder puts a gate's whole subtree after it, so its clock pin leads its registers by that subtree.
+# A gate whose enable has less than clock_gate_push_slack_ps of setup slack by estimate and whose output feeds one
+# buffer trades places with that buffer: the buffer, now ungated, takes the gate's clock and feeds the gate, and
+# the gate drives what the buffer drove, from where the buffer stood. The gate's clock then comes one buffer
+# later (about 35 ps), its registers about as before, and the function is the same. The gate's output keeps its
+# net, which carries the RTL's name of the gated clock, and the gate takes a drive that suits the buffer's old load.
+if {$design eq "stlb"} {
+  set ::clock_gate_push_slack_ps 100.0
+  set ::clock_tree_built 1
+  read_sdc constraints/$design.func.sdc
+  estimate_parasitics -placement
+  set pushed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set enable_slack [get_property [get_pins $name/ENA] slack_max]
+    if {![string is double -strict $enable_slack] || $enable_slack >= $::clock_gate_push_slack_ps} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set ungated [$clock_pin getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$gated getBTerms]] != 0} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set output [$buffer findITerm Y]
+    set subtree [$output getNet]
+    if {[llength [$subtree getBTerms]] != 0} {
+      continue
+    }
+    # The buffer's loads move to the gate's output net, and the buffer's old output net is left empty
+    foreach iterm [$subtree getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+    }
+    $input disconnect
+    $output disconnect
+    $clock_pin disconnect
+    odb::dbNet_destroy $subtree
+    set feed [odb::dbNet_create $block "clock_gate_feed_$pushed"]
+    $feed setSigType CLOCK
+    $input connect $ungated
+    $output connect $feed
+    $clock_pin connect $feed
+    set gate_location [$inst getLocation]
+    $inst setLocation {*}[$buffer getLocation]
+    $buffer setLocation {*}$gate_location
+    $inst swapMaster [odb::dbDatabase_findMaster [ord::get_db] ICGx4_ASAP7_75t_SL]
+    puts [format "Clock: %s below %s, enable slack %.1f ps" $name [$buffer getName] $enable_slack]
+    incr pushed
+  }
+  if {$pushed > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "Clock: $pushed clock gates moved below their first buffer"
+}
 
 # Clock taps
 # Each SRAM clock pin gets a buffer of its own that stands beside the pin and is fed from the output net of
