@@ -507,6 +507,11 @@ after the two whole runs:
        and macro clock pin of both levels, in ``func`` and ``shift`` at SS and
        FF; it fails on a negative slack, insertion over 600 ps or skew over
        100 ps
+   * - ``make port-budget``
+     - with the flat run's inputs, ``scripts/port_budget.tcl`` measures the
+       top's and the bank's side of every bank port, and
+       ``scripts/bank_budget.py check`` fails where the top side of a port at
+       func SS exceeds its outside budget in the bank's set
    * - ``scripts/vt_share.tcl``
      - the SLVT share of a level's standard cells, at most 28%
    * - ``scripts/check_floorplan.tcl``

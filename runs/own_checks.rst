@@ -57,3 +57,12 @@ chained``.
 ``scripts/flat_timing.tcl`` and the top's use of ``scripts/scan_shift_check.sh``
 with the banks' netlist are new; their runs and bad inputs are in the runs
 table (``flat_timing`` and ``scan_shift_top`` rows).
+
+``scripts/bank_budget.py check``, run by ``make port-budget``, compares each
+bank port's top side in a func SS port-budget log with the budget set in
+force. On run ``budget_v10``'s log (make_signoff_v10's layout) against the
+set taken from that log it gives ``BUDGET-CHECK PASS`` with 16.7 ps least
+margin (``lres_hit``). Bad input: the same log with ``u_bank3/req_vmid[14]``'s
+top side raised from 762.9 to 812.0 ps, which gave ``BUDGET-CHECK FAIL top
+side over the bank's outside budget: req_vmid (812.0 ps against 810)`` and
+exit 1.

@@ -134,3 +134,5 @@ make_signoff_v10,1be5473,stlb,signoff,-31.6,-99.5,3.4,0,0,5128.3,"same run: an e
 so_exc_v10,9fac363,stlb,signoff,,,,,,,"signoff run --only exceptions,sdc,constrained -j 4 on make_signoff_v10's top with the shift constraints of 9fac363: PASS, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21"
 ci_top_early_v10,9635eab,stlb,ci,,,,,,,"make ci-top-early on the top's synthesized netlist with the shift constraints of 9fac363: lock, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21 passed"
 budget_v10,1be5473,both,analysis,,,,,,,"make port-budget on make_signoff_v10 (func SS): top side request 762.9 ps (budget 750), lookup result 734.3 (750), walk request 860.9 (910), walk_take 268.5, answer 645.6 (600), answer credit 185.9, control 502.8, status 778.9 (800); bank side up to 319.5 (request), 302.2 (lookup result), 189.7 (walk request, inside 166), 234.4 (status); worst setup slack 40.9 ps (u_bank3/lres_hit)"
+bank_budget_v10,cfdcece,stlb_bank,signoff,10.4,,,,,,"signoff run --only slack,sdc,exceptions,constrained -j 4 on make_signoff_v10's bank with the per-port budgets of cfdcece (set from budget_v10's port lines): slack 36 of 36, sdc 20 of 20, constrained 19 of 19 passed; setup +10.374 ps, hold +6.318 ps, the same as with the group budgets it was laid out against"
+cts_gates_v10,fc3937f,stlb,cts,-36.6,-52.6,10.0,,,4823.0,"flow/cts.tcl of fc3937f on make_signoff_v10's scanned top and bank: 33 clock gates to SLVT, 4 gates (u_walk.u_fill_input's, enables at -155 to -89 ps right after the tree) moved below their first buffer; their clocks 338-406 ps, enables -4.3 to +13.2 ps by estimate at the stage's end (-53.3 ps in make_signoff_v10); worst path u_bank0/scan_in[2] (-36.6 ps, unbuffered wire by the placement estimate); the stage-two SRAMs now tapped at 455 ps against registers at 494-532 ps"
