@@ -136,3 +136,7 @@ ci_top_early_v10,9635eab,stlb,ci,,,,,,,"make ci-top-early on the top's synthesiz
 budget_v10,1be5473,both,analysis,,,,,,,"make port-budget on make_signoff_v10 (func SS): top side request 762.9 ps (budget 750), lookup result 734.3 (750), walk request 860.9 (910), walk_take 268.5, answer 645.6 (600), answer credit 185.9, control 502.8, status 778.9 (800); bank side up to 319.5 (request), 302.2 (lookup result), 189.7 (walk request, inside 166), 234.4 (status); worst setup slack 40.9 ps (u_bank3/lres_hit)"
 bank_budget_v10,cfdcece,stlb_bank,signoff,10.4,,,,,,"signoff run --only slack,sdc,exceptions,constrained -j 4 on make_signoff_v10's bank with the per-port budgets of cfdcece (set from budget_v10's port lines): slack 36 of 36, sdc 20 of 20, constrained 19 of 19 passed; setup +10.374 ps, hold +6.318 ps, the same as with the group budgets it was laid out against"
 cts_gates_v10,fc3937f,stlb,cts,-36.6,-52.6,10.0,,,4823.0,"flow/cts.tcl of fc3937f on make_signoff_v10's scanned top and bank: 33 clock gates to SLVT, 4 gates (u_walk.u_fill_input's, enables at -155 to -89 ps right after the tree) moved below their first buffer; their clocks 338-406 ps, enables -4.3 to +13.2 ps by estimate at the stage's end (-53.3 ps in make_signoff_v10); worst path u_bank0/scan_in[2] (-36.6 ps, unbuffered wire by the placement estimate); the stage-two SRAMs now tapped at 455 ps against registers at 494-532 ps"
+bank_signoff_v10b,fc3937f,stlb_bank,signoff,10.4,0.0,6.3,0,0,3606.8,"signoff run -j 2 on make_signoff_v10's bank (laid out against the group budgets) with the per-port budgets of cfdcece: SIGNOFF PASS, 29 checks; IR 0.291%, skew 27.3 ps; kept as the bank of a fallback top layout"
+route_gates_v10,fc3937f,stlb,route,6.3,,,,,,"route stage of fc3937f, by hand at 6 threads, on cts_gates_v10's database with make_signoff_v10's bank: repair after global routing ended at +6.3 ps (u_walk.u_fill_input.g_place[0]'s gate enable; -42.5 ps in make_signoff_v10); stopped in detailed routing's fourth iteration (667 violations left after the third, 21.8 GB) because its memory and make_signoff_v11's top routing together left under 5 GB of 47; no later stage ran"
+ci_dry_v14,e046c36,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an empty HOME, beside make_signoff_v11's top routing at 8 threads: exit 0 after 749 s; the bank's early sign-off with the per-port budgets passed"
+own_checks_v11,fc3937f,both,own-checks,9.7,,7.8,,,,"make -k -j3 own-checks from a second checkout of fc3937f on make_signoff_v11's build/ while the top's sign-off ran: flat timing PASS in both modes at SS and FF (func setup +9.7 ps SS, +210.6 ps FF; hold +21.8 ps SS, +7.8 ps FF; shift setup +200.1 / +638.5 ps; insertion 459.2-538.5 ps SS, 276.5-330.1 ps FF; skew 79.3 / 53.6 ps); port-budget check FAIL on lres_hit (771.7 ps against 750) and lres_valid (772.8 against 770), least bank-port setup slack 34.6 ps; SLVT 2.9% bank, 6.4% top; floorplan rules PASS on both; reset 8 passed 0 failed; APB bench 1309-1311 passed at three phases; walk unit bench 615 passed; bank scan 4 of 4 chains"

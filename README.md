@@ -11,43 +11,48 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 The RTL carries three mends made after release 1.0: beats judged against the
 walk table at the edge at which they are taken, APB transfers that meet a
-core reset decided by one side, and bank port budgets taken from the top's
-side. Release 1.0 (runs `make_signoff_v7` and `make_signoff_v7b`, described
-in *Jekabpils-STLB release 1.0*) was laid out from the RTL before them, and
-the figures below are of that layout except where a row names
-`make_signoff_v10`. That run, one `make signoff` at commit 1be5473 in a
-checkout whose bank had been built through its views at 155554b on the same
-bank RTL, flow and constraints, gave SIGNOFF PASS for the bank against its new
-budgets. Its top failed sign-off on setup at func SS (-31.6 ps on four paths
-from the input `walk_fill_kind[0]` to the enables of the beat queue's clock
-gates), on two shift-mode timing bounds that the mend left matching no path
-(removed since), and on its record of figures, which moved with the new RTL
-and layout. The mended design is therefore not signed off.
+core reset decided by one side, and bank port budgets set port by port from
+both sides of a routed layout. Release 1.0 (runs `make_signoff_v7` and
+`make_signoff_v7b`, described in *Jekabpils-STLB release 1.0*) was laid out
+from the RTL before them, and the figures below are of that layout except
+where a row names `make_signoff_v11` or `make_signoff_v10`. Run
+`make_signoff_v11`, one `make signoff` from an empty `build/` at fc3937f,
+laid out the mended RTL: its bank gives SIGNOFF PASS against the per-port
+budgets. Its top meets setup (+6.2 ps at func SS) and hold (+7.9 ps at func
+FF) and passes every check but two: `electrical`, on one net whose 64 loads
+see up to 420.5 ps of slew at SS against 320 ps, and `record`, whose figures
+moved with the new RTL and layout. On the same layout the top takes more
+than the bank's outside budget on two ports (`lres_hit` 771.7 ps against
+750, `lres_valid` 772.8 ps against 770). The mended design is therefore not signed off;
+every miss is listed in `signoff/pending`.
 
 The picture is the top's final database of run `make_signoff_v7b` (release
 1.0), drawn by `scripts/placement_boxes.tcl` and
 `scripts/placement_picture.py`; the bank's picture,
 `runs/stlb_bank_layout.png`, was drawn from the bank of run
-`make_signoff_v4`. Neither was drawn again for `make_signoff_v10`.
+`make_signoff_v4`. Neither was drawn again for `make_signoff_v10` or
+`make_signoff_v11`.
 
 ## Targets and measured figures
 
 Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
 figures come from `signoff run` on the final database; "own checks" from
-`make own-checks` on sign-off's netlists and SPEF. The first four rows are
-of the mended RTL (run `make_signoff_v10`). The other rows are of release
-1.0's layout, from the RTL before the mends: the bank of run
+`make own-checks` on sign-off's netlists and SPEF. The first six rows are
+of the mended RTL (run `make_signoff_v11`, commit fc3937f). The other rows
+are of release 1.0's layout, from the RTL before the mends: the bank of run
 `make_signoff_v7` (commit 79e20e3) and the top of run `make_signoff_v7b`
-(commit f61d9e5 from the top's clock stage on). The function figures (bench, coverage,
-mutants) do not depend on the layout.
+(commit f61d9e5 from the top's clock stage on). The function figures (bench,
+coverage, mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +10.4 ps func SS, hold +6.3 ps func FF, static drop 0.291%, 31.49 mW, mutants 93.3% / 95.0% | 1be5473 | `make_signoff_v10` |
-| bank port budgets, func | the top's side on release 1.0's layout with 30 ps of margin, by group | request inputs 750 ps outside, lookup results 750, walk request outputs 910, status outputs 800, the other ports 600; met by the bank (setup above) | 1be5473 | `budget_v4`, `make_signoff_v10` |
-| top's side within the bank's budgets, flat, func SS | at most each group's outside budget | not kept in two groups: request inputs 762.9 ps against 750, answer outputs 645.6 ps against 600 (listed in `signoff/pending`); lookup results 734.3 / 750, walk request outputs 860.9 / 910, status outputs 778.9 / 800, the others at most 502.8 / 600. Bank side in the same flat run up to 319.5 ps (request) against 326 inside, and 189.7 ps (walk request) against 166, though the bank's own sign-off meets 166; every bank-port path has positive setup slack, at least 40.9 ps | 1be5473 | `make_signoff_v10` (`make port-budget`, `budget_v10`) |
-| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed: setup -31.6 ps func SS (`walk_fill_kind[0]` to `u_walk.u_fill_input.g_place[1].u_gate.u_icg/ENA`, 4 of 11,416 endpoints), hold +3.4 ps; exceptions failed on two shift-mode bounds that matched no path, which pass without them at 9fac363 (`so_exc_v10`); record failed, its figures moved with the new RTL and layout (both misses in `signoff/pending`); DRC 0 judged markers on the default draw, IR 2.02%, 165.5 mW, coverage 99.1% / 98.4%, mutants 100% / 100%; the own checks had not finished at the stop | 1be5473 | `make_signoff_v10` |
+| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +19.5 ps func SS, hold +7.8 ps func FF, static drop 0.271%, 31.50 mW, clock skew 31.1 ps, coverage 100% / 100%, mutants 93.3% / 95.0% | fc3937f | `make_signoff_v11` |
+| bank port budgets, func | by port, from both sides of a routed layout (specification, Partition budgets) | 11 ports over the 600 ps catch-all: `req_vmid` 810 ps outside, `req_page` 790, `req_pcid` 790, `req_id` 770, `req_fill_poisoned` 740, `lres_hit` 750, `lres_valid` 770, `walk_valid` 880, `ans_valid` 730, `parked` 810, `event_parity` 760; met by the bank (setup above; and by `make_signoff_v10`'s bank, run `bank_signoff_v10b`) | cfdcece | `budget_v10`, `make_signoff_v11` |
+| top's side within the bank's budgets, flat, func SS | every port at most its outside budget (`make port-budget`) | not kept on two ports: `lres_hit` 771.7 ps against 750, `lres_valid` 772.8 ps against 770 (listed in `signoff/pending`); the other 39 ports keep at least 23.3 ps (`req_page`, 766.7 against 790); every bank-port path keeps positive setup slack in the flat run, at least 34.6 ps (`u_bank3/lres_hit`) | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
+| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL on `electrical` (65 pins of one net over the 320 ps slew limit at SS, 420.5 ps at worst, 28 pins at TT) and `record`; TOPROW_PLACEHOLDER | fc3937f | `make_signoff_v11` |
+| flat setup / hold, top with its banks, mended RTL | met in both modes at SS and FF | func +9.7 ps at SS / +7.8 ps at FF; shift +200.1 ps at SS / +7.8 ps at FF | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
+| clock insertion and skew, flat, mended RTL | at most 600 ps, at most 100 ps | 459.2 to 538.5 ps at SS (skew 79.3 ps), 276.5 to 330.1 ps at FF (skew 53.6 ps) | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
 | the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
 | hit latency | at most 7 cycles | 5 | f61d9e5 | `make_signoff_v7b` (bench) |
@@ -117,8 +122,8 @@ register block (`make apb-bench`) and of the walk unit (`make walk-bench`).
 | `make pin-order` | `doc/pin_order.rst`, the top's pins by edge from its final LEF |
 | `make cell-census` | each stage database's cells of both levels by cause (synthesis, ties, repair, hold, clock tree, scan) |
 | `make signoff` | the hand-off views from a clean checkout, then `signoff run` at the bank (beside the top's flow) and at the top, then the project's own checks (`make own-checks`); `SIGNOFF_JOBS` and `BANK_SIGNOFF_JOBS` set the sign-off runs' jobs |
-| `make port-budget` | for each bank port group, the worst top side, bank side, setup and hold slack over the four banks, from sign-off's netlists and SPEF, in both modes at SS and FF (`build/checks/budget_*.log`) |
-| `make own-checks` | scan shift through every chain of each level, the four-state reset simulation, flat timing of the top with its banks in both modes at SS and FF (with flat clock insertion and skew), SLVT share, and the floorplan and scan rules with utilization on each final database |
+| `make port-budget` | for each bank port group and each port, the worst top side, bank side, setup and hold slack over the four banks, from sign-off's netlists and SPEF, in both modes at SS and FF (`build/checks/budget_*.log`), and the check that every port's top side at func SS stays within the bank's outside budget (`scripts/bank_budget.py check`); one of the own checks |
+| `make own-checks` | scan shift through every chain of each level, the four-state reset simulation, flat timing of the top with its banks in both modes at SS and FF (with flat clock insertion and skew), the port-budget check, SLVT share, and the floorplan and scan rules with utilization on each final database |
 | `make model` | the two Murphi models of the walk protocol and the bank pipeline |
 | `make reset-check` | the four-state reset simulation in Icarus |
 
@@ -146,9 +151,12 @@ The documents are reStructuredText in `doc/`.
 
 ## Status
 
-The mended RTL is not signed off. In run `make_signoff_v10` (1be5473) the
-bank gives SIGNOFF PASS against its new port budgets, and the top misses setup at func SS by 31.6 ps (listed in `signoff/pending`)
-(`runs/make_signoff_v10.rst`).
+The mended RTL is not signed off. In run `make_signoff_v11` (fc3937f, one
+`make signoff` from an empty `build/`) the bank gives SIGNOFF PASS against
+its per-port budgets, and the top meets timing but fails sign-off on one
+net's slew and on its record of figures, and takes more than the bank's
+budget on two ports (all listed in `signoff/pending`;
+`runs/make_signoff_v11.rst`).
 
 Release 1.0, the RTL before the mends: both levels pass `signoff run
 --release` (figures of commits 79e20e3 for the bank and f61d9e5 for the top,
@@ -165,10 +173,10 @@ Done: the specification and interface, the review table, the two Murphi
 models, the RTL of both levels at full size (frozen at b47e739), the testbench
 with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
-order, the port budget report (`make port-budget`) and the integration notes.
+order, the port budget report and check (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-the early sign-off of both and the two unit benches (`ci_dry_v13`, 749 s at
-31301e9, on a clean clone with an empty HOME).
+the early sign-off of both and the two unit benches (`ci_dry_v14`, 749 s at
+e046c36, on a clean clone with an empty HOME).
 
 Runs of this revision's flow (records in `runs/`):
 
@@ -229,24 +237,41 @@ Runs of this revision's flow (records in `runs/`):
 - `make_signoff_v10` (the mended RTL, 1be5473, its bank built at 155554b
   with the same inputs): bank SIGNOFF PASS against the new port budgets
   (setup +10.4 ps, hold +6.3 ps); top SIGNOFF FAIL on setup at func SS (-31.6 ps, four paths into the beat queue's clock gate enables) and on two shift-mode bounds that matched no path (removed in 9fac363, run `so_exc_v10`); the record check failed on figures that moved with the new RTL and layout; DRC passed; the own checks had not finished when the run was stopped.
+- `make_signoff_v11` (from an empty `build/` at fc3937f, 8 threads): the
+  bank's budgets by port (cfdcece) and the top's clock gates in SLVT and
+  below their first buffer (fc3937f). Bank SIGNOFF PASS (setup +19.5 ps,
+  hold +7.8 ps). Top: setup +6.2 ps at func SS and hold +7.9 ps at func FF,
+  the fill input's gate enables no longer among the worst paths; SIGNOFF
+  FAIL on `electrical` (one net of 64 loads that the route stage's fanout
+  repair left on a `BUFx2`, 420.5 ps of slew at SS) and `record`. Flat
+  timing passes in both modes (func +9.7 ps setup at SS, +7.8 ps hold at
+  FF, skew 79.3 ps); the port-budget check fails on `lres_hit` and
+  `lres_valid` (`runs/make_signoff_v11.rst`).
 
 Open:
 
-- On the layout of `make_signoff_v10` the top takes more than the bank's new
-  outside budget in the request group (762.9 ps against 750) and the answer
-  group (645.6 ps against 600, a group that kept the 600 ps catch-all), so
-  the group set with 30 ps of margin does not bound the top on every layout.
-  Every bank-port path still has at least 40.9 ps of setup slack in the flat
-  run. Budgets with a wider margin or by port, measured on more than one
-  layout, are the next step (`budget_v10`).
-- The mended top misses setup (-31.6 ps at func SS on the layout of `make_signoff_v10`). The path runs from the input
-  `walk_fill_kind[0]` through the beat queue's push decode to the enable of
-  one of the queue's clock gates, whose clock leaf arrives about 190 ps ahead
-  of the registers' tree, after the clock stage delayed the registers' root
-  to meet the banks. The ECO stage only swaps threshold voltages and found no
-  faster cell on it. The next step is a clock stage that brings the clock
-  gates' leaves nearer the registers' arrival, or a route-stage repair of the
-  path with that clock in view, followed by a new layout.
+- The bank's budgets do not hold from one layout to the next on the ports
+  whose paths have little slack. Set on `make_signoff_v10`'s layout at the
+  middle of what both sides left, they were kept there with at least
+  16.7 ps on the top's side; on `make_signoff_v11`'s layout the top takes
+  771.7 ps on `lres_hit` (budget 750) and 772.8 ps on `lres_valid` (770),
+  38 ps more than before, while the bank's side fell by about as much and
+  the flat paths keep at least 34.6 ps of setup slack. These two ports'
+  paths leave about 40 ps in all, less than one layout moves either side. A
+  budget that holds needs the top's flow to time the bank pins against the
+  budget (so that the top keeps it by construction) or more room on these
+  paths; neither is done.
+- The top's `electrical` check fails on one net on `make_signoff_v11`'s
+  layout: `fanout19005`, a `BUFx2` (SLVT) that the route stage's fanout
+  repair left on 64 loads, gives 420.5 ps of slew at SS once extracted
+  (320 ps limit). The ECO stage swaps threshold voltages only and has no
+  faster flavor for it. Sizing the driver needs its nets routed again; a
+  trial on this layout was stopped before the router finished its first
+  pass (`runs/make_signoff_v11.rst`), so the fix is open: a sizing step in
+  the ECO stage with the touched nets routed again, or a route-stage
+  repair that keeps large fanout nets off small drivers.
+- The top's `record` check fails until its figures are recorded again on a
+  layout of the mended RTL that passes every other check.
 - The release's layout comes from a `make signoff` resumed at f61d9e5
   after its top's clock stage stopped at 79e20e3. One `make signoff` from an
   empty `build/` at one commit without a stop (`make_signoff_v9`, 744c0ff)
