@@ -16,7 +16,8 @@ fc3937f, on the RTL with the three mends made after release 1.0. Against
 
 Its own checks were run from a second checkout of the same commit on the
 run's ``build/`` while the top's sign-off was still running (run
-``own_checks_v11``); ``make signoff``'s own pass of them came after.
+``own_checks_v11``); ``make signoff``'s own pass of them was stopped once that
+run had finished, and ``make signoff`` with it.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,13 @@ run's ``build/`` while the top's sign-off was still running (run
        FF, static drop 0.271% (1.90 mV), 31.50 mW, clock slew 20.9 ps, skew
        31.1 ps, port skew 20.4 ps, coverage 100% / 100%, mutants 93.3% /
        95.0%
-     - see below
+     - SIGNOFF FAIL on ``electrical`` (below) and ``slack``, whose only
+       failure was ``make_signoff_v10``'s pending setup row, under which
+       nothing failed; ``record`` open. 27 checks passed: setup +6.2 ps func
+       SS (``scan_in[6]`` into ``u_bank1``), hold +7.9 ps func FF, DRC 0
+       judged markers on the default draw, static drop 2.02%, 165.7 mW,
+       clock slew 49.3 ps, skew 41.3 ps, coverage 99.1% / 98.4%, mutants
+       100% / 100%
    * - cells, cell area, utilization
      - 25,484 placed, 3,611.0 um2, 55.5%
      - 36,850 placed, 5,096.2 um2, 71.5%
@@ -64,3 +71,14 @@ sized the driver up (the ECO's parasitics chose ``BUFx4`` to bring every pin
 within the limit) and routed its two nets again: the detailed router's first
 pass over the whole top had reached 20% after 11 minutes when it was stopped
 to keep memory for the sign-off run beside it, so no result came of it.
+
+Own checks (run ``own_checks_v11``, ``make -k -j3 own-checks``): flat timing
+passes in both modes at SS and FF (func setup +9.7 ps at SS, hold +7.8 ps at
+FF; insertion 459.2 to 538.5 ps at SS, skew 79.3 ps), scan shift passes
+through the bank's 4 chains and the top's 20, the reset simulation, both unit
+benches, the SLVT share (2.9% and 6.4%) and the floorplan rules pass. The
+port-budget check fails: the top takes 771.7 ps on ``lres_hit`` against 750
+and 772.8 ps on ``lres_valid`` against 770 (733.3 and 734.3 ps on
+``make_signoff_v10``'s layout, from which the budgets were set). The bank's
+side of those ports fell by about as much, and their flat paths keep 34.6 ps
+of setup slack at least.

@@ -50,7 +50,7 @@ coverage, mutants) do not depend on the layout.
 | bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +19.5 ps func SS, hold +7.8 ps func FF, static drop 0.271%, 31.50 mW, clock skew 31.1 ps, coverage 100% / 100%, mutants 93.3% / 95.0% | fc3937f | `make_signoff_v11` |
 | bank port budgets, func | by port, from both sides of a routed layout (specification, Partition budgets) | 11 ports over the 600 ps catch-all: `req_vmid` 810 ps outside, `req_page` 790, `req_pcid` 790, `req_id` 770, `req_fill_poisoned` 740, `lres_hit` 750, `lres_valid` 770, `walk_valid` 880, `ans_valid` 730, `parked` 810, `event_parity` 760; met by the bank (setup above; and by `make_signoff_v10`'s bank, run `bank_signoff_v10b`) | cfdcece | `budget_v10`, `make_signoff_v11` |
 | top's side within the bank's budgets, flat, func SS | every port at most its outside budget (`make port-budget`) | not kept on two ports: `lres_hit` 771.7 ps against 750, `lres_valid` 772.8 ps against 770 (listed in `signoff/pending`); the other 39 ports keep at least 23.3 ps (`req_page`, 766.7 against 790); every bank-port path keeps positive setup slack in the flat run, at least 34.6 ps (`u_bank3/lres_hit`) | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
-| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL on `electrical` (65 pins of one net over the 320 ps slew limit at SS, 420.5 ps at worst, 28 pins at TT) and `record`; TOPROW_PLACEHOLDER | fc3937f | `make_signoff_v11` |
+| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL on `electrical` (65 pins of one net over the 320 ps slew limit at SS, 420.5 ps at worst, 28 pins at TT) and `slack`, whose only failure was the row of `make_signoff_v10`'s setup miss left in `signoff/pending` (nothing failed under it; removed here, run `so_slack_v11`); `record` open (cell area 5,096.2 against 4,948.5 um2, synthesized cells 29,512 against 28,167, exceptions 15 against 17, excepted endpoints 1,486 against 1,476); 27 checks passed: setup +6.2 ps func SS (`scan_in[6]` into `u_bank1`), hold +7.9 ps func FF, DRC 0 judged markers on the default draw, LVS, equivalence, gate-level bench, static drop 2.02%, 165.7 mW, clock slew 49.3 ps, skew 41.3 ps, port skew 22.3 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; 36,850 placed, 5,096.2 um2, 71.7% | fc3937f | `make_signoff_v11` |
 | flat setup / hold, top with its banks, mended RTL | met in both modes at SS and FF | func +9.7 ps at SS / +7.8 ps at FF; shift +200.1 ps at SS / +7.8 ps at FF | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
 | clock insertion and skew, flat, mended RTL | at most 600 ps, at most 100 ps | 459.2 to 538.5 ps at SS (skew 79.3 ps), 276.5 to 330.1 ps at FF (skew 53.6 ps) | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
