@@ -142,3 +142,4 @@ ci_dry_v14,e046c36,both,ci,,,,,,,".ci/run on a clean clone with CI=true and an e
 own_checks_v11,fc3937f,both,own-checks,9.7,,7.8,,,,"make -k -j3 own-checks from a second checkout of fc3937f on make_signoff_v11's build/ while the top's sign-off ran: flat timing PASS in both modes at SS and FF (func setup +9.7 ps SS, +210.6 ps FF; hold +21.8 ps SS, +7.8 ps FF; shift setup +200.1 / +638.5 ps; insertion 459.2-538.5 ps SS, 276.5-330.1 ps FF; skew 79.3 / 53.6 ps); port-budget check FAIL on lres_hit (771.7 ps against 750) and lres_valid (772.8 against 770), least bank-port setup slack 34.6 ps; SLVT 2.9% bank, 6.4% top; floorplan rules PASS on both; reset 8 passed 0 failed; APB bench 1309-1311 passed at three phases; walk unit bench 615 passed; scan shift bank 4 of 4 chains, top 20 of 20 with the banks'"
 make_signoff_v11,fc3937f,stlb_bank,signoff,19.5,0.0,7.8,0,0,3611.0,"make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 BANK_SIGNOFF_JOBS=4 from an empty build/ in a clean checkout of fc3937f: bank route 3,963 s, 0 markers; ECO 53 swaps, setup -7.5 to +19.5 ps; SIGNOFF PASS, 29 checks, against the per-port budgets: IR 0.271%, 31.50 mW, clock slew 20.9 ps, skew 31.1 ps, coverage 100% / 100%, mutants 93.3% / 95.0%, 25,484 placed; record runs/make_signoff_v11.rst"
 make_signoff_v11,fc3937f,stlb,signoff,6.2,0.0,7.9,0,0,5096.2,"same run: clock stage 33 gates to SLVT, the fill input's 4 gates below their first buffer, setup -35.7 ps by estimate (u_bank0/scan_in[2]); route 5,385 s, 0 markers, repair at global route to +29.0 ps, last estimate -133.0 ps; ECO 2 spine and 128 setup swaps, setup +6.1 ps, 65 slew pins left; sign-off 4,242 s at -j 8: SIGNOFF FAIL on electrical (net19004 behind fanout19005, a BUFx2 SLVT on 64 loads: 65 pins over 320 ps at SS, 420.5 ps at worst; 28 at TT) and slack (only make_signoff_v10's pending setup row, under which nothing failed); record open (cell area, synthesized cells, exceptions, excepted endpoints); 27 checks passed: setup +6.2 ps func SS (scan_in[6] to u_bank1), hold +7.9 ps func FF, DRC 0 judged markers on the default draw, IR 2.02%, 165.7 mW, clock slew 49.3 ps, skew 41.3 ps, port skew 22.3 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; 36,850 placed"
+so_slack_v11,0b35dbf,stlb,signoff,6.2,,7.9,,,,"signoff run --only slack -j 4 on make_signoff_v11's top with the pending rows of 0b35dbf (make_signoff_v10's setup row removed): PASS, 39 of 39 items, setup +6.243 ps, hold +7.919 ps"

@@ -21,7 +21,9 @@ laid out the mended RTL: its bank gives SIGNOFF PASS against the per-port
 budgets. Its top meets setup (+6.2 ps at func SS) and hold (+7.9 ps at func
 FF) and passes every check but two: `electrical`, on one net whose 64 loads
 see up to 420.5 ps of slew at SS against 320 ps, and `record`, whose figures
-moved with the new RTL and layout. On the same layout the top takes more
+moved with the new RTL and layout. (Its `slack` check failed in that run only
+on `make_signoff_v10`'s pending setup row, under which nothing failed; with
+the row removed it passes on the same layout, run `so_slack_v11`.) On the same layout the top takes more
 than the bank's outside budget on two ports (`lres_hit` 771.7 ps against
 750, `lres_valid` 772.8 ps against 770). The mended design is therefore not signed off;
 every miss is listed in `signoff/pending`.
