@@ -185,14 +185,15 @@ every bank is out of reset.
 A walk is outstanding from the first edge at which ``walk_req_valid`` is
 sampled high with its request until its final beat has been handled
 unpoisoned, whether or not the walker has taken the offer, and it owns the
-beats taken at those edges. A beat taken at the edge at which the block loads
-the request, one edge before ``walk_req_valid`` is first high, is not the
-walk's. A beat of kind 0 to 4 whose ID is not an outstanding walk at the edge
+beats taken at those edges, except from the edge at which a poisoned final
+beat of it has its slot until it is issued again. A beat taken at the edge at
+which the block loads the request, one edge before ``walk_req_valid`` is first
+high, is not the walk's. A beat of kind 0 to 4 whose ID is not an outstanding walk at the edge
 at which it is taken, including any ID whose bits 3:0 are 7 or more, is taken,
 dropped and counted in ``DROPPED``, and writes nothing, whatever waits ahead
 of it in the queue. So is a beat that was its walk's when taken but reaches
-the head of the queue after the walk has ended or its ID has been issued
-again.
+the head of the queue after the walk has ended, after a poisoned final beat of
+it has had its slot, or after its ID has been issued again.
 
 .. list-table:: Beat kinds
    :header-rows: 1

@@ -2,7 +2,9 @@
 // A row is outstanding from the issue of its walk until its final beat takes an
 // unpoisoned slot. Invalidations poison outstanding rows as they are accepted
 // and count how often; a walk poisoned three times holds the invalidation
-// port from that third poisoning until its final beat comes back clean.
+// port from that third poisoning until its final beat comes back clean. From
+// the slot of a poisoned final beat until the walk is issued again, the row
+// stays outstanding (it still counts towards that hold) but owns no beat.
 module stlb_walk_table (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,6 +33,7 @@ module stlb_walk_table (
 
   logic [WALKS-1:0] outstanding;
   logic [WALKS-1:0] poisoned;
+  logic [WALKS-1:0] reissue_wait;
   logic [WALKS-1:0] poison_hit;
   logic [WALKS-1:0] poisoned_now;
   logic [WALKS-1:0] issue_select;
@@ -58,21 +61,25 @@ module stlb_walk_table (
       if (!rst_n) begin
         outstanding[walk]  <= 1'b0;
         poisoned[walk]     <= 1'b0;
+        reissue_wait[walk] <= 1'b0;
         poison_count[walk] <= 2'd0;
       end else if (issue_select[walk]) begin
         // The issue unit never issues in a poison cycle
-        outstanding[walk] <= 1'b1;
-        poisoned[walk]    <= 1'b0;
+        outstanding[walk]  <= 1'b1;
+        poisoned[walk]     <= 1'b0;
+        reissue_wait[walk] <= 1'b0;
         if (!outstanding[walk])
           poison_count[walk] <= 2'd0;
       end else if (grant_valid & lookup_select[walk]) begin
         if (poisoned_now[walk]) begin
-          poisoned[walk] <= 1'b0;
+          poisoned[walk]     <= 1'b0;
+          reissue_wait[walk] <= 1'b1;
           if (poison_hit[walk])
             poison_count[walk] <= count_plus;
         end else begin
           outstanding[walk]  <= 1'b0;
           poisoned[walk]     <= 1'b0;
+          reissue_wait[walk] <= 1'b0;
           poison_count[walk] <= 2'd0;
         end
       end else if (poison_hit[walk]) begin
@@ -100,12 +107,12 @@ module stlb_walk_table (
     assign vmid[walk] = row_vmid;
   end
 
-  // Head beat lookup
-  assign lookup_outstanding = |(outstanding & lookup_select);
+  // Head beat lookup: a walk waiting to be issued again owns no beat
+  assign lookup_outstanding = |(outstanding & ~reissue_wait & lookup_select);
   assign lookup_poisoned = |(poisoned_now & lookup_select);
 
   // Arriving beat lookup, before this edge's issue or grant
-  assign beat_outstanding = |(outstanding & beat_select);
+  assign beat_outstanding = |(outstanding & ~reissue_wait & beat_select);
 
   // Hold from the third poisoning until the unpoisoned grant ends the walk
   always_comb begin

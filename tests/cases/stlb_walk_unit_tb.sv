@@ -741,6 +741,64 @@ module stlb_walk_unit_tb;
       finish_walk(6'h23, PAGE_A, 16'h000b, PCID_A, {name, ": walk 23 ends"});
     end
 
+    // A beat taken after its walk's poisoned final beat, one or two edges
+    // later, belongs to no walk: the walk owns no beat from the final beat's
+    // slot until it is issued again. The late beat is dropped and counted
+    // whatever its kind, writes nothing, and the walk issued again ends on
+    // its own final beat.
+    for (int round = 0; round < 8; round++) begin
+      logic [2:0] late_kind;
+      logic [127:0] late_data;
+      int late_gap;
+      late_kind = (round < 4) ? 3'd0 : (round < 6) ? 3'd3 : 3'd4;
+      late_gap = 1 + round % 2;
+      case (late_kind)
+        3'd3: name = "stage-two";
+        3'd4: name = "partial-walk";
+        default: name = "final";
+      endcase
+      name = $sformatf("late %s beat %0d edges after a poisoned final, invalidation kind %0d",
+                       name, late_gap, (round % 4 < 2) ? 0 : 1);
+      case (late_kind)
+        3'd3: late_data = stage2_beat(TABLE_3, 16'h000c, 40'h65_6565_6565, 2'd0);
+        3'd4: late_data = partial_beat(PAGE_A_NEAR, 3'd1, 16'h000c, PCID_A, TABLE_3);
+        default: late_data = final_beat(PAGE_A_NEAR, 16'h000c, PCID_A, 40'hc0_0000_6565);
+      endcase
+      offer(0, 4'd0, PAGE_A_NEAR, 16'h000c, PCID_A, 2'd0);
+      expect_request(6'h00, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, {name, ": walk"});
+      invalidate((round % 4 < 2) ? 2'd0 : 2'd1, 16'h000c, 40'd0, sweep_cycles);
+      drops = dropped_seen;
+      tick(2);
+      check(walk_fill_ready_q, {name, ": ready before the beats"});
+      walk_fill_valid = 1'b1;
+      walk_fill_id = 6'h00;
+      walk_fill_kind = 3'd0;
+      walk_fill_data = final_beat(PAGE_A_NEAR, 16'h000c, PCID_A, 40'h00000_0f00);
+      if (late_gap == 2) begin
+        @(negedge clk);
+        walk_fill_valid = 1'b0;
+      end
+      @(negedge clk);
+      walk_fill_valid = 1'b1;
+      walk_fill_kind = late_kind;
+      walk_fill_data = late_data;
+      @(negedge clk);
+      walk_fill_valid = 1'b0;
+      expect_final(6'h00, 2'd0, final_beat(PAGE_A_NEAR, 16'h000c, PCID_A, 40'h00000_0f00), 1'b1,
+                   {name, ": poisoned final"});
+      tick(8);
+      check(finals.size() == 0, {name, ": late beat not shown"});
+      check(dropped_seen == drops + 2, {name, ": poisoned final and late beat counted"});
+      offer(0, 4'd0, PAGE_A_NEAR, 16'h000c, PCID_A, 2'd0);
+      expect_request(6'h00, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, {name, ": walk issued again from the root"});
+      finish_walk(6'h00, PAGE_A_NEAR, 16'h000c, PCID_A, {name, ": walk issued again ends"});
+      if (late_kind == 3'd4) begin
+        offer(0, 4'd1, PAGE_A_NEAR, 16'h000c, PCID_A, 2'd0);
+        expect_request(6'h01, PAGE_A_NEAR, 3'd4, 40'd0, 1'b0, {name, ": no pointer written"});
+        finish_walk(6'h01, PAGE_A_NEAR, 16'h000c, PCID_A, {name, ": pointer check ends"});
+      end
+    end
+
     // Invalidate all, then reset: nothing outstanding survives
     invalidate(2'd0, 16'h0000, 40'd0, sweep_cycles);
     check(sweep_cycles <= 3, "all: done at once");
