@@ -102,8 +102,13 @@ report_worst_slack -max -digits 1
 # the layout of run make_signoff_v2 a bank input (u_bank3/req_fill_data[50], 128 um from its BUFx3 driver)
 # came out at 338.5 ps at SS once extracted, and the setup repair had sized and buffered 1,300 endpoints'
 # paths after the first slew repair. The bank's steps are unchanged.
+# That repair runs twice: the fanout split of a pass leaves the net of the buffer it inserts unrepaired in that
+# pass. On the layout of run make_signoff_v11 the second repair split the one net of more than 64 loads and left
+# its new driver, fanout19005, a BUFx2 (LVT) on 64 loads and 68 fF: 445 ps of slew at the placement estimate,
+# 420.5 ps at SS once extracted against 320 ps, and still over the limit after the ECO stage's swap to SLVT.
 if {$design eq "stlb"} {
   unset_case_analysis $held_ports
+  repair_design -slew_margin $slew_margin -cap_margin 10
   repair_design -slew_margin $slew_margin -cap_margin 10
   set_case_analysis 0 $held_ports
   report_worst_slack -max -digits 1
