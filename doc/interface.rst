@@ -349,7 +349,7 @@ A lookup accepted at edge A itself is ordered ahead of the invalidation. When
   answers it only after being issued again.
 - Every response built from a final beat that had its slot before the
   invalidation has already been driven on ``rsp_``. A final beat taken at A-1
-  or later, or queued behind another final beat, may get its slot only after
+  or later, or queued behind another beat, may get its slot only after
   ``inv_done``.
 
 Every invalidation also poisons the outstanding walks that it covers. Kind 0
@@ -469,8 +469,10 @@ that arrives anyway is taken, dropped and counted.
 ``apb_pslverr`` are low while it is asserted. The registers keep their values.
 A transfer in progress is abandoned, and a write in it may or may not have
 taken effect. The first transfer after an APB reset alone completes normally,
-once the core domain has finished with the abandoned one. When both resets are
-released together, the rules for ``core_rst_n`` apply.
+once the core domain has finished with the abandoned one. The APB interface
+takes no setup phase at the first three ``apb_clk`` edges after ``apb_rst_n``
+rises. A transfer set up at one of them is taken at the fourth edge, and the
+rules for ``core_rst_n`` below apply to it as if it had been set up there.
 
 An APB transfer whose setup phase is sampled while ``core_rst_n`` is low, or
 at the first or second ``apb_clk`` edge after it rises, completes with
@@ -482,7 +484,9 @@ A transfer that the core domain has performed never completes with
 transfer completes with that answer, and the reset then returns the registers
 to their reset values. A transfer that meets a core reset before the core
 domain has answered completes with ``apb_pslverr`` high and no effect, and it
-may wait until the reset has ended to do so.
+may wait until the reset has ended to do so. A core reset that begins after the
+setup edge and ends before the second ``apb_clk`` edge after it may instead let
+the transfer complete normally after the reset.
 
 Ordering and outcomes
 ---------------------
@@ -505,7 +509,7 @@ one slot, whatever its kind.
    * - two misses to one page with different access types
      - one walk each, and each is answered from its own walk's final beat, so a fault answers only lookups of the access type that was walked
    * - a final beat and an invalidation of its page
-     - A beat of a walk that the invalidation poisoned writes nothing, and the walk is issued again. A final beat that had its slot before the invalidation is handled ahead of it, so that its waiters are answered before ``inv_done`` and its entry is removed. A final beat taken at A-1 or later, or queued behind another final beat, may get its slot only after ``inv_done``, and is then dropped as poisoned.
+     - A beat of a walk that the invalidation poisoned writes nothing, and the walk is issued again. A final beat that had its slot before the invalidation is handled ahead of it, so that its waiters are answered before ``inv_done`` and its entry is removed. A final beat taken at A-1 or later, or queued behind another beat, may get its slot only after ``inv_done``, and is then dropped as poisoned.
    * - an invalidation and lookups in flight
      - Lookups accepted after the invalidation never see an entry that it removes, nor a response from a walk that it poisoned. A lookup accepted at the same edge is ordered ahead of it.
    * - two matching entries in one set
