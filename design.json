@@ -76,7 +76,7 @@
       "+test=apb_reset",
       "+test=back_to_back",
       "+test=ordering",
-      "+test=faults,stale_beats",
+      "+test=faults,stale_beats,late_beats",
       "+test=walk_replacement",
       "+test=registers"
     ]

@@ -1570,6 +1570,7 @@ module stlb_tb;
   longint stale_taken_at;
   logic [2:0] stale_kind;
   logic [127:0] stale_data;
+  longint own_taken_at;
 
   initial stale_watch = 1'b0;
 
@@ -1581,6 +1582,9 @@ module stlb_tb;
       end
       if (walk_fill_valid && walk_fill_ready && walk_fill_kind == stale_kind && walk_fill_data == stale_data)
         stale_taken_at = cycle;
+      else if (walk_fill_valid && walk_fill_ready && walk_fill_id == 6'h00 && walk_fill_kind <= BEAT_FAULT &&
+               own_taken_at < 0)
+        own_taken_at = cycle;
     end
 
   function automatic string kind_name(logic [2:0] kind);
@@ -1724,6 +1728,130 @@ module stlb_tb;
                      kind_name(kinds[n]), id, ahead ? 3 : 0, k);
         end
       end
+  endtask
+
+  // A late beat after a poisoned final beat. Walk 0x00 is taken and left
+  // unanswered across a core reset of four edges; after it a bank 0 lookup
+  // misses and walk 0x00 goes out again, an invalidation poisons it, and the
+  // walker's final beat for it is taken, followed gap edges later by a late
+  // beat of ID 0x00 of the given kind. From the poisoned final beat's slot
+  // until walk 0x00 is issued again no beat is the walk's, so the late beat
+  // is dropped and counted, writes nothing, and the lookup is answered from
+  // the final beat of the walk issued again.
+  task automatic late_pass(logic [2:0] kind, int gap, logic [1:0] inv_kind);
+    logic [47:12] target;
+    logic [47:12] region_page;
+    logic [39:0] table_frame;
+    logic [2:0] own_kind;
+    logic [127:0] own_data;
+    longint anchor;
+    int table_walks;
+    int host_walks;
+    logic [31:0] dropped;
+    bit error;
+    response_t r;
+    string what;
+
+    what = $sformatf("late %s beat %0d edges after a poisoned final beat, invalidation kind %0d",
+                     kind_name(kind), gap, inv_kind);
+    pulse_core_reset(8);
+    wait_ready(500);
+    walker_latency(5000, 5000);
+    walker_beats(0, 0);
+    walker.beat_levels = 3'b001;
+    walker.pointer_stage2 = 1'b0;
+    walker.hold = 1'b0;
+    walker.req_ready_pct = 100;
+    walker.beat_gap = 0;
+    target = page(12'h0A8, 0);
+    region_page = page((kind == BEAT_STAGE2) ? 12'h0A9 : 12'h0AA, 1);
+    table_frame = walker.table_gpa(VM_A, PC_1, region_page, 3'd1);
+
+    // Walk 0x00 before a core reset, never answered
+    lookup(page(12'h0A8, 4), VM_A, PC_1, LOAD);
+    wait_walks(1, 500, {what, ": walk before the reset"});
+    pulse_core_reset(4);
+    wait_ready(500);
+
+    // Walk 0x00 again, poisoned
+    stale_kind = kind;
+    case (kind)
+      BEAT_STAGE2: stale_data = make_s2(table_frame, VM_A, 40'hC0_0000_6565, 4'h3, 2'd0);
+      BEAT_PARTIAL: stale_data = make_pw(region_page[47:21], 3'd1, VM_A, PC_1, 40'h00_C000_6565);
+      default: stale_data = make_final(target, VM_A, PC_1, 40'hC0_0000_6565, 4'hF, 2'd0);
+    endcase
+    stale_offer_at = -1;
+    stale_taken_at = -1;
+    own_taken_at = -1;
+    stale_watch = 1'b1;
+    lookup(target, VM_A, PC_1, LOAD);
+    wait_walks(1, 500, {what, ": walk after the reset"});
+    if (stale_offer_at < 0 || stale_offer_id != 6'h00)
+      fail($sformatf("%s: bank 0 walk offered as %h, expected 00", what, stale_offer_id));
+    invalidate(inv_kind, VM_A, PC_1, '0);
+    wait_invs(2000, {what, ": invalidation"});
+
+    // A level-1 pointer held guest physical, for the stage-two beat to matter
+    if (kind == BEAT_STAGE2) begin
+      walker_latency(20, 20);
+      walker_beats(100, 0);
+      lookup(region_page, VM_A, PC_1, LOAD);
+      for (int waited = 0; waited < 2000 && (lkp.waiting() != 0 || ref_model.pending_count > 1); waited++)
+        tick();
+      walker_beats(0, 0);
+      tick(20);
+    end
+
+    // The walker's final beat, then the late beat
+    tick();
+    #(period_ns / 4.0);
+    anchor = cycle;
+    walker_latency(20, 20);
+    walker.schedule(anchor + 4);
+    walker.append(6'h00, kind, stale_data, anchor + 4 + gap);
+    for (int waited = 0; waited < 3000 && (!quiet() || walker.beats_queued() != 0); waited++)
+      tick();
+    wait_quiet(100, what);
+    stale_watch = 1'b0;
+    if (own_taken_at < 0 || stale_taken_at != own_taken_at + gap)
+      fail($sformatf("%s: final beat taken at %0d and late beat at %0d", what, own_taken_at, stale_taken_at));
+
+    // The lookup is answered from the final beat of the walk issued again
+    r = last_response(target, LOAD);
+    walker.final_beat(VM_A, PC_1, target, LOAD, own_kind, own_data);
+    if (r.hit || r.fault || r.frame != final_frame(own_data))
+      fail($sformatf("%s: lookup answered hit %0d fault %0d frame %h, expected a miss with frame %h",
+                     what, r.hit, r.fault, r.frame, final_frame(own_data)));
+
+    // A later walk of the region starts from no entry that the late beat wrote
+    if (kind != BEAT_FINAL_4K) begin
+      table_walks = ref_model.table_pointer_walks;
+      host_walks = ref_model.host_pointer_walks;
+      lookup(region_page + 36'd4, VM_A, PC_1, LOAD);
+      wait_quiet(2000, {what, ": walk of its region"});
+      if (kind == BEAT_STAGE2 && (ref_model.host_pointer_walks != host_walks || ref_model.table_pointer_walks != table_walks + 1))
+        fail($sformatf("%s: the next walk of its region did not send the held pointer guest physical", what));
+      if (kind == BEAT_PARTIAL && ref_model.table_pointer_walks != table_walks)
+        fail($sformatf("%s: the next walk of its region started from a pointer", what));
+    end
+
+    // The poisoned final beat and the late beat are counted
+    tick(4);
+    apb_read(REG_DROPPED, dropped, error);
+    if (error || dropped != 32'd2)
+      fail($sformatf("%s: DROPPED reads %0d, expected 2", what, dropped));
+    else
+      $display("  %s: dropped and counted", what);
+    check_dropped();
+  endtask
+
+  task automatic test_late_beats();
+    logic [2:0] kinds [3] = '{BEAT_FINAL_4K, BEAT_STAGE2, BEAT_PARTIAL};
+    foreach (kinds[n])
+      for (int gap = 1; gap <= 2; gap++)
+        late_pass(kinds[n], gap, INV_ALL);
+    late_pass(BEAT_FINAL_4K, 1, INV_VMID);
+    late_pass(BEAT_STAGE2, 1, INV_VMID);
   endtask
 
   // Four regions share one stage-two set or one partial-walk row, and every
@@ -2275,6 +2403,7 @@ module stlb_tb;
             "walk_replacement": test_walk_replacement();
             "registers": test_registers();
             "stale_beats": test_stale_beats();
+            "late_beats": test_late_beats();
             default: fail($sformatf("unknown test %s", name));
           endcase
         end
