@@ -229,7 +229,7 @@ Runs
        of misses is in and then sent 6 cycles apart, so every fill finds the
        write buffer empty.
      - R4, R5, R9
-   * - ``faults``, ``stale_beats``
+   * - ``faults``, ``stale_beats``, ``late_beats``
      - Straight after reset, level-1 pointers of VMID 0 to tables with tag 0
        in all 256 stage-two sets, each walked three times: to leave the
        pointer, from the pointer sent guest physical (which brings its
@@ -245,7 +245,14 @@ Runs
        for k of 1 to 3 with the beat queue empty and 1 to 6 behind three
        final beats. Each such beat must be dropped and counted in
        ``DROPPED``, must write nothing, and the lookup must be answered from
-       the walker's own final beat.
+       the walker's own final beat. Then late beats: walk 0x00 is left
+       unanswered across a core reset of four edges, goes out again for a new
+       bank 0 miss and is poisoned by an invalidation of kind 0 or 1; its
+       final beat is followed one or two edges later by a final, stage-two or
+       partial-walk beat of ID 0x00. ``DROPPED`` must read 2 (the poisoned
+       final beat and the late one), a later walk of the region must start
+       from no entry that the late beat wrote, and the lookup must be answered
+       from the final beat of the walk issued again.
      - R2
    * - ``walk_replacement``
      - Four level-1 tables whose frames fall in stage-two set 5A, each
@@ -284,7 +291,10 @@ sends a beat after a walk's final beat. The walk unit's unit bench,
 own checks), covers it after a walk ends and after a poisoned walk is issued
 again, and a stage-two beat taken at the edge at which a walk is loaded for its
 offer. It failed on the walk unit from before beats were judged at the edge at
-which they are taken (8 of 615 checks).
+which they are taken (8 of 615 checks). It also sends a final, stage-two or
+partial-walk beat one or two edges after a poisoned final beat of the same ID,
+which must be dropped and counted and write nothing; on the walk table from
+before a walk in that window owned no beat, 52 of 855 checks failed.
 
 Two bounds are derived rather than stated. A fill takes a slot within two
 cycles of being taken when no invalidation is pending, and its entry can be
@@ -459,10 +469,6 @@ Known weaknesses
   walk is first offered, never at that edge itself. The reference model
   marks a walk outstanding when the walker takes the request, which is the
   same edge only because the bench's walker takes every offer at once.
-- After a poisoned final beat has had its slot, its walk stays outstanding
-  and unpoisoned until it is issued again a few cycles later. A stray beat
-  of that ID handled in that window is taken as the walk's. No test reaches
-  the window, and the interface does not say what such a beat does.
 - A write whose request rises while the core is held in reset waits until
   the core leaves reset for its error answer, so a long core reset holds the
   APB bus for as long. ``apb_core_reset`` holds the core in reset for 40
@@ -499,7 +505,8 @@ after the two whole runs:
        of the read data's stability at the capture edge, in Verilator
    * - ``make walk-bench``
      - the walk unit's unit bench in Verilator, with beats held at the head
-       of the queue while their ID is issued again
+       of the queue while their ID is issued again, and late beats after a
+       poisoned final beat
    * - ``scripts/flat_timing.tcl``
      - links the top's final netlist with the bank's, reads each level's
        extracted SPEF (the bank's once per instance), and reports setup,
