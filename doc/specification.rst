@@ -1279,10 +1279,12 @@ layout are thinnest on ``lres_hit`` (16.7 ps on the top's side, 23.8 ps on
 the bank's) and ``walk_valid`` (19.1 and 25.7 ps), whose paths have 40.9 and
 52.9 ps of setup slack in all; each layout moves both sides by some tens of
 ps, so a budget set taken from one layout is not sure to hold on the next.
-On the layout of run ``make_signoff_v11`` the bank meets the set at sign-off
-(setup +19.5 ps at SS), and the top takes more than it on two ports:
-``lres_hit`` 771.7 ps against 750 and ``lres_valid`` 772.8 ps against 770,
-with at least 34.6 ps of setup slack left on their flat paths.
+On the layout of run ``make_signoff_v12`` the bank meets the set at sign-off
+(setup +19.5 ps at SS), and the top takes more than it on five ports:
+``lres_hit`` 787.0 ps against 750, ``lres_valid`` 793.9 ps against 770,
+``parked`` 824.0 ps against 810, ``req_fill_kind`` 625.5 ps against 600 and
+``retry_room`` 613.9 ps against 600, with at least 19.4 ps of setup slack
+left on every flat bank-port path.
 
 The 600 ps were first derived from the routed top of run ``stlb_final_v2``,
 timed with its SS parasitics and the bank's slow view, as follows.

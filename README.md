@@ -9,31 +9,29 @@ at 900 MHz as a top level (`stlb`) that holds four hardened bank partitions
 
 ![Routed top level with its four banks: banks orange, SRAMs blue, standard cells grey, the clock tree's connections red](runs/stlb_layout.png)
 
-The RTL carries three mends made after release 1.0: beats judged against the
+The RTL carries four mends made after release 1.0: beats judged against the
 walk table at the edge at which they are taken, APB transfers that meet a
-core reset decided by one side, and bank port budgets set port by port from
-both sides of a routed layout. Release 1.0 (runs `make_signoff_v7` and
-`make_signoff_v7b`, described in *Jekabpils-STLB release 1.0*) was laid out
-from the RTL before them, and the figures below are of that layout except
-where a row names `make_signoff_v11` or `make_signoff_v10`. Run
-`make_signoff_v11`, one `make signoff` from an empty `build/` at fc3937f,
-laid out the mended RTL: its bank gives SIGNOFF PASS against the per-port
-budgets. Its top meets setup (+6.2 ps at func SS) and hold (+7.9 ps at func
-FF) and passes every check but two: `electrical`, on one net whose 64 loads
-see up to 420.5 ps of slew at SS against 320 ps, and `record`, whose figures
-moved with the new RTL and layout. (Its `slack` check failed in that run only
-on `make_signoff_v10`'s pending setup row, under which nothing failed; with
-the row removed it passes on the same layout, run `so_slack_v11`.) On the same layout the top takes more
-than the bank's outside budget on two ports (`lres_hit` 771.7 ps against
-750, `lres_valid` 772.8 ps against 770). The mended design is therefore not signed off;
-every miss is listed in `signoff/pending`.
+core reset decided by one side, bank port budgets set port by port from
+both sides of a routed layout, and no beat owned by a walk between its
+poisoned final beat's slot and its issue again. Release 1.0 (runs
+`make_signoff_v7` and `make_signoff_v7b`, described in *Jekabpils-STLB
+release 1.0*) was laid out from the RTL before them, and the figures below
+are of that layout except where a row names `make_signoff_v12`. Run
+`make_signoff_v12` (73292e5, `make signoff` at 8 threads; its bank's layout
+is `make_signoff_v11`'s, whose inputs it shares) laid out the RTL with all
+four mends: the bank gives SIGNOFF PASS against the per-port budgets. The
+top passes every check but two: `slack`, with setup at -14.2 ps at func SS
+on four paths from the input `walk_fill_kind[1]` into the clock gate enables
+of the walk unit's beat queue (hold +2.2 ps at func FF), and `record`, whose
+figures moved with the new RTL and layout. Flat timing of the top with its banks fails on the same four
+paths (-21.4 ps at func SS) and passes in every other mode and corner, and
+the top takes more than the bank's outside budget on five ports. The mended
+design is therefore not signed off; every miss is listed in
+`signoff/pending`.
 
-The picture is the top's final database of run `make_signoff_v7b` (release
-1.0), drawn by `scripts/placement_boxes.tcl` and
-`scripts/placement_picture.py`; the bank's picture,
-`runs/stlb_bank_layout.png`, was drawn from the bank of run
-`make_signoff_v4`. Neither was drawn again for `make_signoff_v10` or
-`make_signoff_v11`.
+The pictures are the final databases of run `make_signoff_v12`: the top
+(`runs/stlb_layout.png`) and the bank (`runs/stlb_bank_layout.png`), drawn by
+`scripts/placement_boxes.tcl` and `scripts/placement_picture.py`.
 
 ## Targets and measured figures
 
@@ -41,7 +39,8 @@ Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
 figures come from `signoff run` on the final database; "own checks" from
 `make own-checks` on sign-off's netlists and SPEF. The first six rows are
-of the mended RTL (run `make_signoff_v11`, commit fc3937f). The other rows
+of the RTL with all four mends (run `make_signoff_v12`, commit 73292e5; its
+bank's layout is that of `make_signoff_v11` at fc3937f). The other rows
 are of release 1.0's layout, from the RTL before the mends: the bank of run
 `make_signoff_v7` (commit 79e20e3) and the top of run `make_signoff_v7b`
 (commit f61d9e5 from the top's clock stage on). The function figures (bench,
@@ -49,12 +48,12 @@ coverage, mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +19.5 ps func SS, hold +7.8 ps func FF, static drop 0.271%, 31.50 mW, clock skew 31.1 ps, coverage 100% / 100%, mutants 93.3% / 95.0% | fc3937f | `make_signoff_v11` |
-| bank port budgets, func | by port, from both sides of a routed layout (specification, Partition budgets) | 11 ports over the 600 ps catch-all: `req_vmid` 810 ps outside, `req_page` 790, `req_pcid` 790, `req_id` 770, `req_fill_poisoned` 740, `lres_hit` 750, `lres_valid` 770, `walk_valid` 880, `ans_valid` 730, `parked` 810, `event_parity` 760; met by the bank (setup above; and by `make_signoff_v10`'s bank, run `bank_signoff_v10b`) | cfdcece | `budget_v10`, `make_signoff_v11` |
-| top's side within the bank's budgets, flat, func SS | every port at most its outside budget (`make port-budget`) | not kept on two ports: `lres_hit` 771.7 ps against 750, `lres_valid` 772.8 ps against 770 (listed in `signoff/pending`); the other 39 ports keep at least 23.3 ps (`req_page`, 766.7 against 790); every bank-port path keeps positive setup slack in the flat run, at least 34.6 ps (`u_bank3/lres_hit`) | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
-| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL on `electrical` (65 pins of one net over the 320 ps slew limit at SS, 420.5 ps at worst, 28 pins at TT) and `slack`, whose only failure was the row of `make_signoff_v10`'s setup miss left in `signoff/pending` (nothing failed under it; removed here, run `so_slack_v11`); `record` open (cell area 5,096.2 against 4,948.5 um2, synthesized cells 29,512 against 28,167, exceptions 15 against 17, excepted endpoints 1,486 against 1,476); 27 checks passed: setup +6.2 ps func SS (`scan_in[6]` into `u_bank1`), hold +7.9 ps func FF, DRC 0 judged markers on the default draw, LVS, equivalence, gate-level bench, static drop 2.02%, 165.7 mW, clock slew 49.3 ps, skew 41.3 ps, port skew 22.3 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; 36,850 placed, 5,096.2 um2, 71.7% | fc3937f | `make_signoff_v11` |
-| flat setup / hold, top with its banks, mended RTL | met in both modes at SS and FF | func +9.7 ps at SS / +7.8 ps at FF; shift +200.1 ps at SS / +7.8 ps at FF | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
-| clock insertion and skew, flat, mended RTL | at most 600 ps, at most 100 ps | 459.2 to 538.5 ps at SS (skew 79.3 ps), 276.5 to 330.1 ps at FF (skew 53.6 ps) | fc3937f | `make_signoff_v11` (`own_checks_v11`) |
+| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +19.5 ps func SS, hold +7.8 ps func FF, static drop 0.271%, 31.50 mW, clock skew 31.1 ps, coverage 100% / 100%, mutants 93.3% / 95.0%; 25,484 placed, 3,611.0 um2 | 73292e5 (layout of fc3937f) | `make_signoff_v12` |
+| bank port budgets, func | by port, from both sides of a routed layout (specification, Partition budgets) | 11 ports over the 600 ps catch-all: `req_vmid` 810 ps outside, `req_page` 790, `req_pcid` 790, `req_id` 770, `req_fill_poisoned` 740, `lres_hit` 750, `lres_valid` 770, `walk_valid` 880, `ans_valid` 730, `parked` 810, `event_parity` 760; met by the bank (setup above) | cfdcece | `budget_v10`, `make_signoff_v12` |
+| top's side within the bank's budgets, flat, func SS | every port at most its outside budget (`make port-budget`) | not kept on five ports: `lres_hit` 787.0 ps against 750, `lres_valid` 793.9 against 770, `parked` 824.0 against 810, `req_fill_kind` 625.5 against 600, `retry_room` 613.9 against 600 (listed in `signoff/pending`); every bank-port path keeps positive setup slack in the flat run, at least 19.4 ps (`u_bank3/lres_hit`) | 73292e5 | `make_signoff_v12` (`own_checks_v12`) |
+| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL on `slack`: setup -14.2 ps func SS, 4 of 11,472 endpoints (`walk_fill_kind[1]` to the beat queue's four clock gate enables, `u_walk.u_fill_input.g_place[0..3].u_gate.u_icg/ENA`; listed in `signoff/pending`, under which the check reads OPEN, run `so_slack_v12`); `record` open (exceptions 15 against 17, excepted endpoints 1,486 against 1,476, wire length 488,520 against 476,883 um); 28 checks passed: hold +2.2 ps func FF, `electrical` (worst data slew 273.1 ps at SS), DRC 0 judged markers on the default draw, LVS, equivalence, gate-level bench, static drop 2.02%, 165.4 mW, clock slew 51.2 ps, skew 63.4 ps, port skew 35.9 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; 35,386 placed, 4,987.1 um2, 71.6% | 73292e5 | `make_signoff_v12` |
+| flat setup / hold, top with its banks, mended RTL | met in both modes at SS and FF | func setup -21.4 ps at SS (FAIL, the same four gate enables), +164.6 ps at FF; func hold +20.0 ps at SS, +2.2 ps at FF; shift +475.9 ps at SS / +2.2 ps at FF | 73292e5 | `make_signoff_v12` (`own_checks_v12`) |
+| clock insertion and skew, flat, mended RTL | at most 600 ps, at most 100 ps | 431.1 to 508.1 ps at SS (skew 76.9 ps), 265.3 to 323.5 ps at FF (skew 58.2 ps) | 73292e5 | `make_signoff_v12` (`own_checks_v12`) |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
 | the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
 | hit latency | at most 7 cycles | 5 | f61d9e5 | `make_signoff_v7b` (bench) |
@@ -153,12 +152,11 @@ The documents are reStructuredText in `doc/`.
 
 ## Status
 
-The mended RTL is not signed off. In run `make_signoff_v11` (fc3937f, one
-`make signoff` from an empty `build/`) the bank gives SIGNOFF PASS against
-its per-port budgets, and the top meets timing but fails sign-off on one
-net's slew and on its record of figures, and takes more than the bank's
-budget on two ports (all listed in `signoff/pending`;
-`runs/make_signoff_v11.rst`).
+The mended RTL is not signed off. In run `make_signoff_v12` (73292e5) the
+bank gives SIGNOFF PASS against its per-port budgets, and the top fails
+sign-off on setup (-14.2 ps at func SS, four clock gate enables) and on its
+record of figures, and takes more than the bank's budget on five ports (all
+listed in `signoff/pending`; `runs/make_signoff_v12.rst`).
 
 Release 1.0, the RTL before the mends: both levels pass `signoff run
 --release` (figures of commits 79e20e3 for the bank and f61d9e5 for the top,
@@ -177,8 +175,8 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report and check (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-the early sign-off of both and the two unit benches (`ci_dry_v14`, 749 s at
-e046c36, on a clean clone with an empty HOME).
+the early sign-off of both and the two unit benches (`ci_dry_v15`, 726 s at
+524efc0, on a clean clone with an empty HOME).
 
 Runs of this revision's flow (records in `runs/`):
 
@@ -249,31 +247,53 @@ Runs of this revision's flow (records in `runs/`):
   timing passes in both modes (func +9.7 ps setup at SS, +7.8 ps hold at
   FF, skew 79.3 ps); the port-budget check fails on `lres_hit` and
   `lres_valid` (`runs/make_signoff_v11.rst`).
+- `make_signoff_v12` (73292e5, 8 threads; the bank's layout taken from
+  `make_signoff_v11`'s build, since its synthesized netlist and flow steps
+  are unchanged, and signed off again): the walk table's mend (a7c93c4) and
+  the top's slew repair run twice after setup repair (59d8f99). Bank
+  SIGNOFF PASS (setup +19.5 ps, hold +7.8 ps). Top: `electrical` passes
+  (worst data slew 273.1 ps at SS); SIGNOFF FAIL on `slack` alone, setup
+  -14.2 ps at func SS on the beat queue's four clock gate enables from
+  `walk_fill_kind[1]`, hold +2.2 ps at func FF; `record` open. Flat timing
+  fails at func SS on the same paths (-21.4 ps) and passes elsewhere (skew
+  76.9 ps at SS); the port-budget check fails on five ports
+  (`runs/make_signoff_v12.rst`).
 
 Open:
 
+- The top misses setup at func SS on `make_signoff_v12`'s layout by 14.2 ps
+  (flat: 21.4 ps) on four paths from the input `walk_fill_kind[1]` into the
+  enables of the beat queue's four clock gates. The input's budget brings it
+  in at 555 ps after the reference register's clock, 318 ps of top logic
+  (all SLVT) follow, and the gates' clock arrives 176 ps before that
+  reference, since they sit above the subtrees they gate. The same gates
+  missed on `make_signoff_v10` (-31.6 ps) and were closed on
+  `make_signoff_v11` by the clock stage's move of each gate below its first
+  buffer, which this layout also has; the margin depends on the layout. The
+  ECO stage has no flavor left to swap on these paths, and moving the five
+  clock buffers that feed only these gates to RVT reaches only -1.6 ps
+  (a trial on the final database, not applied). A fix that holds needs less
+  logic between `walk_fill_kind` and the gate enables, or the enable taken
+  from a register, which is an RTL change; neither is made.
 - The bank's budgets do not hold from one layout to the next on the ports
   whose paths have little slack. Set on `make_signoff_v10`'s layout at the
   middle of what both sides left, they were kept there with at least
-  16.7 ps on the top's side; on `make_signoff_v11`'s layout the top takes
-  771.7 ps on `lres_hit` (budget 750) and 772.8 ps on `lres_valid` (770),
-  38 ps more than before, while the bank's side fell by about as much and
-  the flat paths keep at least 34.6 ps of setup slack. These two ports'
-  paths leave about 40 ps in all, less than one layout moves either side. A
-  budget that holds needs the top's flow to time the bank pins against the
-  budget (so that the top keeps it by construction) or more room on these
-  paths; neither is done.
-- The top's `electrical` check fails on one net on `make_signoff_v11`'s
-  layout: `fanout19005`, a `BUFx2` (SLVT) that the route stage's fanout
-  repair left on 64 loads, gives 420.5 ps of slew at SS once extracted
-  (320 ps limit). The ECO stage swaps threshold voltages only and has no
-  faster flavor for it. Sizing the driver needs its nets routed again; a
-  trial on this layout was stopped before the router finished its first
-  pass (`runs/make_signoff_v11.rst`), so the fix is open: a sizing step in
-  the ECO stage with the touched nets routed again, or a route-stage
-  repair that keeps large fanout nets off small drivers.
+  16.7 ps on the top's side; on `make_signoff_v11`'s layout the top took
+  771.7 ps on `lres_hit` (budget 750) and 772.8 ps on `lres_valid` (770), and
+  on `make_signoff_v12`'s it takes more than the budget on five ports:
+  `lres_hit` 787.0 ps (750), `lres_valid` 793.9 (770), `parked` 824.0 (810),
+  `req_fill_kind` 625.5 (600) and `retry_room` 613.9 (600), while every flat
+  bank-port path keeps positive setup slack (at least 19.4 ps). These ports'
+  paths leave a few tens of ps in all, less than one layout moves either
+  side. A budget that holds needs the top's flow to time the bank pins
+  against the budget (so that the top keeps it by construction) or more room
+  on these paths; neither is done.
 - The top's `record` check fails until its figures are recorded again on a
   layout of the mended RTL that passes every other check.
+- The bank's layout in `make_signoff_v12` is `make_signoff_v11`'s. The
+  detailed router is not repeatable from one run to the next here (below),
+  so a `make signoff` from an empty `build/` at 73292e5 would route the bank
+  again and could give another bank layout.
 - The release's layout comes from a `make signoff` resumed at f61d9e5
   after its top's clock stage stopped at 79e20e3. One `make signoff` from an
   empty `build/` at one commit without a stop (`make_signoff_v9`, 744c0ff)
