@@ -1595,6 +1595,65 @@ module stlb_tb;
     endcase
   endfunction
 
+  // Walker knobs of the stale and late beat passes: no side beats, every
+  // request taken at once, beats on consecutive cycles
+  task automatic plain_walker(int latency);
+    walker_latency(latency, latency);
+    walker_beats(0, 0);
+    walker.beat_levels = 3'b001;
+    walker.pointer_stage2 = 1'b0;
+    walker.hold = 1'b0;
+    walker.req_ready_pct = 100;
+    walker.beat_gap = 0;
+  endtask
+
+  // A marked beat of a kind, with frame 0xC00000nnnn: a final beat of the
+  // target page, a stage-two beat of the region's level-1 table, or a
+  // partial-walk beat of the region
+  function automatic logic [127:0] marked_beat(logic [2:0] kind, logic [47:12] target, logic [47:12] region_page,
+                                               logic [15:0] mark);
+    case (kind)
+      BEAT_STAGE2: return make_s2(walker.table_gpa(VM_A, PC_1, region_page, 3'd1), VM_A, {24'hC0_0000, mark}, 4'h3, 2'd0);
+      BEAT_PARTIAL: return make_pw(region_page[47:21], 3'd1, VM_A, PC_1, {24'h00_C000, mark});
+      default: return make_final(target, VM_A, PC_1, {24'hC0_0000, mark}, 4'hF, 2'd0);
+    endcase
+  endfunction
+
+  // The lookup of the target answered from the walker's own final beat, a
+  // later walk of the region started from no entry that a marked beat
+  // wrote, and DROPPED at the count expected
+  task automatic check_marked(logic [2:0] kind, logic [47:12] target, logic [47:12] region_page,
+                              logic [31:0] drops, string what);
+    logic [2:0] own_kind;
+    logic [127:0] own_data;
+    int table_walks;
+    int host_walks;
+    logic [31:0] dropped;
+    bit error;
+    response_t r;
+
+    r = last_response(target, LOAD);
+    walker.final_beat(VM_A, PC_1, target, LOAD, own_kind, own_data);
+    if (r.hit || r.fault || r.frame != final_frame(own_data))
+      fail($sformatf("%s: lookup answered hit %0d fault %0d frame %h, expected a miss with frame %h",
+                     what, r.hit, r.fault, r.frame, final_frame(own_data)));
+    if (kind != BEAT_FINAL_4K) begin
+      table_walks = ref_model.table_pointer_walks;
+      host_walks = ref_model.host_pointer_walks;
+      lookup(region_page + 36'd4, VM_A, PC_1, LOAD);
+      wait_quiet(2000, {what, ": walk of its region"});
+      if (kind == BEAT_STAGE2 && (ref_model.host_pointer_walks != host_walks || ref_model.table_pointer_walks != table_walks + 1))
+        fail($sformatf("%s: the next walk of its region did not send the held pointer guest physical", what));
+      if (kind == BEAT_PARTIAL && ref_model.table_pointer_walks != table_walks)
+        fail($sformatf("%s: the next walk of its region started from a pointer", what));
+    end
+    tick(4);
+    apb_read(REG_DROPPED, dropped, error);
+    if (error || dropped != drops)
+      fail($sformatf("%s: DROPPED reads %0d, expected %0d", what, dropped, drops));
+    check_dropped();
+  endtask
+
   // One pass from a core reset: a bank 0 lookup misses and walks, and the
   // stale beat is taken at edge at, counted from the edge before the lookup
   // is offered. With ahead set, the final beats of three walks of banks 1 to 3
@@ -1603,30 +1662,14 @@ module stlb_tb;
                             output longint offer, output longint taken);
     logic [47:12] target;
     logic [47:12] region_page;
-    logic [39:0] table_frame;
-    logic [2:0] own_kind;
-    logic [127:0] own_data;
     longint anchor;
-    int table_walks;
-    int host_walks;
-    logic [31:0] dropped;
-    bit error;
-    response_t r;
     string what;
 
     pulse_core_reset(8);
     wait_ready(500);
-    walker_latency(20, 20);
-    walker_beats(0, 0);
-    walker.beat_levels = 3'b001;
-    walker.pointer_stage2 = 1'b0;
-    walker.hold = 1'b0;
-    walker.req_ready_pct = 100;
-    walker.beat_gap = 0;
-
+    plain_walker(20);
     target = page(12'h0A5, 0);
     region_page = page((kind == BEAT_STAGE2) ? 12'h0A6 : 12'h0A7, 1);
-    table_frame = walker.table_gpa(VM_A, PC_1, region_page, 3'd1);
 
     // A level-1 pointer held guest physical
     if (kind == BEAT_STAGE2) begin
@@ -1651,11 +1694,7 @@ module stlb_tb;
     anchor = cycle;
     walker.schedule(anchor + at - walker.beats_queued());
     stale_kind = kind;
-    case (kind)
-      BEAT_STAGE2: stale_data = make_s2(table_frame, VM_A, 40'hC0_0000_2345, 4'h3, 2'd0);
-      BEAT_PARTIAL: stale_data = make_pw(region_page[47:21], 3'd1, VM_A, PC_1, 40'h00_C000_2345);
-      default: stale_data = make_final(target, VM_A, PC_1, 40'hC0_0000_2345, 4'hF, 2'd0);
-    endcase
+    stale_data = marked_beat(kind, target, region_page, 16'h2345);
     if (send)
       walker.append(id, kind, stale_data, anchor + at);
     stale_offer_at = -1;
@@ -1671,31 +1710,8 @@ module stlb_tb;
     what = $sformatf("stale %s beat with %0d final beats ahead, taken %0d edges before the offer",
                      kind_name(kind), ahead ? 3 : 0, offer - taken);
 
-    // The lookup is answered from the walker's own final beat
-    r = last_response(target, LOAD);
-    walker.final_beat(VM_A, PC_1, target, LOAD, own_kind, own_data);
-    if (r.hit || r.fault || r.frame != final_frame(own_data))
-      fail($sformatf("%s: lookup answered hit %0d fault %0d frame %h, expected a miss with frame %h",
-                     what, r.hit, r.fault, r.frame, final_frame(own_data)));
-
-    // A later walk of the region starts from no stale entry
-    if (kind != BEAT_FINAL_4K) begin
-      table_walks = ref_model.table_pointer_walks;
-      host_walks = ref_model.host_pointer_walks;
-      lookup(region_page + 36'd4, VM_A, PC_1, LOAD);
-      wait_quiet(2000, "walk after a stale beat");
-      if (kind == BEAT_STAGE2 && (ref_model.host_pointer_walks != host_walks || ref_model.table_pointer_walks != table_walks + 1))
-        fail($sformatf("%s: the next walk of its region did not send the held pointer guest physical", what));
-      if (kind == BEAT_PARTIAL && ref_model.table_pointer_walks != table_walks)
-        fail($sformatf("%s: the next walk of its region started from a pointer", what));
-    end
-
     // Only the stale beat is dropped
-    tick(4);
-    apb_read(REG_DROPPED, dropped, error);
-    if (error || dropped != 32'(send))
-      fail($sformatf("%s: DROPPED reads %0d, expected %0d", what, dropped, send));
-    check_dropped();
+    check_marked(kind, target, region_page, 32'(send), what);
   endtask
 
   // A beat whose walk was not outstanding at the edge at which it was taken is
@@ -1741,31 +1757,16 @@ module stlb_tb;
   task automatic late_pass(logic [2:0] kind, int gap, logic [1:0] inv_kind);
     logic [47:12] target;
     logic [47:12] region_page;
-    logic [39:0] table_frame;
-    logic [2:0] own_kind;
-    logic [127:0] own_data;
     longint anchor;
-    int table_walks;
-    int host_walks;
-    logic [31:0] dropped;
-    bit error;
-    response_t r;
     string what;
 
     what = $sformatf("late %s beat %0d edges after a poisoned final beat, invalidation kind %0d",
                      kind_name(kind), gap, inv_kind);
     pulse_core_reset(8);
     wait_ready(500);
-    walker_latency(5000, 5000);
-    walker_beats(0, 0);
-    walker.beat_levels = 3'b001;
-    walker.pointer_stage2 = 1'b0;
-    walker.hold = 1'b0;
-    walker.req_ready_pct = 100;
-    walker.beat_gap = 0;
+    plain_walker(5000);
     target = page(12'h0A8, 0);
     region_page = page((kind == BEAT_STAGE2) ? 12'h0A9 : 12'h0AA, 1);
-    table_frame = walker.table_gpa(VM_A, PC_1, region_page, 3'd1);
 
     // Walk 0x00 before a core reset, never answered
     lookup(page(12'h0A8, 4), VM_A, PC_1, LOAD);
@@ -1775,11 +1776,7 @@ module stlb_tb;
 
     // Walk 0x00 again, poisoned
     stale_kind = kind;
-    case (kind)
-      BEAT_STAGE2: stale_data = make_s2(table_frame, VM_A, 40'hC0_0000_6565, 4'h3, 2'd0);
-      BEAT_PARTIAL: stale_data = make_pw(region_page[47:21], 3'd1, VM_A, PC_1, 40'h00_C000_6565);
-      default: stale_data = make_final(target, VM_A, PC_1, 40'hC0_0000_6565, 4'hF, 2'd0);
-    endcase
+    stale_data = marked_beat(kind, target, region_page, 16'h6565);
     stale_offer_at = -1;
     stale_taken_at = -1;
     own_taken_at = -1;
@@ -1816,33 +1813,10 @@ module stlb_tb;
     if (own_taken_at < 0 || stale_taken_at != own_taken_at + gap)
       fail($sformatf("%s: final beat taken at %0d and late beat at %0d", what, own_taken_at, stale_taken_at));
 
-    // The lookup is answered from the final beat of the walk issued again
-    r = last_response(target, LOAD);
-    walker.final_beat(VM_A, PC_1, target, LOAD, own_kind, own_data);
-    if (r.hit || r.fault || r.frame != final_frame(own_data))
-      fail($sformatf("%s: lookup answered hit %0d fault %0d frame %h, expected a miss with frame %h",
-                     what, r.hit, r.fault, r.frame, final_frame(own_data)));
-
-    // A later walk of the region starts from no entry that the late beat wrote
-    if (kind != BEAT_FINAL_4K) begin
-      table_walks = ref_model.table_pointer_walks;
-      host_walks = ref_model.host_pointer_walks;
-      lookup(region_page + 36'd4, VM_A, PC_1, LOAD);
-      wait_quiet(2000, {what, ": walk of its region"});
-      if (kind == BEAT_STAGE2 && (ref_model.host_pointer_walks != host_walks || ref_model.table_pointer_walks != table_walks + 1))
-        fail($sformatf("%s: the next walk of its region did not send the held pointer guest physical", what));
-      if (kind == BEAT_PARTIAL && ref_model.table_pointer_walks != table_walks)
-        fail($sformatf("%s: the next walk of its region started from a pointer", what));
-    end
-
-    // The poisoned final beat and the late beat are counted
-    tick(4);
-    apb_read(REG_DROPPED, dropped, error);
-    if (error || dropped != 32'd2)
-      fail($sformatf("%s: DROPPED reads %0d, expected 2", what, dropped));
-    else
-      $display("  %s: dropped and counted", what);
-    check_dropped();
+    // The lookup answered from the walk issued again; the poisoned final beat
+    // and the late beat counted
+    check_marked(kind, target, region_page, 32'd2, what);
+    $display("  %s: checked", what);
   endtask
 
   task automatic test_late_beats();
