@@ -175,8 +175,8 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report and check (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-the early sign-off of both and the two unit benches (`ci_dry_v15`, 726 s at
-524efc0, on a clean clone with an empty HOME).
+the early sign-off of both and the two unit benches (`ci_dry_v16`, 594 s at
+b0e51fb, on a clean clone with an empty HOME).
 
 Runs of this revision's flow (records in `runs/`):
 
