@@ -2,7 +2,12 @@
 // The ready flop is set only when the top allows fills and two places will be
 // free, so a beat offered in the cycle after a push still has a place. The port
 // ready is this flop with only the reset gate after it. Reserved beat kinds are
-// taken and never stored, and only the defined data bits (109:0) are kept.
+// taken and never queued, and only the defined data bits (109:0) are kept.
+// While ready is high the place at the write pointer is free, since at most two
+// places are then in use. That place's clock gate is open in every such cycle,
+// whether or not a beat is taken, so the gate enables come from registers alone
+// and no input reaches them. A cycle without a push leaves the pointer in place,
+// and the next beat overwrites what that place took.
 // Each place also keeps whether its beat belongs to an outstanding walk. An
 // issue of the beat's ID, at the edge that takes it or while it waits, starts
 // a walk that the beat is not part of and clears the flag.
@@ -86,7 +91,7 @@ module stlb_fill_input #(
 
     stlb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (push & (write_pointer == POINTER_BITS'(place))),
+      .enable  (fill_ready_q & (write_pointer == POINTER_BITS'(place))),
       .scan_en (scan_en),
       .rst_n   (rst_n),
       .gclk    (place_clk)
