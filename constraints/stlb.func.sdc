@@ -79,6 +79,13 @@ set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$apb -max 500 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 
+# The top's placement, clock tree and routing stages alone set STLB_BANK_BUDGET (flow/backend.mk), to time the
+# banks at their budgets (see constraints/stlb.bank_budget.tcl); everywhere else, sign-off included, the banks'
+# real views stand.
+if {[info exists ::env(STLB_BANK_BUDGET)]} {
+  source constraints/stlb.bank_budget.tcl
+}
+
 # The timer follows asynchronous clear arcs only when asked, and the reset bounds below need them
 set ::sta_preset_clear_arcs_enabled 1
 

@@ -51,6 +51,15 @@ $(BUILD)/%/views.md5: $(BUILD)/%/6_final.odb flow/views.tcl $(SETUP) \
 $(TOP)/scan.md5 $(TOP)/cts.md5 $(TOP)/route.md5 $(TOP)/eco.md5 $(TOP)/final.md5: $(BANK_VIEWS)
 $(TOP)/scan.md5 $(TOP)/cts.md5 $(TOP)/route.md5 $(TOP)/eco.md5: private STAMP_EXTRA = $(BANK_LIBS)
 $(TOP)/cts.md5: $(BANK)/6_final.txt
+
+# The top's placement, clock tree and routing stages time the banks at their port budgets
+# (constraints/stlb.bank_budget.tcl), from the budget table and the routed bank's clock figures
+BANK_BUDGET := $(TOP)/bank_budget.tcl
+$(BANK_BUDGET): $(BANK)/6_final.txt constraints/stlb_bank.top_side.tsv scripts/bank_budget.py
+	@mkdir -p $(@D)
+	python3 scripts/bank_budget.py arcs $(BANK)/6_final.txt $@
+$(TOP)/place.md5 $(TOP)/cts.md5 $(TOP)/route.md5: $(BANK_BUDGET) constraints/stlb.bank_budget.tcl
+$(TOP)/3_place.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb: export STLB_BANK_BUDGET = $(abspath $(BANK_BUDGET))
 $(TOP)/final.md5: $(BANK)/6_final.odb
 $(TOP)/final.md5: private STAMP_EXTRA = $(BANK_LIBS) $(BANK)/6_final.gds
 
