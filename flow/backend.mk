@@ -59,7 +59,7 @@ $(BANK_BUDGET): $(BANK)/6_final.txt constraints/stlb_bank.top_side.tsv scripts/b
 	@mkdir -p $(@D)
 	python3 scripts/bank_budget.py arcs $(BANK)/6_final.txt $@
 $(TOP)/place.md5 $(TOP)/cts.md5 $(TOP)/route.md5: $(BANK_BUDGET) constraints/stlb.bank_budget.tcl
-$(TOP)/3_place.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb: export STLB_BANK_BUDGET = $(abspath $(BANK_BUDGET))
+$(TOP)/3_place.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb: private export STLB_BANK_BUDGET = $(abspath $(BANK_BUDGET))
 $(TOP)/final.md5: $(BANK)/6_final.odb
 $(TOP)/final.md5: private STAMP_EXTRA = $(BANK_LIBS) $(BANK)/6_final.gds
 
