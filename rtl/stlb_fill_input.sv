@@ -105,13 +105,16 @@ module stlb_fill_input #(
   end
 
   // Ownership flags
+  // fill_owned already leaves out a walk issued at this edge. The free place at
+  // the write pointer takes it in every cycle in which ready is high, as its
+  // beat storage does, so no input chooses which flag is written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned <= '0;
     end else begin
       for (int place = 0; place < DEPTH; place++) begin
-        if (push && write_pointer == POINTER_BITS'(place))
-          owned[place] <= fill_owned & ~(issue_valid && fill_id == issue_id);
+        if (fill_ready_q && write_pointer == POINTER_BITS'(place))
+          owned[place] <= fill_owned;
         else if (issue_valid && beat[place][118:113] == issue_id)
           owned[place] <= 1'b0;
       end

@@ -24,7 +24,7 @@ module stlb_walk_table (
   input  logic        grant_valid,
 
   input  logic [5:0]  beat_id,
-  output logic        beat_outstanding,
+  output logic        beat_owned,
 
   output logic        inv_hold
 );
@@ -38,7 +38,7 @@ module stlb_walk_table (
   logic [WALKS-1:0] poisoned_now;
   logic [WALKS-1:0] issue_select;
   logic [WALKS-1:0] lookup_select;
-  logic [WALKS-1:0] beat_select;
+  logic [63:0]      beat_owner;
   logic [1:0]       poison_count [WALKS];
   logic [15:0]      vmid [WALKS];
 
@@ -51,7 +51,7 @@ module stlb_walk_table (
     // Row select and poison match
     assign issue_select[walk] = issue_valid & (issue_id == {BANK, ENTRY});
     assign lookup_select[walk] = lookup_id == {BANK, ENTRY};
-    assign beat_select[walk] = beat_id == {BANK, ENTRY};
+    assign beat_owner[{BANK, ENTRY}] = outstanding[walk] & ~reissue_wait[walk] & ~issue_select[walk];
     assign poison_hit[walk] = poison_valid & outstanding[walk] & (poison_all | (vmid[walk] == poison_vmid));
     assign poisoned_now[walk] = poisoned[walk] | poison_hit[walk];
     assign count_plus = (poison_count[walk] == 2'd3) ? 2'd3 : poison_count[walk] + 2'd1;
@@ -111,8 +111,15 @@ module stlb_walk_table (
   assign lookup_outstanding = |(outstanding & ~reissue_wait & lookup_select);
   assign lookup_poisoned = |(poisoned_now & lookup_select);
 
-  // Arriving beat lookup, before this edge's issue or grant
-  assign beat_outstanding = |(outstanding & ~reissue_wait & beat_select);
+  // Arriving beat lookup, before this edge's grant: the beat's walk is outstanding, owns beats and is not
+  // issued again at this edge. The flags are laid out by walk ID and indexed by the beat's ID last, since the
+  // ID comes from the walker late in the cycle; an ID with no row (bits 3:0 of 7 or more) finds 0.
+  for (genvar id = 0; id < 64; id++) begin : g_no_row
+    if (id % 16 >= stlb_pkg::MQ_ENTRIES) begin : g_none
+      assign beat_owner[id] = 1'b0;
+    end
+  end
+  assign beat_owned = beat_owner[beat_id];
 
   // Hold from the third poisoning until the unpoisoned grant ends the walk
   always_comb begin

@@ -82,7 +82,7 @@ module stlb_walk_unit (
   logic         head_owned;
   logic         head_live;
   logic         head_poisoned;
-  logic         beat_outstanding;
+  logic         beat_owned;
   logic         head_drop;
   logic         granted;
 
@@ -140,7 +140,7 @@ module stlb_walk_unit (
     .fill_id      (walk_fill_id),
     .fill_kind    (walk_fill_kind),
     .fill_data    (walk_fill_data),
-    .fill_owned   (beat_outstanding),
+    .fill_owned   (beat_owned),
     .fill_ready_q (walk_fill_ready_q),
     .issue_valid  (issue_valid),
     .issue_id     (issue_id),
@@ -168,7 +168,7 @@ module stlb_walk_unit (
     .lookup_poisoned    (head_poisoned),
     .grant_valid        (granted),
     .beat_id            (walk_fill_id),
-    .beat_outstanding   (beat_outstanding),
+    .beat_owned         (beat_owned),
     .inv_hold           (table_hold)
   );
 
