@@ -23,8 +23,7 @@ module stlb_walk_table (
   output logic        lookup_poisoned,
   input  logic        grant_valid,
 
-  input  logic [5:0]  beat_id,
-  output logic        beat_owned,
+  output logic [63:0] owner_q,
 
   output logic        inv_hold
 );
@@ -111,15 +110,20 @@ module stlb_walk_table (
   assign lookup_outstanding = |(outstanding & ~reissue_wait & lookup_select);
   assign lookup_poisoned = |(poisoned_now & lookup_select);
 
-  // Arriving beat lookup, before this edge's grant: the beat's walk is outstanding, owns beats and is not
-  // issued again at this edge. The flags are laid out by walk ID and indexed by the beat's ID last, since the
-  // ID comes from the walker late in the cycle; an ID with no row (bits 3:0 of 7 or more) finds 0.
+  // Walks that own beats at this edge, by walk ID, registered for the beat queue: outstanding, owning beats and
+  // not issued at this edge, before this edge's grant. An ID with no row (bits 3:0 of 7 or more) has 0.
   for (genvar id = 0; id < 64; id++) begin : g_no_row
     if (id % 16 >= stlb_pkg::MQ_ENTRIES) begin : g_none
       assign beat_owner[id] = 1'b0;
     end
   end
-  assign beat_owned = beat_owner[beat_id];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      owner_q <= '0;
+    else
+      owner_q <= beat_owner;
+  end
 
   // Hold from the third poisoning until the unpoisoned grant ends the walk
   always_comb begin

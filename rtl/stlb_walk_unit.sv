@@ -82,7 +82,7 @@ module stlb_walk_unit (
   logic         head_owned;
   logic         head_live;
   logic         head_poisoned;
-  logic         beat_owned;
+  logic [63:0]  owner_q;
   logic         head_drop;
   logic         granted;
 
@@ -129,8 +129,9 @@ module stlb_walk_unit (
                   | partial_sweep_busy | stage2_sweep_busy;
 
   // Beat queue
-  // The walk table is read for each beat at the edge that takes it, so that a
-  // walk loaded for its offer at that edge, or later, cannot own the beat.
+  // A beat is owned by its walk only if the walk owned beats at the edge that
+  // took it, so that a walk loaded for its offer at that edge, or later, cannot
+  // own the beat.
   stlb_fill_input u_fill_input (
     .clk          (core_clk),
     .rst_n        (rst_n),
@@ -140,7 +141,7 @@ module stlb_walk_unit (
     .fill_id      (walk_fill_id),
     .fill_kind    (walk_fill_kind),
     .fill_data    (walk_fill_data),
-    .fill_owned   (beat_owned),
+    .owner_q      (owner_q),
     .fill_ready_q (walk_fill_ready_q),
     .issue_valid  (issue_valid),
     .issue_id     (issue_id),
@@ -167,8 +168,7 @@ module stlb_walk_unit (
     .lookup_outstanding (head_outstanding),
     .lookup_poisoned    (head_poisoned),
     .grant_valid        (granted),
-    .beat_id            (walk_fill_id),
-    .beat_owned         (beat_owned),
+    .owner_q            (owner_q),
     .inv_hold           (table_hold)
   );
 
