@@ -1279,12 +1279,24 @@ layout are thinnest on ``lres_hit`` (16.7 ps on the top's side, 23.8 ps on
 the bank's) and ``walk_valid`` (19.1 and 25.7 ps), whose paths have 40.9 and
 52.9 ps of setup slack in all; each layout moves both sides by some tens of
 ps, so a budget set taken from one layout is not sure to hold on the next.
-On the layout of run ``make_signoff_v12`` the bank meets the set at sign-off
-(setup +19.5 ps at SS), and the top takes more than it on five ports:
-``lres_hit`` 787.0 ps against 750, ``lres_valid`` 793.9 ps against 770,
-``parked`` 824.0 ps against 810, ``req_fill_kind`` 625.5 ps against 600 and
-``retry_room`` 613.9 ps against 600, with at least 19.4 ps of setup slack
-left on every flat bank-port path.
+
+The bank's sign-off holds the bank to the inside of the set. The top's flow
+holds the top to the outside: its placement, clock tree and routing stages
+time each bank at its budgets rather than by its real views
+(``constraints/stlb.bank_budget.tcl``, with the figures that
+``scripts/bank_budget.py arcs`` writes into the build). With R the bank's
+budget reference after its clock pin (midway between its registers' earliest
+and latest clock arrival at SS on the routed bank), C the 1,076 ps and B a
+port's outside budget, each bank output's arc from ``core_clk`` is set to
+R + C - B and each input's setup check to C - R - B, at SS and with 10 ps
+more, so that those stages meet setup on a bank port only if the top's side
+is at most B - 10 ps. Sign-off, the ECO stage and the flat run time the banks
+by their real views, and ``make port-budget`` measures the result.
+On the layout of run ``make_signoff_v13``, the first whose top was built
+with the banks at their budgets, the bank meets the set at sign-off (setup
++19.4 ps at SS) and the top keeps it on every port, with 17.5 ps to spare
+at least (``req_page``, 772.5 ps against 790); ``lres_hit`` takes 632.7 ps
+against 750.
 
 The 600 ps were first derived from the routed top of run ``stlb_final_v2``,
 timed with its SS parasitics and the bank's slow view, as follows.

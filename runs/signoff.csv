@@ -4,19 +4,19 @@ stlb,bench_lookups_per_cycle,0.9234
 stlb,bench_lookups_per_cycle_2m,0.9226
 stlb,bench_stride_lookups_per_cycle,0.1672
 stlb,bench_vmid_flush_cycles,266
-stlb,cell_area_um2,4948.5
+stlb,cell_area_um2,5141.51
 stlb,core_area_um2,114710
 stlb,die_area_um2,116268
-stlb,excepted_endpoints,1476
-stlb,exceptions,17
-stlb,hold_slack_ns,0.003729
+stlb,excepted_endpoints,1486
+stlb,exceptions,15
+stlb,hold_slack_ns,0.008669
 stlb,max_delays_ns,11.111
 stlb,period_ns,1.111
-stlb,power_mw,165.316
-stlb,setup_slack_ns,0.001492
-stlb,synth_cells,28167
-stlb,timed_endpoints,23254
-stlb,wire_length_um,476883
+stlb,power_mw,166.442
+stlb,setup_slack_ns,0.027347
+stlb,synth_cells,30089
+stlb,timed_endpoints,23533
+stlb,wire_length_um,492018
 stlb_bank,bench_hit_latency_cycles,5
 stlb_bank,bench_lookups_per_cycle,0.9234
 stlb_bank,bench_lookups_per_cycle_2m,0.9226

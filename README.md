@@ -13,23 +13,25 @@ The RTL carries four mends made after release 1.0: beats judged against the
 walk table at the edge at which they are taken, APB transfers that meet a
 core reset decided by one side, bank port budgets set port by port from
 both sides of a routed layout, and no beat owned by a walk between its
-poisoned final beat's slot and its issue again. Release 1.0 (runs
-`make_signoff_v7` and `make_signoff_v7b`, described in *Jekabpils-STLB
-release 1.0*) was laid out from the RTL before them, and the figures below
-are of that layout except where a row names `make_signoff_v12`. Run
-`make_signoff_v12` (73292e5, `make signoff` at 8 threads; its bank's layout
-is `make_signoff_v11`'s, whose inputs it shares) laid out the RTL with all
-four mends: the bank gives SIGNOFF PASS against the per-port budgets. The
-top passes every check but two: `slack`, with setup at -14.2 ps at func SS
-on four paths from the input `walk_fill_kind[1]` into the clock gate enables
-of the walk unit's beat queue (hold +2.2 ps at func FF), and `record`, whose
-figures moved with the new RTL and layout. Flat timing of the top with its banks fails on the same four
-paths (-21.4 ps at func SS) and passes in every other mode and corner, and
-the top takes more than the bank's outside budget on five ports. The mended
-design is therefore not signed off; every miss is listed in
-`signoff/pending`.
+poisoned final beat's slot and its issue again. The beat queue that the
+first mend changed now keeps the walker's inputs off its clock gates,
+ownership flags, count and ready, and the top's flow times the banks at
+their port budgets. Release 1.0 (runs `make_signoff_v7` and
+`make_signoff_v7b`, described in *Jekabpils-STLB release 1.0*) was laid out
+from the RTL before the mends, and the figures below are of that layout
+except where a row names `make_signoff_v13`. Run `make_signoff_v13`
+(6b0f5f6, `make signoff` at 8 threads; its bank's build made at 32d7f77,
+whose bank inputs are the same) laid out the mended RTL: the bank gives
+SIGNOFF PASS, and the top passes every check on its figures (setup
++27.3 ps at func SS, hold +8.7 ps at func FF); its run failed `slack` only
+on a pending row left from the previous layout. Run `so_record_v13`, the
+top's sign-off again on the same layout with nothing pending and its
+figures recorded, gives SIGNOFF PASS (29 checks; `record` wrote the figures that later runs
+compare with, and so was not compared itself). Flat timing of the top with its banks passes in both modes at SS
+and FF, and the top keeps within the bank's outside budget on every port
+(`own_checks_v13`).
 
-The pictures are the final databases of run `make_signoff_v12`: the top
+The pictures are the final databases of run `make_signoff_v13`: the top
 (`runs/stlb_layout.png`) and the bank (`runs/stlb_bank_layout.png`), drawn by
 `scripts/placement_boxes.tcl` and `scripts/placement_picture.py`.
 
@@ -39,8 +41,8 @@ Each figure names the commit and the run that gave it. The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something. "signoff"
 figures come from `signoff run` on the final database; "own checks" from
 `make own-checks` on sign-off's netlists and SPEF. The first six rows are
-of the RTL with all four mends (run `make_signoff_v12`, commit 73292e5; its
-bank's layout is that of `make_signoff_v11` at fc3937f). The other rows
+of the RTL with all four mends (run `make_signoff_v13`, commit 6b0f5f6; its
+bank's build was made at 32d7f77, run `bank_v13`). The other rows
 are of release 1.0's layout, from the RTL before the mends: the bank of run
 `make_signoff_v7` (commit 79e20e3) and the top of run `make_signoff_v7b`
 (commit f61d9e5 from the top's clock stage on). The function figures (bench,
@@ -48,12 +50,12 @@ coverage, mutants) do not depend on the layout.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +19.5 ps func SS, hold +7.8 ps func FF, static drop 0.271%, 31.50 mW, clock skew 31.1 ps, coverage 100% / 100%, mutants 93.3% / 95.0%; 25,484 placed, 3,611.0 um2 | 73292e5 (layout of fc3937f) | `make_signoff_v12` |
-| bank port budgets, func | by port, from both sides of a routed layout (specification, Partition budgets) | 11 ports over the 600 ps catch-all: `req_vmid` 810 ps outside, `req_page` 790, `req_pcid` 790, `req_id` 770, `req_fill_poisoned` 740, `lres_hit` 750, `lres_valid` 770, `walk_valid` 880, `ans_valid` 730, `parked` 810, `event_parity` 760; met by the bank (setup above) | cfdcece | `budget_v10`, `make_signoff_v12` |
-| top's side within the bank's budgets, flat, func SS | every port at most its outside budget (`make port-budget`) | not kept on five ports: `lres_hit` 787.0 ps against 750, `lres_valid` 793.9 against 770, `parked` 824.0 against 810, `req_fill_kind` 625.5 against 600, `retry_room` 613.9 against 600 (listed in `signoff/pending`); every bank-port path keeps positive setup slack in the flat run, at least 19.4 ps (`u_bank3/lres_hit`) | 73292e5 | `make_signoff_v12` (`own_checks_v12`) |
-| top, mended RTL | SIGNOFF PASS | SIGNOFF FAIL on `slack`: setup -14.2 ps func SS, 4 of 11,472 endpoints (`walk_fill_kind[1]` to the beat queue's four clock gate enables, `u_walk.u_fill_input.g_place[0..3].u_gate.u_icg/ENA`; listed in `signoff/pending`, under which the check reads OPEN, run `so_slack_v12`); `record` open (exceptions 15 against 17, excepted endpoints 1,486 against 1,476, wire length 488,520 against 476,883 um); 28 checks passed: hold +2.2 ps func FF, `electrical` (worst data slew 273.1 ps at SS), DRC 0 judged markers on the default draw, LVS, equivalence, gate-level bench, static drop 2.02%, 165.4 mW, clock slew 51.2 ps, skew 63.4 ps, port skew 35.9 ps, coverage 99.1% / 98.4%, mutants 100% / 100%; 35,386 placed, 4,987.1 um2, 71.6% | 73292e5 | `make_signoff_v12` |
-| flat setup / hold, top with its banks, mended RTL | met in both modes at SS and FF | func setup -21.4 ps at SS (FAIL, the same four gate enables), +164.6 ps at FF; func hold +20.0 ps at SS, +2.2 ps at FF; shift +475.9 ps at SS / +2.2 ps at FF | 73292e5 | `make_signoff_v12` (`own_checks_v12`) |
-| clock insertion and skew, flat, mended RTL | at most 600 ps, at most 100 ps | 431.1 to 508.1 ps at SS (skew 76.9 ps), 265.3 to 323.5 ps at FF (skew 58.2 ps) | 73292e5 | `make_signoff_v12` (`own_checks_v12`) |
+| bank, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +19.4 ps func SS, hold +6.2 ps func FF, static drop 0.271%, 31.50 mW, clock skew 31.2 ps, coverage 100% / 100%, mutants 93.3% / 95.0%; 25,484 placed, 3,611.0 um2 | 6b0f5f6 (bank build of 32d7f77) | `make_signoff_v13` (`bank_v13`) |
+| bank port budgets, func | by port, from both sides of a routed layout (specification, Partition budgets) | 11 ports over the 600 ps catch-all: `req_vmid` 810 ps outside, `req_page` 790, `req_pcid` 790, `req_id` 770, `req_fill_poisoned` 740, `lres_hit` 750, `lres_valid` 770, `walk_valid` 880, `ans_valid` 730, `parked` 810, `event_parity` 760; met by the bank (setup above); the top's placement, clock tree and routing stages time the banks at these budgets | cfdcece, b7524a5 | `budget_v10`, `make_signoff_v13` |
+| top's side within the bank's budgets, flat, func SS | every port at most its outside budget (`make port-budget`) | kept on all 41 ports, least margin 17.5 ps (`req_page`, 772.5 ps against 790); `lres_hit` 632.7 ps against 750 | 6b0f5f6 | `make_signoff_v13` (`own_checks_v13`) |
+| top, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run `so_record_v13`: the whole sign-off again on `make_signoff_v13`'s layout with nothing pending and `--record`, so `record` wrote its figures and was not compared): setup +27.3 ps func SS, hold +8.7 ps func FF, `electrical` passed, DRC 0 judged markers on the default draw, LVS, equivalence, gate-level bench, static drop 2.02%, 166.4 mW, clock slew 42.7 ps, skew 57.9 ps, port skew 24.6 ps, coverage 99.1% / 98.5%, mutants 100% / 100%; 36,888 placed, 5,141.5 um2, 71.7%. In `make_signoff_v13` itself the same figures failed `slack` only on the pending row of the previous layout's miss | 6b0f5f6 | `make_signoff_v13`, `so_record_v13` |
+| flat setup / hold, top with its banks, mended RTL | met in both modes at SS and FF | func setup +19.4 ps at SS, +215.8 ps at FF; func hold +17.5 ps at SS, +5.7 ps at FF; shift setup +504.7 ps at SS, +796.8 ps at FF, hold as in func | 6b0f5f6 | `make_signoff_v13` (`own_checks_v13`) |
+| clock insertion and skew, flat, mended RTL | at most 600 ps, at most 100 ps | 447.6 to 507.5 ps at SS (skew 59.9 ps), 275.1 to 326.4 ps at FF (skew 51.4 ps) | 6b0f5f6 | `make_signoff_v13` (`own_checks_v13`) |
 | lookups accepted a cycle, one fill in 16 | at least 0.9 | 0.9234 | f61d9e5 | `make_signoff_v7b` (bench) |
 | the same, every fill a 2 MB fill | at least 0.9 | 0.9226 | f61d9e5 | `make_signoff_v7b` (bench) |
 | hit latency | at most 7 cycles | 5 | f61d9e5 | `make_signoff_v7b` (bench) |
@@ -152,11 +154,11 @@ The documents are reStructuredText in `doc/`.
 
 ## Status
 
-The mended RTL is not signed off. In run `make_signoff_v12` (73292e5) the
-bank gives SIGNOFF PASS against its per-port budgets, and the top fails
-sign-off on setup (-14.2 ps at func SS, four clock gate enables) and on its
-record of figures, and takes more than the bank's budget on five ports (all
-listed in `signoff/pending`; `runs/make_signoff_v12.rst`).
+The mended RTL is laid out in run `make_signoff_v13` (6b0f5f6): the bank gives
+SIGNOFF PASS, the top gives SIGNOFF PASS on the same layout in run `so_record_v13` (with
+`record` written there, not compared), and every one of the project's own checks
+passes on that layout, flat timing and the port budgets included
+(`own_checks_v13`; `runs/make_signoff_v13.rst`).
 
 Release 1.0, the RTL before the mends: both levels pass `signoff run
 --release` (figures of commits 79e20e3 for the bank and f61d9e5 for the top,
@@ -175,8 +177,8 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report and check (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-the early sign-off of both and the two unit benches (`ci_dry_v16`, 594 s at
-b0e51fb, on a clean clone with an empty HOME).
+the early sign-off of both and the two unit benches (`ci_dry_v17`, 436 s at
+bd7f663, on a clean clone with an empty HOME; CI_AT_END).
 
 Runs of this revision's flow (records in `runs/`):
 
@@ -258,42 +260,47 @@ Runs of this revision's flow (records in `runs/`):
   fails at func SS on the same paths (-21.4 ps) and passes elsewhere (skew
   76.9 ps at SS); the port-budget check fails on five ports
   (`runs/make_signoff_v12.rst`).
+- `top_budget_v13` (bd7f663) and `top_owned_v13b` (a4237f5), stopped
+  trials on the bank of `bank_v13`: with the gate enables off the inputs, the
+  beat queue's ownership flags, count and ready became the worst paths
+  (-44.2 ps after repair at global routing; -27.0 to -39.7 ps by estimate
+  after the clock stage), each an input of the walker at its 555 ps budget
+  into a register clocked about 100 ps before the budget's reference.
+- `make_signoff_v13` (6b0f5f6, 8 threads; the bank's build of `bank_v13` at
+  32d7f77, found up to date by content): the beat queue's gate enables,
+  ownership flags, count and ready reached by no input but through the push,
+  and the banks at their budgets in the top's flow. Bank SIGNOFF PASS (setup
+  +19.4 ps, hold +6.2 ps). Top: setup +27.3 ps at func SS, hold +8.7 ps at
+  func FF; the run's `slack` check failed only on the pending row of
+  `make_signoff_v12`'s miss, and `record` was open; `so_record_v13`, its
+  sign-off again with nothing pending and `--record`: SIGNOFF PASS, 29 checks. Flat timing passes in both modes
+  (func +19.4 ps setup at SS, +5.7 ps hold at FF, skew 59.9 ps), and the
+  port-budget check passes on all 41 ports (least margin 17.5 ps)
+  (`runs/make_signoff_v13.rst`).
 
 Open:
 
-- The top misses setup at func SS on `make_signoff_v12`'s layout by 14.2 ps
-  (flat: 21.4 ps) on four paths from the input `walk_fill_kind[1]` into the
-  enables of the beat queue's four clock gates. The input's budget brings it
-  in at 555 ps after the reference register's clock, 318 ps of top logic
-  (all SLVT) follow, and the gates' clock arrives 176 ps before that
-  reference, since they sit above the subtrees they gate. The same gates
-  missed on `make_signoff_v10` (-31.6 ps) and were closed on
-  `make_signoff_v11` by the clock stage's move of each gate below its first
-  buffer, which this layout also has; the margin depends on the layout. The
-  ECO stage has no flavor left to swap on these paths, and moving the five
-  clock buffers that feed only these gates to RVT reaches only -1.6 ps
-  (a trial on the final database, not applied). A fix that holds needs less
-  logic between `walk_fill_kind` and the gate enables, or the enable taken
-  from a register, which is an RTL change; neither is made.
-- The bank's budgets do not hold from one layout to the next on the ports
-  whose paths have little slack. Set on `make_signoff_v10`'s layout at the
-  middle of what both sides left, they were kept there with at least
-  16.7 ps on the top's side; on `make_signoff_v11`'s layout the top took
-  771.7 ps on `lres_hit` (budget 750) and 772.8 ps on `lres_valid` (770), and
-  on `make_signoff_v12`'s it takes more than the budget on five ports:
-  `lres_hit` 787.0 ps (750), `lres_valid` 793.9 (770), `parked` 824.0 (810),
-  `req_fill_kind` 625.5 (600) and `retry_room` 613.9 (600), while every flat
-  bank-port path keeps positive setup slack (at least 19.4 ps). These ports'
-  paths leave a few tens of ps in all, less than one layout moves either
-  side. A budget that holds needs the top's flow to time the bank pins
-  against the budget (so that the top keeps it by construction) or more room
-  on these paths; neither is done.
-- The top's `record` check fails until its figures are recorded again on a
-  layout of the mended RTL that passes every other check.
-- The bank's layout in `make_signoff_v12` is `make_signoff_v11`'s. The
-  detailed router is not repeatable from one run to the next here (below),
-  so a `make signoff` from an empty `build/` at 73292e5 would route the bank
-  again and could give another bank layout.
+- The port budgets are kept on `make_signoff_v13`'s layout because the top's
+  flow now times the banks at them; the margins left are thin on the
+  request ports (`req_page` 17.5 ps, `req_fill_data` 31.5 ps) and on
+  `walk_valid` (45.5 ps). The route stage's own figures (its last estimate,
+  -7.1 ps on this layout) are therefore those of the banks at their budgets,
+  not of the layout as signed off; the ECO stage and sign-off time the real
+  views. The budget reference that the flow takes for each bank (midway
+  between its registers' earliest and latest clock arrival at SS) is an
+  estimate of the mean arrival that `make port-budget` measures.
+- `make_signoff_v13`'s bank is the build of `bank_v13` at 32d7f77, whose bank
+  inputs are those of 6b0f5f6 (the top's RTL aside, which the bank's
+  synthesis leaves out: it gave the same netlist). The detailed router is not
+  repeatable from one run to the next here (below), so a `make signoff` from
+  an empty `build/` at 6b0f5f6 would route both levels again and could give
+  other layouts.
+- The beat queue's places and ownership flags are written in every cycle in
+  which ready is high, whether a beat is taken or not, so a place that is
+  free takes whatever the walker's bus carries; the queue's uses of a place
+  are all qualified by its count. This costs the clock power of one gated
+  place of 119 flops in such cycles (the top's power, 166.4 mW at TT on the
+  bench's workload, includes it).
 - The release's layout comes from a `make signoff` resumed at f61d9e5
   after its top's clock stage stopped at 79e20e3. One `make signoff` from an
   empty `build/` at one commit without a stop (`make_signoff_v9`, 744c0ff)
