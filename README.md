@@ -177,8 +177,8 @@ with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report and check (`make port-budget`) and the integration notes.
 CI runs the function checks of both levels, the bank's flow through placement
-the early sign-off of both and the two unit benches (`ci_dry_v17`, 436 s at
-bd7f663, on a clean clone with an empty HOME; CI_AT_END).
+the early sign-off of both and the two unit benches (`ci_dry_v18`, 430 s at
+6a6f7e4, on a clean clone with an empty HOME and CI=true).
 
 Runs of this revision's flow (records in `runs/`):
 
