@@ -102,17 +102,18 @@ top-check: $(TOP)/3_place.odb
 model:
 	model/run.sh
 
-# Four-state reset simulation of the RTL
+# Four-state reset simulation of the RTL: control outputs known and every
+# register at its reset value over APB once both resets have acted
 reset-check:
 	scripts/reset_x_check.sh
 
-# Continuous integration, the README's test command. The six parts are
+# Continuous integration, the README's test command. The seven parts are
 # independent, so make -j runs them side by side.
 CI_OUT := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) -j6 ci-top ci-bank ci-bank-flow ci-top-early apb-bench walk-bench
+	$(MAKE) -j7 ci-top ci-bank ci-bank-flow ci-top-early apb-bench walk-bench reset-check
 
 ci-top:
 	$(SIGNOFF) run signoff/stlb.toml --only $(CI_CHECKS) -j 5 --out $(CI_OUT)/stlb

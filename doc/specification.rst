@@ -1748,8 +1748,8 @@ run.
 
 Sign-off is ``signoff run`` on the configurations of the two levels. The
 project's own scripts cover the scan shift simulation through every chain, a
-four-state reset simulation in Icarus in which no control output is unknown,
-flat timing across the hierarchy, and a floorplan check in CI that holds the
+four-state reset simulation in Icarus in which no control output is unknown
+and every register reads its reset value over APB, flat timing across the hierarchy, and a floorplan check in CI that holds the
 placed design to the utilization, keep-outs, pin sides, macro orientations,
 chains and routing layers given here.
 

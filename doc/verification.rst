@@ -271,6 +271,17 @@ Runs
 
 R11 is covered by the four-state reset simulation, not by this bench.
 
+The bench runs in Verilator, whose flops start at zero, so a register whose
+reset is lost shows at the ports only if it holds a value other than zero when
+a reset begins. The parity event register of the register block is zero in
+every run of the bench, since the bench cannot corrupt an array, and a lost
+reset of it changes nothing that this bench can see. The four-state reset
+simulation (``make reset-check``) starts every flop unknown and reads each
+register over APB after both resets have acted: with that register's reset
+lost, ``PARITY`` reads unknown and the check fails (18 passed, 1 failed). With
+the reset of the other event registers lost, the counters that they feed read
+unknown in the same way.
+
 The bench cannot see whether the read data holding register stays still while
 the APB side captures it, since it does not look inside the design. A unit
 bench of the APB slave and the register block, ``tests/cases/apb_csr_tb.sv``,
@@ -499,7 +510,9 @@ after the two whole runs:
        each chain with what went in
    * - ``scripts/reset_x_check.sh``
      - a four-state simulation of the RTL in Icarus from unknown flops: no
-       control output may be unknown after reset
+       control output may be unknown after reset, and every register, read
+       over APB, must be known and at its reset value (``make reset-check``,
+       in CI and among the own checks)
    * - ``make apb-bench``
      - the unit bench of the APB slave and the register block, with its check
        of the read data's stability at the capture edge, in Verilator

@@ -1,4 +1,7 @@
-// Four-state reset check: no control output unknown once both resets have acted
+// Four-state reset check: no control output unknown once both resets have
+// acted, and every register reads its reset value over APB. Flops start
+// unknown here, so a register whose reset is lost reads unknown or feeds an
+// unknown into a counter that the read then shows.
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -78,6 +81,44 @@ module reset_x_tb;
     end
   endtask
 
+  // One APB read: setup phase, then the access phase until apb_pready, at
+  // most 200 apb_clk cycles. The read data must be known and equal to the
+  // reset value, and the transfer must end without apb_pslverr.
+  task automatic expect_register(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    integer waited;
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = addr;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1;
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 200) begin
+      @(posedge apb_clk);
+      #0.1;
+      waited = waited + 1;
+    end
+    if (apb_pready !== 1'b1) begin
+      $display("no apb_pready in 200 cycles: read of %s", name);
+      failed = failed + 1;
+    end else if ($isunknown(apb_prdata) || apb_pslverr !== 1'b0) begin
+      $display("read of %s after reset: data %h, pslverr %b", name, apb_prdata, apb_pslverr);
+      failed = failed + 1;
+    end else if (apb_prdata !== expected) begin
+      $display("read of %s after reset: %h, reset value %h", name, apb_prdata, expected);
+      failed = failed + 1;
+    end else begin
+      passed = passed + 1;
+    end
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
   // Resets held over several cycles of both clocks, then released
   initial begin
     #30;
@@ -96,6 +137,19 @@ module reset_x_tb;
     #0.1;
     expect_known("apb_pready", apb_pready);
     expect_known("apb_pslverr", apb_pslverr);
+    // Every register of the map at its reset value (Interface of
+    // Jekabpils-STLB, section Registers), with no traffic since the reset
+    expect_register(12'h000, 32'h3, "CTRL");
+    expect_register(12'h008, 32'h0, "STATUS");
+    expect_register(12'h010, 32'h0, "LOOKUPS");
+    expect_register(12'h014, 32'h0, "HITS_4K");
+    expect_register(12'h018, 32'h0, "HITS_2M");
+    expect_register(12'h01C, 32'h0, "MISSES");
+    expect_register(12'h020, 32'h0, "MERGES");
+    expect_register(12'h024, 32'h0, "REPLAYS");
+    expect_register(12'h028, 32'h0, "WALKS");
+    expect_register(12'h02C, 32'h0, "DROPPED");
+    expect_register(12'h030, 32'h0, "PARITY");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

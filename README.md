@@ -111,7 +111,8 @@ It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the bank through global and detailed placement with its stage
 checks, its early sign-off and the floorplan check, the early sign-off of
 the top's synthesized netlist, and the unit benches of the APB slave with the
-register block (`make apb-bench`) and of the walk unit (`make walk-bench`).
+register block (`make apb-bench`) and of the walk unit (`make walk-bench`),
+and the four-state reset simulation (`make reset-check`).
 `.ci/run` installs what it needs and calls it.
 
 ## Build
@@ -128,7 +129,7 @@ register block (`make apb-bench`) and of the walk unit (`make walk-bench`).
 | `make port-budget` | for each bank port group and each port, the worst top side, bank side, setup and hold slack over the four banks, from sign-off's netlists and SPEF, in both modes at SS and FF (`build/checks/budget_*.log`), and the check that every port's top side at func SS stays within the bank's outside budget (`scripts/bank_budget.py check`); one of the own checks |
 | `make own-checks` | scan shift through every chain of each level, the four-state reset simulation, flat timing of the top with its banks in both modes at SS and FF (with flat clock insertion and skew), the port-budget check, SLVT share, and the floorplan and scan rules with utilization on each final database |
 | `make model` | the two Murphi models of the walk protocol and the bank pipeline |
-| `make reset-check` | the four-state reset simulation in Icarus |
+| `make reset-check` | the four-state reset simulation in Icarus: no control output unknown after reset, and every register read over APB, known and at its reset value; in CI and among the own checks |
 
 The top reads the routed bank's views, so `make top-final` builds the bank
 first. Each level's static drop is judged by `signoff run` against its own share
