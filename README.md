@@ -80,7 +80,7 @@ coverage, mutants) do not depend on the layout.
 | bank 3.0%, top 4.8% share | at most 28% of cells | bank 3.0%, top 4.8% | 79e20e3, f61d9e5 | `make_signoff_v7b` |
 | utilization | bank 54% at the start | bank 55.5% final; top 71.5% with banks and SRAMs | 79e20e3, f61d9e5 | `stlb_bank_release_v7`, `make_signoff_v7b` |
 | scan shift through every chain | every chain | bank 4 of 4; top 20 of 20 (with the banks' 16) | f61d9e5 | `make_signoff_v7b` |
-| four-state reset, no control output unknown | none unknown | 8 passed, 0 failed | f61d9e5 | `make_signoff_v7b` |
+| four-state reset: no control output unknown, every register read over APB at its reset value | none unknown, none other than its reset value | 19 passed, 0 failed (it fails, 18 passed and 1 failed, with the reset of the parity event register removed) | be2434c | `reset_x_v14`, `reset_x_probe_v14` |
 | bank cells | about 20,000 own (locked 40,000 as a ceiling) | 20,609 logic, 25,454 placed, 3,837 flops | 79e20e3 | `stlb_bank_release_v7` |
 | top cells | about 14,000 own (locked 28,000 as a ceiling) | 25,807 synthesized without buffers and ties, 35,079 placed, 4,785 flops | f61d9e5 | `make_signoff_v7b` |
 | whole block, placed | about 94,000 (requirements' estimate) | about 136,900 (top 35,079 and four banks of 25,454) | f61d9e5, 79e20e3 | `make_signoff_v7b`, `stlb_bank_release_v7` |
@@ -177,9 +177,10 @@ models, the RTL of both levels at full size (frozen at b47e739), the testbench
 with its reference model and the bank's own bench, constraints by mode, the
 flow to GDS at both levels, the hand-off set (`make handoff`), the top's pin
 order, the port budget report and check (`make port-budget`) and the integration notes.
-CI runs the function checks of both levels, the bank's flow through placement
-the early sign-off of both and the two unit benches (`ci_dry_v18`, 430 s at
-6a6f7e4, on a clean clone with an empty HOME and CI=true).
+CI runs the function checks of both levels, the bank's flow through placement,
+the early sign-off of both, the two unit benches and the four-state reset
+simulation (`ci_dry_v19`, 486 s at be2434c, on a clean clone with an empty
+HOME and CI=true).
 
 Runs of this revision's flow (records in `runs/`):
 
